@@ -230,3 +230,86 @@ synchronizer between the domains.
      - slave
      - synchronized to ``hclk``: the compute half is out of reset and has
        seen ``hresetn`` released
+
+Sweep to array
+--------------
+
+The sweep drives the stream into row 0 from registers (edge 3 of the
+pipeline) and writes the rows' preload registers. Rows forward the stream
+east one row per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``stream_valid``
+     - 1
+     - a stream word enters row 0 in this cycle
+   * - ``stream_lane_valid``
+     - [3:0]
+     - lanes that carry an atom, after every mask
+   * - ``stream_atom``
+     - [3:0][63:0]
+     - the stored records of the four lanes, in slot order
+   * - ``stream_box``, ``stream_offset``
+     - 5, 6
+     - the word's source box and its offsets (z, y, x in bits 5:4, 3:2, 1:0)
+   * - ``stream_tie_ours``
+     - 1
+     - NODE_ID is lower than the box's node ID, so a tie is ours
+   * - ``stream_group_marker``
+     - 1
+     - first word of a new group. Each row swaps in its preloaded atom as the
+       marker reaches it
+   * - ``stream_group``
+     - 7
+     - group number of the word
+   * - ``stream_last``
+     - 1
+     - last word of the sweep. It may carry no atom
+   * - ``preload_valid``
+     - 1
+     - write the preload register of row ``preload_row``
+   * - ``preload_row``
+     - 4
+     - row number
+   * - ``preload_present``
+     - 1
+     - the row has an atom in the next group
+   * - ``preload_atom``
+     - 39
+     - the atom's coordinates
+
+A row's preload register is written only after the previous marker has
+passed that row, and every row of a group is preloaded before the group's
+marker enters row 0.
+
+Hit credits
+-----------
+
+The array never stalls, so every word that the sweep issues must find room
+in the hit FIFO. The sweep holds a credit counter that starts at the FIFO's
+depth. It takes a credit for every read that it issues and gives one back for
+every read that it squashes. The compaction returns a credit, on
+``hit_credit_return`` (2 bits, a count of 0 to 2 per cycle), for every word
+that leaves the array without a hit and for every FIFO entry that it frees.
+The sweep issues only while it holds a credit, so free entries always exceed
+the reads in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+   * - ``hit_credit_return``
+     - 2
+     - compaction
+     - sweep
+   * - ``hit_fifo_depth``
+     - parameter
+     - compaction
+     - sweep (as the counter's start value)
