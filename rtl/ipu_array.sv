@@ -1,0 +1,159 @@
+// Comparator array of ROWS rows that streams four shell atoms east past the stationary home atoms.
+module ipu_array
+  import ipu_pkg::*;
+#(
+  parameter int ROWS = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic [CUTOFF_BITS-1:0]      cutoff,
+
+  input  logic                        stream_valid,
+  input  logic [3:0]                  stream_lane_valid,
+  input  logic [3:0][RECORD_BITS-1:0] stream_atom,
+  input  logic [BOX_BITS-1:0]         stream_box,
+  input  logic [5:0]                  stream_offset,
+  input  logic                        stream_tie_ours,
+  input  logic                        stream_group_marker,
+  input  logic [6:0]                  stream_group,
+  input  logic                        stream_last,
+
+  input  logic                        preload_valid,
+  input  logic [3:0]                  preload_row,
+  input  logic                        preload_present,
+  input  logic [HOME_BITS-1:0]        preload_atom,
+
+  output logic                        array_valid,
+  output logic                        array_last,
+  output logic [3:0][ROWS-1:0]        array_hits,
+  output logic [3:0][INDEX_BITS-1:0]  array_index,
+  output logic [BOX_BITS-1:0]         array_box,
+  output logic [6:0]                  array_group
+);
+
+  localparam int LANES = 4;
+
+  logic [CUTOFF_BITS-1:0]              cutoff_q;
+  logic [CUTOFF_BITS:0]                sum_limit_q;
+  logic [ROWS:0]                       valid;
+  logic [ROWS:0][3:0]                  lane_valid;
+  logic [ROWS:0][3:0][RECORD_BITS-1:0] atom;
+  logic [ROWS:0][BOX_BITS-1:0]         box;
+  logic [ROWS:0][5:0]                  offset;
+  logic [ROWS:0]                       tie_ours;
+  logic [ROWS:0]                       group_marker;
+  logic [ROWS:0][6:0]                  group;
+  logic [ROWS:0]                       last;
+  logic [ROWS-1:0][3:0]                row_hit;
+  logic                                output_clk;
+
+  // CUTOFF LIMITS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cutoff_q <= '0;
+      sum_limit_q <= '0;
+    end else begin
+      cutoff_q <= cutoff;
+      sum_limit_q <= {1'b0, cutoff} + (({1'b0, cutoff} + 13'd1) >> 1) + (({1'b0, cutoff} + 13'd3) >> 2);
+    end
+  end
+
+  // ROWS
+  assign valid[0] = stream_valid;
+  assign lane_valid[0] = stream_lane_valid;
+  assign atom[0] = stream_atom;
+  assign box[0] = stream_box;
+  assign offset[0] = stream_offset;
+  assign tie_ours[0] = stream_tie_ours;
+  assign group_marker[0] = stream_group_marker;
+  assign group[0] = stream_group;
+  assign last[0] = stream_last;
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    ipu_row u_row (
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .cutoff           (cutoff_q),
+      .sum_limit        (sum_limit_q),
+      .in_valid         (valid[row]),
+      .in_lane_valid    (lane_valid[row]),
+      .in_atom          (atom[row]),
+      .in_box           (box[row]),
+      .in_offset        (offset[row]),
+      .in_tie_ours      (tie_ours[row]),
+      .in_group_marker  (group_marker[row]),
+      .in_group         (group[row]),
+      .in_last          (last[row]),
+      .preload_write    (preload_valid && (preload_row == 4'(row))),
+      .preload_present  (preload_present),
+      .preload_atom     (preload_atom),
+      .out_valid        (valid[row+1]),
+      .out_lane_valid   (lane_valid[row+1]),
+      .out_atom         (atom[row+1]),
+      .out_box          (box[row+1]),
+      .out_offset       (offset[row+1]),
+      .out_tie_ours     (tie_ours[row+1]),
+      .out_group_marker (group_marker[row+1]),
+      .out_group        (group[row+1]),
+      .out_last         (last[row+1]),
+      .hit              (row_hit[row])
+    );
+  end
+
+  // HIT ALIGNMENT
+  // Row r settles its hit bit ROWS-1-r cycles before the last row, so each bit is delayed
+  // by that many cycles to meet its word at the east end.
+  for (genvar row = 0; row < ROWS; row++) begin : g_align
+    localparam int DELAY = ROWS - 1 - row;
+    if (DELAY == 0) begin : g_direct
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign array_hits[lane][row] = row_hit[row][lane];
+      end
+    end else begin : g_delay
+      logic [DELAY-1:0][3:0] stage;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          stage <= '0;
+        end else begin
+          stage[0] <= row_hit[row];
+          for (int step = 1; step < DELAY; step++) begin
+            stage[step] <= stage[step-1];
+          end
+        end
+      end
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign array_hits[lane][row] = stage[DELAY-1][lane];
+      end
+    end
+  end
+
+  // EAST OUTPUT
+  ipu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid[ROWS]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    array_last <= last[ROWS];
+    array_box <= box[ROWS];
+    array_group <= group[ROWS];
+    for (int lane = 0; lane < LANES; lane++) begin
+      array_index[lane] <= atom[ROWS][lane][INDEX_LSB +: INDEX_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      array_valid <= 1'b0;
+    end else begin
+      array_valid <= valid[ROWS];
+    end
+  end
+
+endmodule
