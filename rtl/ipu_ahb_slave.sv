@@ -6,7 +6,9 @@ module ipu_ahb_slave (
   // AHB-LITE
   input logic ahb_hsel,
   input logic [11:0] ahb_haddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input logic [1:0] ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input logic ahb_hwrite,
   input logic [2:0] ahb_hsize,
   input logic [31:0] ahb_hwdata,
@@ -27,5 +29,89 @@ module ipu_ahb_slave (
   input logic compute_in_reset,
   input logic bridge_ready
 );
+
+  typedef enum logic [1:0] {
+    OPEN,
+    WAIT,
+    PENDING,
+    ERROR_FIRST
+  } state_t;
+
+  state_t state;
+  logic transfer;
+  logic link_free;
+  logic acknowledged;
+
+  // Decoded in the address phase so that the response registers are right in the first data cycle
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign acknowledged = ack_toggle == req_toggle;
+  assign link_free = bridge_ready & acknowledged;
+
+  // BUS STATE AND RESPONSE
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      state <= OPEN;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+      req_toggle <= 1'b0;
+    end else begin
+      unique case (state)
+        OPEN: begin
+          if (transfer && compute_in_reset) begin
+            state <= ERROR_FIRST;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (transfer) begin
+            state <= WAIT;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b0;
+          end else begin
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp <= 1'b0;
+          end
+        end
+        WAIT: begin
+          if (compute_in_reset) begin
+            state <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (link_free) begin
+            state <= PENDING;
+            req_toggle <= ~req_toggle;
+          end
+        end
+        PENDING: begin
+          if (compute_in_reset || (acknowledged && ack_error)) begin
+            state <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (acknowledged) begin
+            state <= OPEN;
+            ahb_hreadyout <= 1'b1;
+            ahb_hrdata <= ack_rdata;
+          end
+        end
+        ERROR_FIRST: begin
+          state <= OPEN;
+          ahb_hreadyout <= 1'b1;
+        end
+        default: begin
+          state <= OPEN;
+        end
+      endcase
+    end
+  end
+
+  // HELD TRANSFER
+  // These registers take no reset, because the compute half may still be sampling them when the fabric reset begins.
+  always_ff @(posedge hclk) begin
+    if (state == OPEN && transfer) begin
+      req_write <= ahb_hwrite;
+      req_addr <= ahb_haddr;
+      req_size <= ahb_hsize;
+    end
+    if (state == WAIT && link_free) begin
+      req_wdata <= ahb_hwdata;
+    end
+  end
 
 endmodule
