@@ -1,0 +1,1254 @@
+`timescale 1ns/1ps
+
+module gyor_ipu_tb;
+  import gyor_ipu_tb_pkg::*;
+
+  // CLOCKS
+  real period_ns = 0.909;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts off a whole picosecond grid of the compute clock
+  // so that the two never keep a fixed phase.
+  initial begin
+    #0.373;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // PORTS
+  logic rst_n = 1'b0;
+  logic [1:0] imp_valid = '0;
+  logic imp_last = 1'b0;
+  logic [4:0] imp_box = '0;
+  logic [127:0] imp_data = '0;
+  logic imp_credit;
+  logic home_valid = 1'b0;
+  logic [38:0] home_data = '0;
+  logic home_ready;
+  logic pair_valid;
+  logic [63:0] pair_data;
+  logic pair_credit = 1'b0;
+  logic hresetn = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = TRANS_IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // The block is the only slave, so its hreadyout closes the bus.
+  assign ahb_hready = ahb_hreadyout;
+
+  gyor_ipu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .imp_valid(imp_valid),
+    .imp_last(imp_last),
+    .imp_box(imp_box),
+    .imp_data(imp_data),
+    .imp_credit(imp_credit),
+    .home_valid(home_valid),
+    .home_data(home_data),
+    .home_ready(home_ready),
+    .pair_valid(pair_valid),
+    .pair_data(pair_data),
+    .pair_credit(pair_credit),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  int monitor_violations;
+  int monitor_accesses;
+  int monitor_errors;
+
+  gyor_ipu_ahb_monitor monitor (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(ahb_hsel),
+    .htrans(ahb_htrans),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .violations(monitor_violations),
+    .accesses(monitor_accesses),
+    .errors(monitor_errors)
+  );
+
+  // VERDICT
+  string test_name = "workload";
+  int failures = 0;
+
+  task automatic fail(string reason);
+    if (failures == 0)
+      $display("BENCH FAIL %s", reason);
+    failures++;
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic note(string text);
+    $display("[%0t] %s: %s", $time, test_name, text);
+  endtask
+
+  always @(monitor_violations)
+    if (monitor_violations != 0)
+      fail($sformatf("AHB-Lite protocol monitor, %0d violations (first above)", monitor_violations));
+
+  real watchdog_us = 400.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0.1f us", watchdog_us));
+  end
+
+  // CYCLE COUNTS
+  longint cycle = 0;
+  int rise_edges = 0;                   // clk edges since rst_n rose
+  int fall_edges = 0;                   // clk edges since rst_n fell
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n) begin
+      rise_edges <= rise_edges + 1;
+      fall_edges <= 0;
+    end else begin
+      fall_edges <= fall_edges + 1;
+      rise_edges <= 0;
+    end
+  end
+
+  // RESET DRIVERS
+  // Tests change these on a rising edge. rst_n follows on the next falling
+  // edge, where the link partners also act, so both take effect together.
+  logic compute_request_n = 1'b0;
+  logic partner_run = 1'b0;             // link partners out of reset
+
+  always @(negedge clk)
+    rst_n <= compute_request_n;
+
+  logic in_compute_reset;
+  assign in_compute_reset = !rst_n && fall_edges >= 4;
+
+  // AHB-LITE MASTER
+  typedef struct {
+    int id;
+    logic sel;
+    logic [1:0] trans;
+    logic write;
+    logic [11:0] addr;
+    logic [2:0] size;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t ahb_queue[$];
+  int ahb_next_id = 1;
+  int ahb_resp[int];
+  logic [31:0] ahb_rdata[int];
+  int ahb_performed = 0;                // NONSEQ and SEQ transfers that ended, since the last fabric reset
+  logic fabric_hold = 1'b1;             // tests hold hresetn low with this
+
+  request_t address_request;
+  logic address_busy = 1'b0;
+  request_t data_request;
+  logic data_busy = 1'b0;
+  int data_waits = 0;
+  logic bus_ready_before = 1'b1;
+
+  task automatic finish_request(int id, int resp, logic [31:0] rdata);
+    ahb_resp[id] = resp;
+    ahb_rdata[id] = rdata;
+  endtask
+
+  always @(negedge hclk) begin
+    if (fabric_hold) begin
+      hresetn <= 1'b0;
+      if (address_busy)
+        finish_request(address_request.id, RESP_ABANDONED, '0);
+      if (data_busy)
+        finish_request(data_request.id, RESP_ABANDONED, '0);
+      address_busy = 1'b0;
+      data_busy = 1'b0;
+      bus_ready_before = 1'b1;
+      ahb_performed = 0;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= TRANS_IDLE;
+      ahb_hwrite <= 1'b0;
+    end else begin
+      hresetn <= 1'b1;
+
+      // ADDRESS PHASE ACCEPTED AT THE LAST EDGE
+      if (bus_ready_before) begin
+        data_busy = address_busy;
+        data_request = address_request;
+        data_waits = 0;
+        address_busy = ahb_queue.size() != 0;
+        if (address_busy) begin
+          address_request = ahb_queue.pop_front();
+          ahb_hsel <= address_request.sel;
+          ahb_htrans <= address_request.trans;
+          ahb_hwrite <= address_request.write;
+          ahb_haddr <= address_request.addr;
+          ahb_hsize <= address_request.size;
+        end else begin
+          ahb_hsel <= 1'b0;
+          ahb_htrans <= TRANS_IDLE;
+          ahb_hwrite <= 1'b0;
+        end
+        if (data_busy && data_request.write)
+          ahb_hwdata <= data_request.wdata;
+      end
+
+      // DATA PHASE ENDING AT THE NEXT EDGE
+      if (data_busy) begin
+        if (ahb_hreadyout === 1'b1) begin
+          finish_request(data_request.id, ahb_hresp === 1'b1 ? RESP_ERROR : RESP_OKAY, ahb_hrdata);
+          if (data_request.sel && data_request.trans[1])
+            ahb_performed++;
+          data_busy = 1'b0;
+        end else begin
+          data_waits++;
+        end
+      end
+
+      bus_ready_before = ahb_hreadyout === 1'b1;
+    end
+  end
+
+  function automatic int ahb_push(logic write, logic [11:0] addr, logic [31:0] wdata = '0,
+                                  logic [2:0] size = 3'd2, logic [1:0] trans = TRANS_NONSEQ,
+                                  logic sel = 1'b1);
+    request_t request;
+    request.id = ahb_next_id++;
+    request.sel = sel;
+    request.trans = trans;
+    request.write = write;
+    request.addr = addr;
+    request.size = size;
+    request.wdata = wdata;
+    ahb_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic ahb_wait(int id, output int resp, output logic [31:0] rdata);
+    int cycles = 0;
+    while (!ahb_resp.exists(id)) begin
+      @(posedge hclk);
+      cycles++;
+      if (cycles > 4000)
+        fail($sformatf("AHB access %0d never ended", id));
+    end
+    resp = ahb_resp[id];
+    rdata = ahb_rdata[id];
+    ahb_resp.delete(id);
+    ahb_rdata.delete(id);
+  endtask
+
+  function automatic string resp_name(int resp);
+    case (resp)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default: return "abandoned";
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, int expected = RESP_OKAY,
+                           logic [2:0] size = 3'd2);
+    int resp;
+    logic [31:0] rdata;
+    ahb_wait(ahb_push(1'b1, addr, data, size), resp, rdata);
+    if (resp != expected)
+      fail($sformatf("write 0x%03h = 0x%08h (hsize %0d): expected %s, got %s",
+                     addr, data, size, resp_name(expected), resp_name(resp)));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input int expected = RESP_OKAY,
+                          input logic [2:0] size = 3'd2);
+    int resp;
+    ahb_wait(ahb_push(1'b0, addr, '0, size), resp, data);
+    if (resp != expected)
+      fail($sformatf("read 0x%03h (hsize %0d): expected %s, got %s",
+                     addr, size, resp_name(expected), resp_name(resp)));
+    if (resp == RESP_OKAY && $isunknown(data))
+      fail($sformatf("read 0x%03h returned unknown bits 0x%08h", addr, data));
+  endtask
+
+  task automatic reg_check(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = '1,
+                           string what = "");
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s register 0x%03h: expected 0x%08h, got 0x%08h (mask 0x%08h) at cycle %0d",
+                     what, addr, expected & mask, data & mask, mask, cycle));
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // IMPORT LINK SENDER
+  beat_t beat_queue[$];
+  int import_credits = 0;               // credits held by the sender
+  int import_gap_pct = 0;
+  int beats_sent = 0;
+  longint first_beat_cycle = -1;
+
+  always @(negedge clk) begin
+    logic send;
+    if (!partner_run) begin
+      import_credits = 0;
+      send = 1'b0;
+    end else begin
+      if (imp_credit === 1'b1)
+        import_credits++;
+      if (import_credits > 4)
+        fail($sformatf("sender holds %0d import credits at cycle %0d, more than the four-beat buffer",
+                       import_credits, cycle));
+      send = import_credits > 0 && beat_queue.size() != 0 &&
+             (import_gap_pct == 0 || $urandom_range(99) >= import_gap_pct);
+    end
+    if (send) begin
+      beat_t beat;
+      beat = beat_queue.pop_front();
+      imp_valid <= beat.valid;
+      imp_last <= beat.last;
+      imp_box <= beat.box;
+      imp_data <= beat.data;
+      import_credits--;
+      beats_sent++;
+      if (first_beat_cycle < 0)
+        first_beat_cycle = cycle;
+    end else begin
+      imp_valid <= 2'b00;
+      imp_last <= 1'b0;
+    end
+  end
+
+  // HOME LOADER
+  logic [38:0] home_queue[$];
+  int home_gap_pct = 0;
+  int homes_taken = 0;
+  int home_target = 0;                  // HOME_COUNT of the open timestep
+  logic home_window = 1'b0;             // START has been sent
+  logic home_ready_seen = 1'b0;
+
+  always @(negedge clk) begin
+    logic offer;
+    if (home_ready === 1'b1) begin
+      if (!home_window)
+        fail($sformatf("home_ready high at cycle %0d with no timestep opened", cycle));
+      else if (homes_taken >= home_target)
+        fail($sformatf("home_ready high at cycle %0d after all %0d home atoms were taken",
+                       cycle, home_target));
+      home_ready_seen = 1'b1;
+    end else if (home_ready_seen && home_window && homes_taken < home_target && rst_n) begin
+      fail($sformatf("home_ready fell at cycle %0d after %0d of %0d home atoms", cycle,
+                     homes_taken, home_target));
+    end
+    offer = partner_run && home_queue.size() != 0 &&
+            (home_gap_pct == 0 || $urandom_range(99) >= home_gap_pct);
+    home_valid <= offer;
+    home_data <= offer ? home_queue[0] : '0;
+    if (offer && home_ready === 1'b1) begin
+      void'(home_queue.pop_front());
+      homes_taken++;
+    end
+  end
+
+  // PAIR RECEIVER
+  logic [63:0] expected_words[$];
+  int credit_limit = 255;               // credits the receiver may have outstanding
+  logic credit_allow = 1'b1;            // tests withhold credits with this
+  int credits_given = 0;
+  int words_received = 0;
+  int word_index = 0;                   // words of the open timestep
+  logic last_word_seen = 1'b0;
+  longint last_word_cycle = 0;
+  logic [63:0] held_word = '0;
+  logic pair_checks = 1'b0;             // pair_data is defined once reset has acted
+
+  always @(negedge clk) begin
+    logic give;
+    if (!partner_run) begin
+      credits_given = 0;
+      words_received = 0;
+      give = 1'b0;
+    end else begin
+      if (pair_valid === 1'b1) begin
+        if (words_received >= credits_given)
+          fail($sformatf("pair word at cycle %0d without a credit (%0d credits given, %0d words taken)",
+                         cycle, credits_given, words_received));
+        words_received++;
+        if (expected_words.size() == 0)
+          fail($sformatf("unexpected pair word %0d at cycle %0d: 0x%016h", word_index, cycle, pair_data));
+        else if (pair_data !== expected_words[0])
+          fail($sformatf("pair word %0d at cycle %0d: expected 0x%016h, got 0x%016h",
+                         word_index, cycle, expected_words[0], pair_data));
+        void'(expected_words.pop_front());
+        word_index++;
+        held_word = pair_data;
+        if (pair_data[63]) begin
+          last_word_seen = 1'b1;
+          last_word_cycle = cycle;
+        end
+      end else if (pair_checks && rst_n && pair_data !== held_word) begin
+        fail($sformatf("pair_data changed to 0x%016h at cycle %0d while pair_valid was low",
+                       pair_data, cycle));
+      end
+      give = credit_allow && rise_edges >= 8 && credits_given - words_received < credit_limit;
+    end
+    pair_credit <= give;
+    if (give)
+      credits_given++;
+  end
+
+  // RESET RULES
+  always @(negedge clk) begin
+    if (!partner_run && rst_n && (imp_credit === 1'b1 || pair_valid === 1'b1))
+      fail($sformatf("imp_credit %b pair_valid %b at cycle %0d while the link partners are in reset",
+                     imp_credit, pair_valid, cycle));
+    if (in_compute_reset) begin
+      if (imp_credit !== 1'b0 || home_ready !== 1'b0 || pair_valid !== 1'b0)
+        fail($sformatf("compute reset at cycle %0d: imp_credit %b home_ready %b pair_valid %b",
+                       cycle, imp_credit, home_ready, pair_valid));
+      held_word = '0;
+      pair_checks = 1'b1;
+    end else if (rst_n && rise_edges < 8 && imp_credit !== 1'b0) begin
+      fail($sformatf("imp_credit %b %0d cycles after rst_n rose", imp_credit, rise_edges));
+    end
+    if (rst_n && rise_edges >= 4 && $isunknown({imp_credit, home_ready, pair_valid, ahb_hreadyout}))
+      fail($sformatf("unknown control output at cycle %0d: imp_credit %b home_ready %b pair_valid %b hreadyout %b",
+                     cycle, imp_credit, home_ready, pair_valid, ahb_hreadyout));
+  end
+
+  // VECTORS
+  localparam int VECTOR_LINES = 8192;
+  logic [LINE_BITS-1:0] vectors [0:VECTOR_LINES-1];
+  int vector_rows = 0;
+  int case_start[$];
+  string case_name[$];
+  int rows = 0;                         // from the ID register
+
+  function automatic string line_text(logic [87:0] packed_name);
+    string text = "";
+    for (int i = 10; i >= 0; i--)
+      if (packed_name[i*8 +: 8] != 8'h00)
+        text = {text, $sformatf("%c", packed_name[i*8 +: 8])};
+    return text;
+  endfunction
+
+  task automatic load_vectors();
+    string path;
+    logic [7:0] tag;
+    path = {"tests/cases/", test_name, ".hex"};
+    for (int i = 0; i < VECTOR_LINES; i++)
+      vectors[i] = '0;
+    $readmemh(path, vectors);
+    if (vectors[0][159:152] !== TAG_HEAD)
+      fail($sformatf("%s did not load (first line 0x%040h)", path, vectors[0]));
+    vector_rows = vectors[0][31:0];
+    for (int i = 1; i < VECTOR_LINES; i++) begin
+      tag = vectors[i][159:152];
+      if (tag === TAG_CASE) begin
+        case_start.push_back(i);
+        case_name.push_back(line_text(vectors[i][151:64]));
+      end else if (tag === TAG_EOF) begin
+        if (case_start.size() != vectors[0][63:32])
+          fail($sformatf("%s holds %0d cases, its head says %0d", path, case_start.size(), vectors[0][63:32]));
+        note($sformatf("%0d cases from %s, made for ROWS %0d", case_start.size(), path, vector_rows));
+        return;
+      end else if (tag === 8'h00 || $isunknown(tag)) begin
+        fail($sformatf("%s: bad line %0d (0x%040h)", path, i, vectors[i]));
+      end
+    end
+    fail($sformatf("%s has no end line", path));
+  endtask
+
+  // CASE CONTENTS
+  string step_name;
+  logic [11:0] config_addr[$];
+  logic [31:0] config_value[$];
+  beat_t case_beats[$];
+  logic [38:0] case_homes[$];
+  logic [63:0] case_words[$];
+  check_t case_checks[$];
+  int case_home_count;
+
+  task automatic load_case(int index);
+    logic [LINE_BITS-1:0] line;
+    int i;
+    if (index >= case_start.size())
+      fail($sformatf("case %0d not in the vectors", index));
+    step_name = case_name[index];
+    config_addr.delete();
+    config_value.delete();
+    case_beats.delete();
+    case_homes.delete();
+    case_words.delete();
+    case_checks.delete();
+    case_home_count = 0;
+    i = case_start[index] + 1;
+    forever begin
+      line = vectors[i];
+      case (line[159:152])
+        TAG_CONFIG: begin
+          config_addr.push_back(line[43:32]);
+          config_value.push_back(line[31:0]);
+          if (line[43:32] == REG_HOME_COUNT)
+            case_home_count = line[9:0];
+        end
+        TAG_BEAT: case_beats.push_back(line[135:0]);
+        TAG_HOME: case_homes.push_back(line[38:0]);
+        TAG_WORD: case_words.push_back(line[63:0]);
+        TAG_CHECK: begin
+          check_t check;
+          check.addr = line[75:64];
+          check.mask = line[63:32];
+          check.value = line[31:0];
+          case_checks.push_back(check);
+        end
+        TAG_END: return;
+        default: fail($sformatf("case %s: bad line %0d (0x%040h)", step_name, i, line));
+      endcase
+      i++;
+    end
+  endtask
+
+  // CONFIGURATION
+  // The shadow holds what the bench last wrote since the compute reset, so
+  // only changed registers are written between timesteps.
+  logic [31:0] shadow[logic [11:0]];
+
+  function automatic logic [31:0] shadow_value(logic [11:0] addr);
+    return shadow.exists(addr) ? shadow[addr] : 32'h0;
+  endfunction
+
+  task automatic configure();
+    for (int i = 0; i < config_addr.size(); i++)
+      if (shadow_value(config_addr[i]) != config_value[i]) begin
+        reg_write(config_addr[i], config_value[i]);
+        shadow[config_addr[i]] = config_value[i];
+      end
+  endtask
+
+  // TIMESTEPS
+  task automatic open_step();
+    home_window = 1'b1;
+    home_ready_seen = 1'b0;
+    homes_taken = 0;
+    home_target = case_home_count;
+    last_word_seen = 1'b0;
+    word_index = 0;
+    first_beat_cycle = -1;
+    foreach (case_words[i])
+      expected_words.push_back(case_words[i]);
+  endtask
+
+  task automatic start_step();
+    open_step();
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic send_step_traffic(int beats_from = 0);
+    for (int i = beats_from; i < case_beats.size(); i++)
+      beat_queue.push_back(case_beats[i]);
+    foreach (case_homes[i])
+      home_queue.push_back(case_homes[i]);
+  endtask
+
+  task automatic wait_last_word(int limit = 200000);
+    int cycles = 0;
+    while (!last_word_seen) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > limit)
+        fail($sformatf("case %s: no last pair word after %0d cycles (%0d of %0d words, %0d of %0d beats sent, %0d of %0d homes taken)",
+                       step_name, limit, word_index, case_words.size(), beats_sent, case_beats.size(),
+                       homes_taken, case_home_count));
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int polls = 0; polls < 200; polls++) begin
+      reg_read(REG_STATUS, status);
+      if (status[1:0] == 2'd0 && status[4])
+        return;
+    end
+    fail($sformatf("case %s: STATUS 0x%08h, never back to idle with DONE", step_name, status));
+  endtask
+
+  task automatic check_step();
+    wait_idle();
+    if (expected_words.size() != 0)
+      fail($sformatf("case %s: %0d pair words missing", step_name, expected_words.size()));
+    foreach (case_checks[i])
+      reg_check(case_checks[i].addr, case_checks[i].value, case_checks[i].mask, {"case ", step_name});
+    clk_cycles(16);
+    if (beat_queue.size() == 0 && import_credits != 4)
+      fail($sformatf("case %s: sender holds %0d import credits after the import, not 4", step_name, import_credits));
+    if (home_queue.size() != 0)
+      fail($sformatf("case %s: %0d home atoms not taken", step_name, home_queue.size()));
+    if (homes_taken != case_home_count)
+      fail($sformatf("case %s: %0d home atoms taken, HOME_COUNT %0d", step_name, homes_taken, case_home_count));
+    home_window = 1'b0;
+    note($sformatf("case %s exact: %0d words, %0d checks", step_name, word_index, case_checks.size()));
+  endtask
+
+  task automatic run_step(int index);
+    load_case(index);
+    configure();
+    start_step();
+    send_step_traffic();
+    wait_last_word();
+    check_step();
+  endtask
+
+  task automatic run_all_steps();
+    for (int i = 0; i < case_start.size(); i++)
+      run_step(i);
+  endtask
+
+  // RESETS
+  task automatic drop_traffic();
+    beat_queue.delete();
+    home_queue.delete();
+    expected_words.delete();
+    home_window = 1'b0;
+    home_ready_seen = 1'b0;
+    last_word_seen = 1'b0;
+  endtask
+
+  task automatic compute_reset_assert();
+    @(posedge clk);
+    compute_request_n = 1'b0;
+    partner_run = 1'b0;
+    drop_traffic();
+    shadow.delete();
+  endtask
+
+  // partner_offset gives the cycles by which the link partners leave reset
+  // after the block's rst_n rises. Returns as rst_n rises.
+  task automatic compute_reset_release(int partner_offset = 0);
+    if (partner_offset < 0) begin
+      partner_run = 1'b1;
+      repeat (-partner_offset) @(posedge clk);
+    end
+    compute_request_n = 1'b1;
+    if (partner_offset == 0)
+      partner_run = 1'b1;
+    if (partner_offset > 0)
+      fork
+        begin
+          repeat (partner_offset) @(posedge clk);
+          partner_run = 1'b1;
+        end
+      join_none
+    @(posedge rst_n);
+  endtask
+
+  task automatic compute_reset(int low_cycles = 16, int partner_offset = 0);
+    compute_reset_assert();
+    repeat (low_cycles) @(posedge clk);
+    compute_reset_release(partner_offset);
+  endtask
+
+  task automatic fabric_reset(int low_cycles = 3);
+    @(posedge hclk);
+    fabric_hold = 1'b1;
+    repeat (low_cycles) @(posedge hclk);
+    fabric_hold = 1'b0;
+  endtask
+
+  task automatic wait_credits_home();
+    for (int i = 0; i < 64; i++) begin
+      if (import_credits == 4)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("sender holds %0d import credits, not 4, with the link idle", import_credits));
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
+    reg_read(REG_ID, id);
+    if (id[31:8] !== ID_TAG)
+      fail($sformatf("ID register 0x%08h, expected 0x%06h in 31:8", id, ID_TAG));
+    rows = id[7:0];
+    if (rows < 7 || rows > 12)
+      fail($sformatf("ID register gives ROWS %0d, outside 7 to 12", rows));
+    if (vector_rows != rows)
+      fail($sformatf("vectors made for ROWS %0d, ID gives %0d: run tests/cases/make_cases.py --rows %0d",
+                     vector_rows, rows, rows));
+  endtask
+
+  task automatic power_up();
+    fabric_hold = 1'b1;
+    compute_reset(16, 0);
+    fabric_hold = 1'b0;
+    hclk_cycles(2);
+    check_id();
+    wait_credits_home();
+  endtask
+
+  // HELPERS FOR THE TESTS
+  task automatic config_write(logic [11:0] addr, logic [31:0] data);
+    reg_write(addr, data);
+    shadow[addr] = data;
+  endtask
+
+  task automatic expect_response(int id, int expected, string what);
+    int resp;
+    logic [31:0] rdata;
+    ahb_wait(id, resp, rdata);
+    if (resp != expected)
+      fail($sformatf("%s: expected %s, got %s", what, resp_name(expected), resp_name(resp)));
+  endtask
+
+  task automatic expect_read(int id, logic [31:0] expected, string what);
+    int resp;
+    logic [31:0] rdata;
+    ahb_wait(id, resp, rdata);
+    if (resp != RESP_OKAY || rdata !== expected)
+      fail($sformatf("%s: expected OKAY 0x%08h, got %s 0x%08h", what, expected, resp_name(resp), rdata));
+  endtask
+
+  // Reads of ID until the count of ended accesses has the given parity.
+  task automatic access_parity(int parity);
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    if (ahb_performed % 2 != parity)
+      reg_read(REG_ID, data);
+  endtask
+
+  task automatic wait_sweep();
+    int cycles = 0;
+    while (homes_taken < case_home_count || beat_queue.size() != 0 || import_credits != 4) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > 50000)
+        fail($sformatf("case %s: load never finished", step_name));
+    end
+    clk_cycles(24);
+    if (last_word_seen)
+      fail($sformatf("case %s is too short to reset in its sweep", step_name));
+  endtask
+
+  // Waits until an access is in its data phase with a wait state inserted.
+  task automatic wait_data_phase(int id);
+    int cycles = 0;
+    while (!(data_busy && data_request.id == id && data_waits >= 1)) begin
+      @(posedge hclk);
+      cycles++;
+      if (ahb_resp.exists(id) || cycles > 1000)
+        fail($sformatf("access %0d ended value a wait state", id));
+    end
+  endtask
+
+  task automatic check_cleared(string what);
+    reg_check(REG_STATUS, 32'h0, 32'h07FF_001F, what);
+    reg_check(REG_ERRORS, 32'h0, '1, what);
+    reg_check(REG_NODE_ID, 32'h0, '1, what);
+    reg_check(REG_HOME_COUNT, 32'h0, '1, what);
+    reg_check(REG_TESTS_ISSUED, 32'h0, '1, what);
+    reg_check(REG_PAIRS_OUT, 32'h0, '1, what);
+    for (int box = 0; box < 32; box += 5) begin
+      reg_check(REG_BOX_CFG + 12'(16 * box), 32'h0, '1, what);
+      reg_check(REG_BOX_FILL + 12'(16 * box), 32'h0, '1, what);
+    end
+  endtask
+
+  task automatic check_shadow(string what);
+    reg_check(REG_CUTOFF, shadow_value(REG_CUTOFF), '1, what);
+    reg_check(REG_NODE_ID, shadow_value(REG_NODE_ID), '1, what);
+    reg_check(REG_HOME_COUNT, shadow_value(REG_HOME_COUNT), '1, what);
+    for (int box = 0; box < 32; box += 3)
+      reg_check(REG_BOX_CFG + 12'(16 * box), shadow_value(REG_BOX_CFG + 12'(16 * box)), '1, what);
+  endtask
+
+  // A first-cycle access after a release: a write that reads back once.
+  task automatic first_cycle_write(logic [11:0] addr, logic [31:0] data, string what);
+    int write_id;
+    int read_id;
+    write_id = ahb_push(1'b1, addr, data);
+    read_id = ahb_push(1'b0, addr);
+    expect_response(write_id, RESP_OKAY, {what, ", write in the first cycle"});
+    expect_read(read_id, data, {what, ", read back"});
+    shadow[addr] = data;
+  endtask
+
+  task automatic report_throughput(bit figures);
+    logic [31:0] tests;
+    logic [31:0] sweep_cycles;
+    longint span;
+    real per_cycle;
+    span = last_word_cycle - first_beat_cycle;
+    reg_read(REG_TESTS_ISSUED, tests);
+    reg_read(REG_SWEEP_CYCLES, sweep_cycles);
+    per_cycle = real'(tests) / real'(span);
+    note($sformatf("%0d tests over %0d cycles from the first beat to the last word, sweep %0d cycles",
+                   tests, span, sweep_cycles));
+    if (figures) begin
+      $display("FIGURE tests_per_cycle %0.2f", per_cycle);
+      $display("FIGURE issue_pct %0.1f", 100.0 * per_cycle / real'(4 * rows));
+      $display("FIGURE cycles %0d", span);
+    end else begin
+      note($sformatf("tests per cycle %0.2f, %0.1f%% of the peak", per_cycle,
+                     100.0 * per_cycle / real'(4 * rows)));
+    end
+  endtask
+
+  // TESTS
+  task automatic test_throughput(bit figures);
+    power_up();
+    load_case(0);
+    configure();
+    start_step();
+    send_step_traffic();
+    wait_last_word();
+    check_step();
+    report_throughput(figures);
+  endtask
+
+  task automatic test_steps();
+    power_up();
+    run_all_steps();
+  endtask
+
+  // Case 0 makes many hits. Case 1 runs with a receiver of one credit.
+  task automatic test_credits();
+    power_up();
+    load_case(0);
+    configure();
+    import_gap_pct = 20;
+    home_gap_pct = 35;
+    credit_allow = 1'b0;
+    start_step();
+    send_step_traffic();
+    fork
+      begin
+        while (!last_word_seen) begin
+          credit_allow = 1'b0;
+          clk_cycles($urandom_range(1500, 300));
+          credit_allow = 1'b1;
+          clk_cycles($urandom_range(48, 1));
+        end
+        credit_allow = 1'b1;
+      end
+    join_none
+    wait_last_word();
+    check_step();
+    import_gap_pct = 0;
+    home_gap_pct = 0;
+    credit_limit = 1;
+    run_step(1);
+    credit_limit = 255;
+  endtask
+
+  // Case 0 is short, case 1 has a long sweep.
+  task automatic test_reset_compute();
+    int write_id;
+    int read_id;
+    logic [31:0] data;
+    power_up();
+
+    // IN THE IMPORT
+    load_case(1);
+    configure();
+    import_gap_pct = 85;
+    start_step();
+    send_step_traffic();
+    begin
+      int sent_before = beats_sent;
+      while (beats_sent < sent_before + 6)
+        @(posedge clk);
+    end
+    compute_reset_assert();
+    clk_cycles(8);
+    write_id = ahb_push(1'b1, REG_CUTOFF, 32'h123);
+    read_id = ahb_push(1'b0, REG_ID);
+    expect_response(write_id, RESP_ERROR, "write in compute reset");
+    expect_response(read_id, RESP_ERROR, "read in compute reset");
+    reg_write(REG_HOME_COUNT, 32'h8, RESP_ERROR);
+    clk_cycles(4);
+    import_gap_pct = 0;
+    compute_reset_release(0);
+    @(posedge hclk);
+    first_cycle_write(REG_CUTOFF, 32'h155, "after a compute reset in the import");
+    check_cleared("after a compute reset in the import");
+    wait_credits_home();
+
+    // IN THE SWEEP
+    load_case(1);
+    configure();
+    credit_limit = 2;
+    start_step();
+    send_step_traffic();
+    wait_sweep();
+    compute_reset(20, 0);
+    credit_limit = 255;
+    @(posedge hclk);
+    first_cycle_write(REG_NODE_ID, 32'h5A, "after a compute reset in the sweep");
+    check_cleared("after a compute reset in the sweep");
+    wait_credits_home();
+
+    // AFTER ODD AND EVEN ACCESS COUNTS
+    for (int parity = 0; parity < 2; parity++) begin
+      access_parity(parity);
+      config_write(REG_CUTOFF, 32'h2AB);
+      compute_reset(12, 0);
+      reg_check(REG_CUTOFF, 32'h0, '1, $sformatf("CUTOFF after a compute reset, parity %0d", parity));
+
+      load_case(0);
+      configure();
+      access_parity(parity);
+      open_step();
+      reg_write(REG_CTRL, 32'h1);
+      compute_reset(12, 0);
+      clk_cycles(100);
+      reg_check(REG_STATUS, 32'h0, 32'h0000_001F, $sformatf("STATUS after START then a compute reset, parity %0d", parity));
+    end
+
+    // WITH AN ACCESS WAITING
+    config_write(REG_CUTOFF, 32'h0F0);
+    write_id = ahb_push(1'b1, REG_CUTOFF, 32'h321);
+    wait_data_phase(write_id);
+    compute_reset_assert();
+    begin
+      int resp;
+      ahb_wait(write_id, resp, data);
+      note($sformatf("access waiting at the compute reset ended %s", resp_name(resp)));
+      if (resp == RESP_ABANDONED)
+        fail("access waiting at the compute reset never ended");
+    end
+    clk_cycles(12);
+    compute_reset_release(0);
+    reg_check(REG_CUTOFF, 32'h0, '1, "CUTOFF after a compute reset with a write waiting");
+
+    // PARTNERS RELEASED APART FROM THE BLOCK
+    for (int offset = -1; offset <= 2; offset++) begin
+      compute_reset(16, offset);
+      wait_credits_home();
+      credit_limit = 1;
+      run_step(0);
+      credit_limit = 255;
+      note($sformatf("partners released %0d cycles after the block: credits conserved", offset));
+    end
+  endtask
+
+  // Case 0 is short, case 1 has a long sweep, case 2 has no home atoms and
+  // only an imp_last beat.
+  task automatic test_reset_fabric();
+    int id;
+    int resp;
+    logic [31:0] data;
+    power_up();
+
+    // IN THE SWEEP
+    for (int parity = 0; parity < 2; parity++) begin
+      load_case(1);
+      configure();
+      start_step();
+      send_step_traffic();
+      wait_sweep();
+      access_parity(parity);
+      fabric_reset(3);
+      id = ahb_push(1'b0, REG_ID);
+      expect_read(id, {ID_TAG, 8'(rows)}, "ID read in the first cycle after a fabric reset");
+      wait_last_word();
+      check_step();
+      check_shadow($sformatf("after a fabric reset in the sweep, parity %0d", parity));
+    end
+
+    // START AS THE LAST ACCESS
+    for (int parity = 0; parity < 2; parity++) begin
+      load_case(2);
+      configure();
+      access_parity(1 - parity);
+      beat_queue.push_back(case_beats[0]);
+      open_step();
+      reg_write(REG_CTRL, 32'h1);
+      wait_last_word();
+      clk_cycles(40);
+      fabric_reset(2 + parity);
+      first_cycle_write(REG_CUTOFF, 32'h0AB + parity, "after a fabric reset");
+      clk_cycles(200);
+      reg_check(REG_STATUS, 32'h10, 32'h0000_001F, $sformatf("STATUS after a fabric reset, parity %0d", parity));
+      check_shadow($sformatf("after a fabric reset in idle, parity %0d", parity));
+      home_window = 1'b0;
+    end
+
+    // WITH AN ACCESS WAITING
+    load_case(2);
+    configure();
+    beat_queue.push_back(case_beats[0]);
+    open_step();
+    id = ahb_push(1'b1, REG_CTRL, 32'h1);
+    wait_data_phase(id);
+    fabric_reset(3);
+    ahb_wait(id, resp, data);
+    if (resp != RESP_ABANDONED)
+      fail("access waiting at the fabric reset was not abandoned by the bench");
+    clk_cycles(300);
+    if (!last_word_seen) begin
+      note("the waiting START was not performed");
+      reg_check(REG_STATUS, 32'h10, 32'h0000_001F, "STATUS after a waiting START was abandoned");
+      reg_write(REG_CTRL, 32'h1);
+      wait_last_word();
+    end else begin
+      note("the waiting START was performed");
+    end
+    clk_cycles(200);
+    reg_check(REG_STATUS, 32'h10, 32'h0000_001F, "STATUS after a waiting START");
+    home_window = 1'b0;
+
+    run_step(0);
+  endtask
+
+  task automatic test_reset_both();
+    int id;
+    power_up();
+
+    // FABRIC RELEASED FIRST
+    load_case(0);
+    configure();
+    start_step();
+    send_step_traffic();
+    clk_cycles(20);
+    compute_reset_assert();
+    clk_cycles(6);
+    fabric_reset(4);
+    id = ahb_push(1'b1, REG_CUTOFF, 32'h77);
+    expect_response(id, RESP_ERROR, "write in the first cycle after hresetn, rst_n still low");
+    id = ahb_push(1'b0, REG_STATUS);
+    expect_response(id, RESP_ERROR, "read with rst_n still low");
+    clk_cycles(10);
+    compute_reset_release(0);
+    @(posedge hclk);
+    first_cycle_write(REG_CUTOFF, 32'h0CD, "after rst_n released last");
+    wait_credits_home();
+
+    // COMPUTE RELEASED FIRST
+    @(posedge hclk);
+    fabric_hold = 1'b1;
+    hclk_cycles(2);
+    compute_reset_assert();
+    clk_cycles(16);
+    compute_reset_release(0);
+    clk_cycles(10);
+    @(posedge hclk);
+    fabric_hold = 1'b0;
+    first_cycle_write(REG_CUTOFF, 32'h0DC, "after hresetn released last");
+    check_cleared("after both resets");
+    wait_credits_home();
+
+    run_step(0);
+  endtask
+
+  task automatic test_ahb();
+    int ids[$];
+    int id;
+    logic [31:0] value;
+    power_up();
+
+    // IDLE AND BUSY
+    ids.push_back(ahb_push(1'b0, REG_ID, '0, 3'd2, TRANS_IDLE));
+    ids.push_back(ahb_push(1'b1, REG_CUTOFF, 32'h7FF, 3'd2, TRANS_BUSY));
+    ids.push_back(ahb_push(1'b0, REG_CUTOFF, '0, 3'd2, TRANS_IDLE));
+    foreach (ids[i])
+      expect_response(ids[i], RESP_OKAY, "IDLE or BUSY transfer");
+    ids.delete();
+    reg_check(REG_CUTOFF, 32'h0, '1, "CUTOFF after a BUSY write");
+
+    // BACK TO BACK, READ AFTER WRITE
+    ids.push_back(ahb_push(1'b1, REG_CUTOFF, 32'hABCD_E5A5));
+    ids.push_back(ahb_push(1'b0, REG_CUTOFF));
+    ids.push_back(ahb_push(1'b1, REG_NODE_ID, 32'h3C, 3'd2, TRANS_SEQ));
+    ids.push_back(ahb_push(1'b0, REG_NODE_ID, '0, 3'd2, TRANS_SEQ));
+    ids.push_back(ahb_push(1'b1, REG_HOME_COUNT, 32'd512));
+    ids.push_back(ahb_push(1'b0, REG_HOME_COUNT));
+    ids.push_back(ahb_push(1'b1, REG_BOX_CFG + 12'h070, 32'h8000_2A15));
+    ids.push_back(ahb_push(1'b0, REG_BOX_CFG + 12'h070));
+    ids.push_back(ahb_push(1'b1, REG_BOX_CFG + 12'h1F0, 32'h0000_FF3F));
+    ids.push_back(ahb_push(1'b0, REG_BOX_CFG + 12'h1F0));
+    ids.push_back(ahb_push(1'b0, REG_ID));
+    ids.push_back(ahb_push(1'b0, REG_CTRL));
+    expect_response(ids[0], RESP_OKAY, "CUTOFF write");
+    expect_read(ids[1], 32'h5A5, "CUTOFF read after write");
+    expect_response(ids[2], RESP_OKAY, "NODE_ID write");
+    expect_read(ids[3], 32'h3C, "NODE_ID read after write");
+    expect_response(ids[4], RESP_OKAY, "HOME_COUNT write of 512");
+    expect_read(ids[5], 32'd512, "HOME_COUNT read after write");
+    expect_response(ids[6], RESP_OKAY, "BOX_CFG[7] write");
+    expect_read(ids[7], 32'h8000_2A15, "BOX_CFG[7] read after write");
+    expect_response(ids[8], RESP_OKAY, "BOX_CFG[31] write");
+    expect_read(ids[9], 32'h0000_FF3F, "BOX_CFG[31] read after write");
+    expect_read(ids[10], {ID_TAG, 8'(rows)}, "ID");
+    expect_read(ids[11], 32'h0, "CTRL reads as zero");
+    ids.delete();
+    shadow[REG_CUTOFF] = 32'h5A5;
+    shadow[REG_NODE_ID] = 32'h3C;
+    shadow[REG_HOME_COUNT] = 32'd512;
+    shadow[REG_BOX_CFG + 12'h070] = 32'h8000_2A15;
+    shadow[REG_BOX_CFG + 12'h1F0] = 32'h0000_FF3F;
+    reg_write(REG_CTRL, 32'h0);
+    reg_check(REG_STATUS, 32'h0, 32'h0000_001F, "STATUS after a CTRL write of zero");
+
+    // UNMAPPED ADDRESSES
+    begin
+      logic [11:0] holes[9] = '{12'h01C, 12'h02C, 12'h030, 12'h0FC, 12'h10C, 12'h2FC, 12'h300, 12'h7F0, 12'hFFC};
+      foreach (holes[i]) begin
+        reg_read(holes[i], value, RESP_ERROR);
+        reg_write(holes[i], 32'hFFFF_FFFF, RESP_ERROR);
+      end
+    end
+
+    // SIZE AND ALIGNMENT
+    reg_write(REG_CUTOFF, 32'h111, RESP_ERROR, 3'd0);
+    reg_write(REG_CUTOFF, 32'h111, RESP_ERROR, 3'd1);
+    reg_read(REG_CUTOFF, value, RESP_ERROR, 3'd0);
+    reg_read(REG_CUTOFF, value, RESP_ERROR, 3'd1);
+    reg_write(REG_CUTOFF + 12'h1, 32'h111, RESP_ERROR);
+    reg_write(REG_CUTOFF + 12'h2, 32'h111, RESP_ERROR);
+    reg_read(REG_CUTOFF + 12'h3, value, RESP_ERROR);
+    reg_check(REG_CUTOFF, 32'h5A5, '1, "CUTOFF after refused writes");
+
+    // READ-ONLY REGISTERS
+    begin
+      logic [11:0] fixed[8] = '{REG_ID, REG_STATUS, REG_ERRORS, REG_TESTS_ISSUED, REG_SWEEP_CYCLES,
+                                REG_PAIRS_OUT, REG_BOX_FILL + 12'h030, REG_BOX_KEYS + 12'h030};
+      foreach (fixed[i])
+        reg_write(fixed[i], 32'h0000_0001, RESP_ERROR);
+    end
+    reg_check(REG_ID, {ID_TAG, 8'(rows)}, '1, "ID after a refused write");
+    reg_check(REG_STATUS, 32'h0, 32'h07FF_001F, "STATUS after a refused write");
+    reg_check(REG_BOX_FILL + 12'h030, 32'h0, '1, "BOX_FILL[3] after a refused write");
+
+    // VALUE LIMITS
+    reg_write(REG_HOME_COUNT, 32'd513, RESP_ERROR);
+    reg_write(REG_HOME_COUNT, 32'd1023, RESP_ERROR);
+    reg_check(REG_HOME_COUNT, 32'd512, '1, "HOME_COUNT after writes above 512");
+    reg_write(REG_BOX_CFG + 12'h070, 32'h8000_2A16, RESP_ERROR);
+    reg_write(REG_BOX_CFG + 12'h070, 32'h8000_2A19, RESP_ERROR);
+    reg_write(REG_BOX_CFG + 12'h070, 32'h8000_2A25, RESP_ERROR);
+    reg_check(REG_BOX_CFG + 12'h070, 32'h8000_2A15, '1, "BOX_CFG[7] after offsets of 2'b10");
+
+    // NOT SELECTED
+    void'(ahb_push(1'b1, REG_CUTOFF, 32'h222, 3'd2, TRANS_NONSEQ, 1'b0));
+    reg_check(REG_CUTOFF, 32'h5A5, '1, "CUTOFF after a write with ahb_hsel low");
+
+    // DURING A TIMESTEP
+    load_case(0);
+    configure();
+    open_step();
+    ids.push_back(ahb_push(1'b1, REG_CTRL, 32'h1));
+    ids.push_back(ahb_push(1'b1, REG_CUTOFF, 32'h0));
+    expect_response(ids[0], RESP_OKAY, "START");
+    expect_response(ids[1], RESP_ERROR, "config write right behind START");
+    ids.delete();
+    reg_write(REG_NODE_ID, 32'h01, RESP_ERROR);
+    reg_write(REG_HOME_COUNT, 32'h01, RESP_ERROR);
+    reg_write(REG_BOX_CFG, 32'h8000_0100, RESP_ERROR);
+    reg_write(REG_CTRL, 32'h1, RESP_ERROR);
+    reg_write(REG_CTRL, 32'h0, RESP_OKAY);
+    reg_check(REG_STATUS, 32'h1, 32'h0000_0013, "STATUS in the load phase");
+    send_step_traffic();
+    while (!last_word_seen && homes_taken < case_home_count)
+      @(posedge clk);
+    reg_write(REG_CUTOFF, 32'h0, RESP_ERROR);
+    reg_write(REG_CTRL, 32'h1, RESP_ERROR);
+    wait_last_word();
+    check_step();
+    check_shadow("after refused writes in a timestep");
+    config_write(REG_CUTOFF, 32'h042);
+    reg_check(REG_CUTOFF, 32'h042, '1, "CUTOFF written after the timestep");
+  endtask
+
+  // Case 1 follows case 0 with a box that sent atoms only in case 0.
+  task automatic test_two_steps();
+    int early;
+    power_up();
+    run_step(0);
+
+    load_case(1);
+    configure();
+    early = case_beats.size() < 4 ? case_beats.size() : 4;
+    for (int i = 0; i < early; i++)
+      beat_queue.push_back(case_beats[i]);
+    foreach (case_homes[i])
+      home_queue.push_back(case_homes[i]);
+    clk_cycles(300);
+    if (import_credits != 4 - early)
+      fail($sformatf("sender holds %0d credits with %0d beats waiting value START", import_credits, early));
+    if (homes_taken != 0 || home_queue.size() != case_homes.size())
+      fail("home atoms taken value START");
+    reg_check(REG_STATUS, 32'h10, 32'h0000_001F, "STATUS value the second START");
+    start_step();
+    for (int i = early; i < case_beats.size(); i++)
+      beat_queue.push_back(case_beats[i]);
+    wait_last_word();
+    check_step();
+
+    run_step(0);
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    load_vectors();
+    case (test_name)
+      "workload": test_throughput(1'b1);
+      "spatial": test_throughput(1'b0);
+      "directed", "full_shell", "errors", "limits": test_steps();
+      "credits": test_credits();
+      "reset_compute": test_reset_compute();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "ahb": test_ahb();
+      "two_steps": test_two_steps();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    clk_cycles(20);
+    if (failures == 0 && monitor_violations == 0) begin
+      note($sformatf("%0d AHB accesses, %0d of them ERROR", monitor_accesses, monitor_errors));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
