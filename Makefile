@@ -1,0 +1,39 @@
+include flow/config.mk
+
+FLOW_DIR = build/flow
+export RESULTS_DIR = $(FLOW_DIR)
+export REPORTS_DIR = $(FLOW_DIR)/reports
+export LOG_DIR = $(FLOW_DIR)/logs
+RTL_FILES = rtl/ipu_pkg.sv $(filter-out rtl/ipu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+# STAGE STAMPS
+# A stage runs again only when the content of its inputs or its command line changes, never by file dates.
+# Arguments: stage name, input files, command, output files, settings that the command reads.
+define stage
+	@mkdir -p $(FLOW_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	@stamp=$$( { cat $(2); echo "$(subst ",,$(3)) $(5)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$stamp" = "$$(cat $(FLOW_DIR)/$(1).stamp 2>/dev/null)" ] && ls $(4) >/dev/null 2>&1; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(FLOW_DIR)/$(1).stamp; \
+	    echo "$(1): running"; \
+	    $(3) || { echo "$(1): failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	    echo $$stamp > $(FLOW_DIR)/$(1).stamp; \
+	fi
+endef
+
+include tools/flow.mk
+
+.PHONY: flow picture early
+
+flow: cts picture
+
+# PICTURE
+picture: place
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# EARLY SIGN-OFF
+early: place
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_place.def

@@ -1,0 +1,49 @@
+# DESIGN
+export DESIGN_NAME = gyor_ipu
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES ?= 4
+
+# LIBRARIES
+ASAP7_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+asap7_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(ASAP7_GROUPS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group))))
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export WC_LIB_FILES = $(call asap7_libs,SS) $(MACRO_LIBS)
+export BC_LIB_FILES = $(call asap7_libs,FF) $(MACRO_LIBS)
+export TC_LIB_FILES = $(call asap7_libs,TT) $(MACRO_LIBS)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# SYNTHESIS
+# DFFHQx4 and DFFLQx4 have no scan twin; the platform's own list bars the rest.
+export CORNER = WC
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export SDC_FILE = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
+
+# FLOORPLAN
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2.16
+export INGEST_WIDTH = 18
+export SWEEP_CHANNEL = 20
+export HOME_GAP = 19.44
+export COMPACTION_WIDTH = 20
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 8
+export REPORT_CORNERS = WC
+
+# CLOCK TREE
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW = 60

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ELECTRICAL REPAIR
+# scan_en is held by case analysis in this mode, and would keep all its loads without -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# REPORTS
+estimate_parasitics -placement
+set report_name 3_place
+source [file join [file dirname [info script]] report.tcl]
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
