@@ -1,0 +1,662 @@
+Gyor-IPU specification
+======================
+
+``gyor_ipu`` is the import and pair unit of the molecular-dynamics node ASIC.
+Each node carries twelve of them, one for each slab of its home box. A unit
+receives the shell atoms that the neighbour nodes export, holds the home atoms
+of its slab, and sends out every cross-boundary pair that this node owns under
+the Manhattan rule. The pair rule, the pair order, the formats, the ports and
+the registers are given in the interface note (*Gyor-IPU interface*), and the
+signals between the units in *Unit interfaces*. This note covers how the
+design meets them, its floorplan, its budgets and how it is verified.
+
+The block is one flat ASAP7 hard macro closed at 1.1 GHz. We keep one level
+because the array and the sweep controller exchange the streamed atoms in
+every cycle, and a partition boundary between them would put the broadcast
+and the pointer loop across a port budget.
+
+Data flow
+---------
+
+Shell atoms arrive on the west edge, two records per cycle, are converted to
+our box frame and written to four shell banks. Home atoms arrive from the
+south and are written to two home banks. Once both loads are complete, the
+sweep controller streams the shell atoms east through the comparator array,
+four per cycle, while each row holds one home atom of the current group.
+Every streamed atom picks up one hit bit per row. At the east end the
+compaction turns hit bits into pairs, packs two pairs per word into the pair
+queue, and the pair output sends the words on the east edge against credits.
+Registers are reached over AHB-Lite on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Cells (estimate)
+   * - Ingest
+     - ``ipu_ingest``
+     - input buffer and credits, frame conversion, box checks, slot
+       allocation, fill fields
+     - 2,500
+   * - Shell store
+     - ``ipu_shell_store``
+     - four shell banks, write and read port sharing
+     - 500
+   * - Home store
+     - ``ipu_home_store``
+     - home load port, two home banks, preload of the next group
+     - 1,500
+   * - Sweep controller
+     - ``ipu_sweep``, ``ipu_visit_planner``, ``ipu_box_distance``
+     - visit planning, pointer loop, squash, hit credits
+     - 3,000
+   * - Comparator array
+     - ``ipu_array``, ``ipu_row``, ``ipu_cell``
+     - ROWS rows of four cells, stream registers, hit vectors
+     - 35,000
+   * - Compaction
+     - ``ipu_compact``, ``ipu_hit_fifo``
+     - hit FIFO, pair extraction, word packing
+     - 3,500
+   * - Pair output
+     - ``ipu_pair_out``
+     - pair queue read, output credits
+     - 500
+   * - Registers
+     - ``ipu_ahb_slave``, ``ipu_reg_bridge``, ``ipu_regs``
+     - AHB-Lite slave on ``hclk``, toggle bridge, register file and
+       source-box table
+     - 3,500
+   * - Wrappers
+     - ``ipu_sram_256x64``, ``ipu_rf_128x64``, ``ipu_clock_gate``,
+       ``ipu_sync``, ``ipu_reset_sync``
+     - macros, clock gates, synchronizers
+     - small
+
+ROWS sets the size. It is 8 by default and is chosen from 7 to 12 after the
+first synthesis, to bring the block nearest 50,000 cells. Six rows are
+excluded because their peak of 24 tests per cycle leaves no margin over the
+throughput goal.
+
+Ingest and home load
+--------------------
+
+The ingest keeps a four-beat input buffer and takes beats from it only while
+a timestep is importing. Each taken beat goes through the box checks in the
+order given in the interface note, and its valid records are written to
+consecutive slots, so the two records of a beat always land in different
+banks. Boxes are packed at atom granularity: slot ``m`` is in bank
+``m mod 4`` at word ``m / 4``. The ingest captures BASE, COUNT, FIRST_KEY,
+LAST_KEY and ORDER of the box that is being received and writes them into the
+source-box table.
+
+We hold these rules in the design:
+
+- The box history (which boxes have started, and which box is being
+  received) is changed only by a beat that passes the enable and repeat
+  checks and has at least one valid record. A beat of a disabled box, a
+  dropped beat of a repeated box, and a beat that only carries ``imp_last``
+  leave it alone, so a stray beat does not cut off the box in progress.
+- A record that finds all 1,024 slots used is dropped before any other check.
+  It is not counted, does not change the fill fields, and does not take part
+  in the key order check. SHELL_OVERFLOW is set. The buffer still returns a
+  credit for the beat, and ``imp_last`` still ends the import when it comes
+  on a beat whose records are all dropped.
+- The home load count is cleared by START. ``home_ready`` is high from START
+  until HOME_COUNT atoms are taken, and never in idle or reset. Import beats
+  that arrive before START wait in the input buffer with their credits held.
+
+Home atom ``i`` is written to home bank ``i mod 2`` at word ``i / 2``, so the
+home store reads two atoms per cycle when it preloads a group.
+
+Pipeline and the pointer loop
+-----------------------------
+
+One read returns four consecutive slots of one box. For a box whose first
+slot is ``S``, bank ``k`` reads word ``w + 1`` when ``k`` is below the start
+lane ``S mod 4`` and word ``w`` otherwise, and the four outputs are rotated by
+the start lane ahead of the key registers. The rotation is in the read path,
+outside the pointer loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - ``read_addr`` and its visit number drive the address pins of the banks
+   * - 1
+     - read
+     - the banks capture the address. Data is valid about 0.22 ns later
+   * - 2
+     - key
+     - the rotated atoms are registered. Their keys are compared with the
+       limit of their visit, the first failing lane is picked, and the next
+       address or the next visit's base is selected
+   * - 3
+     - redirect
+     - ``read_addr`` holds the redirected address. Lane masks are applied
+       and the atoms enter row 0
+   * - 3 + r
+     - row r
+     - row ``r`` registers the atoms, runs its cells and forwards the atoms
+       east
+
+The loop from the key registers through the compare, the pick and the select
+to ``read_addr`` closes in one cycle with no timing exception. A read is
+therefore redirected exactly three cycles after it was issued.
+
+Visits
+~~~~~~
+
+A visit is the sweep of one box for one group. Every read carries a 2-bit
+visit number that advances at every box change, group changes included.
+Squash, redirect and the lookup of limits go by visit number, never by box
+number, because one box is visited once in every group.
+
+The visit planner works ahead of issue. For each group it reads the group's
+home atoms, computes ``d(h, b)`` for every enabled box and keeps the largest
+value as the visit's limit. It then walks the boxes in ascending number and
+decides for each one:
+
+- A box with no atoms, or whose first key exceeds the limit while its ORDER
+  flag is clear, is skipped without a read.
+- A box whose last key does not exceed the limit, or whose ORDER flag is set,
+  ends by count. The planner knows the address of its last word, and the
+  next visit's base is issued right after it, so no read is wasted and no
+  key redirect is taken.
+- Any other box ends by keys. Its reads run on until the key stage finds the
+  first failing key.
+
+Each visit has an entry that holds its limit, its start lane and the lane
+mask of its last word. There are four entries, indexed by visit number. Four
+are needed because a one-word box between two others puts three visits in
+flight at once: when the first box's last word reaches the key stage, the
+one-word box has been issued and the third box's first read is at issue, and
+the entry of the visit after that must be filled before its first read.
+
+When a visit ends by keys, the word with the first failing key redirects
+``read_addr`` to the next visit's base. The two reads issued after it carry
+the same visit number and are squashed, their lanes masked and their tests
+not counted. If the failing word is among the box's last two, the slots
+issued past the box's end are masked too. A redirect is taken only when the
+visit at the key stage equals the visit at the issue stage. Both are
+registers, so that compare runs beside the key compare and adds nothing to
+the loop. A key failure in a visit that the issue pointer has already left
+only masks lanes.
+
+An order violation found by the ingest sets the box's ORDER flag, which
+turns off early termination for that box, so it is swept by count.
+
+Groups
+~~~~~~
+
+The first read of a group carries the group marker. Each row swaps in its
+preloaded home atom when the marker reaches it, so the rows change group one
+cycle apart, as the stream does. A row's preload register is written only
+after the marker has passed that row, and every row is preloaded before the
+next marker enters row 0. A group lasts at least ROWS + 1 issue slots for
+that reason. A group that issues no read sends one masked slot with the
+marker, so every row swaps exactly once per group. The last word of the sweep
+carries a last flag and may carry no atom.
+
+Hit credits
+~~~~~~~~~~~
+
+The array never stalls, so every word that enters it must find room in the
+hit FIFO at the east end. The sweep keeps a credit counter that starts at the
+FIFO depth. It takes a credit for each issued read and gets one back for each
+squashed read, for each word that leaves the array without a hit and for
+each FIFO entry that the compaction frees. The sweep issues only while it
+holds a credit. Free entries then always exceed the reads in flight, whatever
+the register delays on either side.
+
+The comparator cell
+-------------------
+
+Each cell tests one streamed atom against its row's home atom in two stages.
+
+- Stage 1 computes the three coordinate differences and their absolute
+  values, and every term that depends on the home atom, ``d(h, b)``
+  included, from the row's home atom and the word's offset.
+- Stage 2 reads only stage-1 registers. It compares each absolute difference
+  with the cutoff, the sum with the sum limit, and ``d(h, b)`` with the key,
+  with the tie resolved by the word's ``stream_tie_ours`` bit.
+
+Because stage 2 reads no home-atom register, a row can swap its home atom
+while the last word of the previous group is still in stage 2. The sum limit
+``rc + ceil(rc/2) + ceil(rc/4)`` is computed once from the CUTOFF register and
+held in a register.
+
+Compaction and pair output
+--------------------------
+
+Words leave the last row with their four lanes and a hit vector of ROWS bits
+per lane. Words with no hit return their credit at once. Words with hits wait
+in the hit FIFO, and the compaction extracts their pairs in lane order, then
+row order, at up to two pairs per cycle, and packs them into pair words. The
+pair queue holds 128 words. The pair output reads the queue and sends one
+word per available credit. After the last word of the sweep the compaction
+writes the final word, with the leftover pair or none, and the last flag.
+
+At the workload's hit rate (about 0.11 pairs per cycle) the pair path is
+lightly loaded. A burst of up to 4 × ROWS hits in one word is held in the hit
+FIFO. With pair credits withheld the queue fills, the FIFO backs up, and the
+hit credits then stop the sweep.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (µm)
+     - Use
+   * - ``u_shell_bank0`` to ``u_shell_bank3``
+     - ``fakeram_256x64``
+     - 16.72 × 42.00
+     - 1,024 shell slots, slot ``m`` in bank ``m mod 4``
+   * - ``u_home_bank0``, ``u_home_bank1``
+     - ``fakeram_256x64``
+     - 16.72 × 42.00
+     - 512 home atoms, even and odd index
+   * - ``u_pair_queue``
+     - ``fakeregfile_128x64``
+     - 8.36 × 33.60
+     - pair words, one write and one read port
+
+The ingest writes the shell banks only while importing and the sweep reads
+them only while sweeping, so their single port is never contended. The macros
+have a typical view only and are timed with a 10% derate, so every figure
+through them is an estimate. The project keeps its own behavioural models
+with the LEF's pins, because the shipped models OR their writes together.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.909 ns (1.1 GHz), 10 ns in shift
+     - everything except the AHB-Lite slave
+   * - ``hclk``
+     - 2.5 ns (400 MHz), 10 ns in shift
+     - AHB-Lite slave and its half of the bridge
+
+The compute clock is the link's 35.2 Gb/s lane rate divided by 32, so four
+lanes fill the import path without a rate-matching FIFO. The clocks are
+asynchronous. Every register of the block lives in the compute domain. The
+slave holds a transfer stable and toggles a request, the compute half
+performs it and toggles an acknowledge, and each toggle crosses through a
+two-flop synchronizer inside ``ipu_reg_bridge``. The held address, data and
+response cross as qualified signals.
+
+Flip-flops use synchronous resets, since the ASAP7 scan flops have none.
+``rst_n`` is synchronized by ``ipu_reset_sync``. ``hresetn`` is released by
+the fabric on an ``hclk`` edge, so the slave's bus-facing registers take it
+directly as a timed input, and only the bridge takes synchronized copies of
+either reset.
+
+We hold these rules in the bridge:
+
+- While either reset is asserted, the compute half loads its acknowledge
+  from its synchronized request and answers ERROR, so an old toggle never
+  looks like a new request.
+- While the synchronized compute reset is asserted, the ERROR rule wins.
+  Wait states are inserted only between its release and ``bridge_ready``, so
+  the bus never waits on a compute reset, in either order of release.
+- The synchronized request is taken one ``clk`` stage later than the
+  synchronized ``hresetn`` copy, and reset has priority. Since ``hresetn`` is
+  low for at least two ``hclk`` cycles, a toggle caused by a fabric reset
+  always reaches the compute half while its reset copy is still asserted, and
+  no write is performed twice.
+- After either reset ends, the slave toggles no request until
+  ``bridge_ready``, so an access in the first cycle after a reset runs
+  exactly once.
+
+The credit links hold credits back for 8 ``clk`` cycles after ``rst_n``
+rises, so a credit is never returned to a partner that is still in reset.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz on their own pins, ``scan_en`` is high and enables every clock gate.
+Every flip-flop is on a chain. Chains 0 to 6 are on ``clk`` and chain 7 on
+``hclk``, so no chain mixes clocks.
+
+Floorplan
+---------
+
+The outline is sized from the netlist that enters placement (scan flops in,
+no clock tree, repair buffers or taps) together with the macros, at 53%
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells (estimate)
+     - about 7,000 µm²
+   * - shell and home banks, 6 × 16.72 × 42.00 µm
+     - 4,213 µm²
+   * - pair queue, 8.36 × 33.60 µm
+     - 281 µm²
+   * - core area at 53%, (7,000 + 4,494) / 0.53
+     - about 21,700 µm²
+   * - core, 1.6:1, width √(1.6 × 21,700) and height width / 1.6
+     - about 186 × 117 µm
+   * - die, with a margin of 2.16 µm (eight rows) on each side
+     - about 190 × 121 µm
+
+The width runs east-west. The placement is set by the data flow:
+
+- The four shell banks stand as two columns of two at the west, 84 µm tall
+  on the south edge. The west column is mirrored, so that both columns face
+  their pins into a shared channel of about 20 µm. The sweep controller, the
+  rotation and the key registers (roughly 4,000 cells or 560 µm², an
+  estimate) sit in that channel at about a third of its 1,680 µm², which
+  keeps the pointer loop and both read paths short.
+- The ingest sits between the west edge and the banks, with the link's input
+  registers at the pins.
+- The array fills the middle, row 0 at the west and row ROWS − 1 at the east,
+  with the four cell columns running north to south, so the stream flows east
+  with the data.
+- The two home banks sit on the south edge below the middle of the array,
+  pins facing each other, with the home load logic between them.
+- The compaction and the pair queue sit at the east, the queue's pins facing
+  the compaction.
+- The AHB-Lite slave and the register file sit on the north edge west of the
+  middle, near the ingest and the sweep controller that read the table.
+
+Macros are placed by script, found by query, on the placement grid, with a
+halo of 2.16 µm and no rotation other than the west column's mirror. The pins
+follow the interfaces: the import link on the west edge (137 pins on
+117 µm), the home load on the south, the pair output on the east, and the
+AHB-Lite bus, ``hclk``, ``hresetn`` and the scan ports on the north. ``clk``
+and ``rst_n`` are at the southwest corner, next to the node spine and the
+link adapter.
+
+The clock enters at the southwest corner. A trunk on M6 and M7 with
+double-width and double-spacing rules carries it to the balance point near
+the centroid of all sinks, about 170 µm away in Manhattan distance. The tree
+is built from there with strong buffers and a wire model of M5 and M6, clock
+gates drive their leaf clusters directly, and the SRAM clock pins join the
+register tree after clock tree synthesis.
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh and the block's
+power pins, and feed M5 and M6 straps over the M1 rails. The strap pitch is
+set from the IR budget below.
+
+Budgets
+-------
+
+Pointer loop
+~~~~~~~~~~~~
+
+The cycle at SS is 909 ps less 27 ps of setup uncertainty, 882 ps. The loop
+is budgeted as follows, with a 5% derate on every figure. All figures are
+estimates until the placed timing at SS reports the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (ps)
+   * - key register clock to output
+     - 45
+   * - 14-bit compare with the visit's limit
+     - 110
+   * - first-fail pick of four lanes and the visit compare
+     - 50
+   * - two-way select of the next address or the next base
+     - 40
+   * - wire inside the channel
+     - 40
+   * - ``read_addr`` setup
+     - 25
+   * - total, derated by 5%
+     - about 325
+
+That leaves more than 500 ps, so the loop can absorb a poor placement without
+a second cycle. The read paths must each fit in one cycle too. From
+``read_addr`` to the bank address pins, the word-or-next select and the wire
+take about 200 ps. From the bank data pins to the key registers, the macro's
+0.22 ns access time with its 10% derate, the two-level rotation and the wire
+take about 400 ps. The limit entry that a key needs is selected by the visit
+number one cycle earlier and registered, so it adds no delay to the loop.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 350 ps at SS with a skew of at most 80 ps. The trunk of about
+170 µm on double-width M6 and M7 with two repeaters is budgeted at 60 ps, and
+the tree, from its root buffer through three buffer levels and the clock gates
+to the leaves, at 260 ps. That leaves 30 ps of margin. Both figures are
+estimates until the clock tree trial reports them.
+
+IR drop
+~~~~~~~
+
+The limit is 2% of the supply on each rail at the typical corner, 14 mV at
+0.7 V, measured from the block's M9 power pins. The node grid adds its own
+drop ahead of those pins, so the integration notes give the measured figure.
+
+Power is estimated at 1 to 2 mW per thousand cells in the array
+(35 to 70 mW), about 15 mW for the other 15,000 cells, and 3 mW for each of
+the seven macros (21 mW), so 70 to 105 mW in all, or 100 to 150 mA. We share
+the 14 mV as 3 mV for the M8 and M9 mesh, 5 mV for the M5 and M6 straps and
+6 mV for the M1 rails and their vias. These are estimates. The sign-off IR
+check at 2% decides.
+
+Vt mix
+~~~~~~
+
+LVT is the base flavour. SLVT is used only on critical paths and clock
+buffers, at most 25% of cells, and RVT may take paths with slack to spare.
+
+Throughput
+~~~~~~~~~~
+
+The goal holds both at least 24 tests per cycle and at least 75% of the peak
+of 4 × ROWS, over the whole timestep from the first import beat to the last
+pair word, with the output not back-pressured.
+
+The workload is a middle slab of the home box, one twelfth of its height,
+with 512 home atoms placed uniformly. Shell atoms are placed at the same
+density in the eight lateral neighbour boxes, keeping those within 256 units
+of the slab. Each box's atoms are sent in ascending key order, two records
+per beat. The reference model's generator gave these shell counts for seeds
+0 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Shell atoms
+     - 926
+     - 937
+     - 913
+     - 951
+     - 920
+
+We estimate the cycles from the model's count of reads, with one read issued
+per cycle, two squashed reads per visit that ends by keys, one slot for a
+group with no read, and at least ROWS + 1 slots per group. The load takes
+one beat and one home atom per cycle in parallel (512 cycles here), and the
+pipeline, compaction and output add ROWS + 9 cycles at the end. The figures
+below are means over seeds 0 to 4 and are estimates from the model, not
+measurements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Home order
+     - ROWS
+     - TESTS_ISSUED
+     - Reads
+     - Squashed
+     - Cycles
+     - Sweep (% of peak)
+     - Tests per cycle
+     - Timestep (% of peak)
+   * - random
+     - 7
+     - 475,853
+     - 17,434
+     - 0
+     - 17,962
+     - 97.5
+     - 26.5
+     - 94.6
+   * - random
+     - 8
+     - 475,853
+     - 15,078
+     - 0
+     - 15,607
+     - 98.6
+     - 30.5
+     - 95.3
+   * - random
+     - 10
+     - 475,853
+     - 12,251
+     - 0
+     - 12,782
+     - 97.1
+     - 37.2
+     - 93.1
+   * - random
+     - 12
+     - 475,853
+     - 10,131
+     - 0
+     - 10,664
+     - 97.9
+     - 44.6
+     - 93.0
+   * - spatial
+     - 7
+     - 464,555
+     - 16,971
+     - 37
+     - 17,536
+     - 97.6
+     - 26.5
+     - 94.6
+   * - spatial
+     - 8
+     - 464,819
+     - 14,727
+     - 31
+     - 15,287
+     - 98.4
+     - 30.4
+     - 95.0
+   * - spatial
+     - 10
+     - 465,207
+     - 11,938
+     - 26
+     - 12,495
+     - 97.2
+     - 37.2
+     - 93.1
+   * - spatial
+     - 12
+     - 465,638
+     - 9,898
+     - 22
+     - 10,453
+     - 97.8
+     - 44.6
+     - 92.8
+
+With random home order every group reaches far from every face, so no visit
+ends early and every shell atom is tested against every home atom
+(512 × 929 on average). Spatial order lets the boxes on the x faces end early,
+or be skipped, in the groups that lie close to the box's own face, which saves about 2% of the
+tests at a cost of a few dozen squashed reads. The loss below the peak comes
+from the partly filled last word of each box, from the partial last group
+when ROWS does not divide 512, and from the load phase. At the
+default of 8 rows the estimate is about 30 tests per cycle (95% of the peak),
+and every row count from 7 to 12 meets both parts of the goal.
+
+Verification plan
+-----------------
+
+The reference model (``model/ipu_model.py``) gives, for one timestep, the pair
+words, the pairs in order, TESTS_ISSUED, ERRORS and the fill fields of the
+source-box table, bit for bit as the interface note defines them. Its own
+unit tests (``tests/test_model.py``) pin hand-computed cases to typed-in
+figures. The workload generator (``model/workload.py``) builds the timestep
+above, in random or spatial home order and in any box order.
+
+The testbench is written from the interface note and checks the block
+against the model. Its runs cover the features as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - sustained throughput with random home order (``FIGURE
+       tests_per_cycle``, ``FIGURE issue_pct``), pair stream and counters
+       against the model, activity for power
+   * - ``test=spatial``
+     - home atoms in spatial order: early ends, skipped boxes, group markers,
+       squash and redirect in both end positions
+   * - ``test=directed``
+     - one-word box between two others, failing key in the last and
+       second-last word, next box mid-group and as a group's first box, box
+       skipped in one group and swept in the next, ownership flipping at every
+       row across a group change, boxes out of ascending order
+   * - ``test=full_shell``
+     - 1,024 atoms in 32 boxes with counts that are not multiples of four,
+       then the 1,025th record
+   * - ``test=errors``
+     - equal node IDs, disabled box, interleaved boxes, key order errors,
+       shell overflow with ``imp_last`` on a dropped beat
+   * - ``test=limits``
+     - ties, cutoff edges, coordinates at their limits, HOME_COUNT 0, partial
+       last group, the final-word rule
+   * - ``test=credits``
+     - pair credits withheld during a hit burst, hit FIFO credits, import
+       credits after reset
+   * - ``test=reset_compute``
+     - compute reset alone in mid-traffic, partners released at −1 to +2
+       cycles, an access in the first cycle after it
+   * - ``test=reset_fabric``
+     - fabric reset alone in mid-traffic after odd and even numbers of
+       accesses, an access in the first ``hclk`` cycle after it
+   * - ``test=reset_both``
+     - both resets overlapping, released in either order
+   * - ``test=ahb``
+     - IDLE and BUSY zero-wait OKAY, read after write, back-to-back
+       accesses, every ERROR case with its two-cycle response
+   * - ``test=two_steps``
+     - two timesteps, a box that sends only in the first, atoms and beats
+       offered before START
+
+The project's own scripts measure what the sign-off command does not: scan
+shift through every chain, a four-state run with no unknown control output
+after reset, clock insertion delay and skew, the Vt mix, the outline,
+utilization, pin sides, macro orientation and routing layers.
