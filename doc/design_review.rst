@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan of ``gyor_ipu`` was reviewed twice, by reading, against the
+requirements and its own budgets. Every finding below was shown with a
+concrete failing case. Rows R1 to R12 come from the first review of the plan,
+rows S1 to S6 from the second review, which was held after the interface note
+had been written. Every fix is part of the specification and of the interface
+note, and the reference model follows it.
+
+Bench runs are named by their ``test=`` argument. Layout and timing findings
+name the run of the flow or of sign-off that shows them closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An AHB-Lite slave that registers every input before decoding it sees a
+       NONSEQ after an idle bus one edge late. If ``ahb_hreadyout`` idles high,
+       the first data phase returns stale data and a write during a compute
+       reset ends OKAY. If it idles low, IDLE transfers get a wait state,
+       which the protocol does not allow.
+     - high
+     - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready`` and ``ahb_hwrite`` are
+       decoded straight into the ``ahb_hreadyout`` and ``ahb_hresp``
+       registers in the address phase. The outputs stay registered.
+     - ``test=ahb``, placed timing at SS on ``ahb_htrans``
+   * - R2
+     - After an odd number of accesses a compute reset alone clears the
+       acknowledge toggle while the request toggle stays high, so the last
+       write (for example the START write) is performed a second time after
+       release. A short ``hresetn`` pulse makes the falling request look new.
+     - high
+     - While either reset is asserted the compute half copies its
+       synchronized request into its acknowledge and answers ERROR. The slave
+       toggles no request until both halves are out of reset.
+     - ``test=reset_compute``, ``test=reset_fabric``, ``test=reset_both``
+   * - R3
+     - A two-flop synchronizer on ``hresetn`` keeps the slave in reset two
+       cycles after the fabric has released it, so a write in the first cycle
+       ends OKAY and is lost. Credit partners released a cycle apart lose the
+       credits returned in that cycle and the pair output can stall for good.
+     - high
+     - The bus-facing registers of the slave take ``hresetn`` directly. Both
+       ends of each credit link hold credits back for 8 ``clk`` cycles after
+       ``rst_n`` rises.
+     - ``test=reset_fabric``, ``test=reset_compute`` (partners released at
+       -1, 0, +1 and +2 cycles)
+   * - R4
+     - Beats of box 3, then box 5, then box 3 again overwrite box 5's first
+       atoms with box 3's, which are then streamed under box 5's offset and
+       node ID.
+     - high
+     - A box arrives at most once per timestep as one unbroken run of beats,
+       in any box order. A box that comes back sets BOX_REPEAT and its REPEAT
+       flag, and its later beats are dropped.
+     - ``test=errors``, ``test=directed`` (boxes out of ascending order)
+   * - R5
+     - With the first failing key in a box's last or second-last word, the
+       count rule has already issued the next box's base and the key redirect
+       issues it again, so that box is streamed twice. Limits and squash
+       keyed by box number mix one box's visits in consecutive groups.
+     - high
+     - Every read carries a visit number. The end of a visit is decided at
+       issue, and a redirect is taken only when the key stage and the issue
+       stage hold the same visit.
+     - ``test=directed``, ``test=spatial``
+   * - R6
+     - A group whose boxes are all skipped sends no group marker, so the rows
+       fall one group behind and the last group is never tested.
+     - high
+     - A group that issues no read sends one masked slot with the marker.
+     - ``test=directed`` (sparse box skipped in one group, swept in the
+       next), ``test=spatial``
+   * - R7
+     - The marker reaches a row while the previous group's last word is in
+       the cell's second stage, which then compares against the new home
+       atom and loses or duplicates a pair.
+     - high
+     - The first stage computes every term that depends on the home atom,
+       ``d(h, b)`` included. The second stage reads only stage-1 registers.
+     - ``test=directed`` (ownership flips at every row across a group
+       change), ``test=spatial``
+   * - R8
+     - A box that sends atoms in one timestep and none in the next keeps its
+       old count and is streamed over another box's slots.
+     - high
+     - START clears every entry's fill fields and error flags and the shell
+       write pointer, and keeps the configuration.
+     - ``test=two_steps``
+   * - R9
+     - With box bases aligned to words, eight boxes of 125 atoms and one of
+       129 need 257 words, so a legal import below 1,024 atoms overflows.
+     - medium
+     - Boxes are packed at atom granularity. Each bank reads its word or the
+       next one, and the four outputs are rotated by the start lane.
+     - ``test=full_shell``, placed timing at SS through the rotation
+   * - R10
+     - Six rows give at most 24 tests per cycle, and the sweep reaches about
+       23, although a 75% bar would still pass.
+     - medium
+     - ROWS is chosen from 7 to 12. The goal holds both 24 tests per cycle
+       and 75% of the peak.
+     - ``test=workload`` (``FIGURE tests_per_cycle`` and
+       ``FIGURE issue_pct``)
+   * - R11
+     - A trunk of about 170 µm from the southwest corner to the centroid plus
+       the tree, gates and leaves comes to 330 to 380 ps at SS against the
+       350 ps limit.
+     - medium
+     - 60 ps for the trunk and 260 ps for the tree at SS, with strong
+       buffers, an M5 and M6 wire model, clock gates as leaf drivers and the
+       root at the centroid of all sinks.
+     - clock tree trial on the first placed netlist, insertion delay and
+       skew check at sign-off
+   * - R12
+     - The node's grid adds its own drop ahead of the block's M9 pins.
+     - medium
+     - None to the limit. The block has one level and takes the whole 2%,
+       measured from its own pins. The integration notes give the measured
+       drop so that the node budgets its share on top.
+     - sign-off IR check at 2%
+   * - S1
+     - A one-word box between two others. When the first box's last word is
+       at the key stage, the one-word box has been issued and the third
+       box's first read is being issued, so three limits are live. A current
+       and next pair holds only two, and a key is compared against the wrong
+       limit.
+     - high
+     - Limit, start lane and end mask are held per visit, in four entries
+       indexed by the 2-bit visit number.
+     - ``test=directed``, ``test=spatial``, model test
+       ``test_one_word_box_between_two_others``
+   * - S2
+     - Stopping issue when free hit FIFO entries are fewer than the reads in
+       flight compares two counts that lag by different register delays. A
+       burst of hit words while the pair queue is full can then overflow the
+       FIFO by one entry.
+     - high
+     - The sweep keeps a credit counter that starts at the FIFO depth. It
+       takes a credit per issued read and gets one back per squashed read,
+       per word that leaves the array without a hit and per freed entry.
+     - ``test=credits`` (pair credits withheld during a hit burst)
+   * - S3
+     - Home atoms offered before START, or after the previous timestep's
+       count was reached, were taken into the wrong timestep, and import
+       beats that arrived before START had nowhere to go.
+     - medium
+     - The load count clears at START. ``home_ready`` is high only from START
+       until HOME_COUNT atoms are taken. Early import beats wait in the input
+       buffer with their credits held.
+     - ``test=two_steps`` (atoms and beats offered before START)
+   * - S4
+     - The 1,025th shell record had no defined outcome. A wrapping pointer
+       overwrites slot 0, stopped credits hang the link, and a dropped
+       ``imp_last`` never ends the import.
+     - medium
+     - The record is dropped and not counted, SHELL_OVERFLOW is set, credits
+       are still returned and ``imp_last`` is honoured on a dropped beat.
+     - ``test=full_shell``, ``test=errors``, model test
+       ``test_shell_overflow``
+   * - S5
+     - With ``hresetn`` released before ``rst_n``, the slave waits for bridge
+       ready and holds the bus in wait states for the whole compute reset.
+     - high
+     - While the synchronized compute reset is asserted the ERROR rule wins.
+       Wait states are inserted only between its release and bridge ready.
+     - ``test=reset_both`` (both release orders)
+   * - S6
+     - A fabric reset just after the slave toggles a write request. The
+       slave's reset returns the request toggle to its old value. If that
+       change reaches the compute half after its copy of the reset has ended,
+       it looks like a new request and the write is performed again.
+     - high
+     - The synchronized request is one ``clk`` stage later than the
+       synchronized ``hresetn`` copy, and reset has priority. Because
+       ``hresetn`` is low for at least two ``hclk`` cycles, every toggle that
+       a fabric reset causes arrives while the reset copy is still asserted
+       and is absorbed into the acknowledge.
+     - ``test=reset_fabric`` (after odd and even numbers of accesses)
