@@ -4,8 +4,8 @@ Design review
 The plan of ``gyor_ipu`` was reviewed twice, by reading, against the
 requirements and its own budgets. Every finding below was shown with a
 concrete failing case. Rows R1 to R12 come from the first review of the plan,
-rows S1 to S6 from the second review, which was held after the interface note
-had been written. Every fix is part of the specification and of the interface
+rows S1 to S6 from a second review of the plan together with the interface
+note. Every fix is part of the specification and of the interface
 note, and the reference model follows it.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
