@@ -285,6 +285,13 @@ A taken beat is handled as follows, records in the order 0 then 1.
   ERRORS.SHELL_OVERFLOW is set. Credits are still returned.
 - ``imp_last`` ends the import, also on a beat whose records are dropped.
 
+A record beyond slot 1,023 is dropped before any other check, so it takes no
+part in the key order check and changes no fill field. Only a beat that
+passes the enable and repeat checks and carries a valid record counts as a
+beat of its box for the repeat rule. A beat of a disabled entry, a dropped
+repeated beat or a beat that only carries ``imp_last`` does not end the run
+of the box being received.
+
 Home-atom load
 --------------
 
