@@ -37,14 +37,19 @@ module ipu_array
   logic [CUTOFF_BITS-1:0]              cutoff_q;
   logic [CUTOFF_BITS:0]                sum_limit_q;
   logic [ROWS:0]                       valid;
-  logic [ROWS:0][3:0]                  lane_valid;
   logic [ROWS:0][3:0][RECORD_BITS-1:0] atom;
   logic [ROWS:0][BOX_BITS-1:0]         box;
+  logic [ROWS:0][6:0]                  group;
+  logic [ROWS:0]                       last;
+
+  // The last row drives these east outputs for nothing, and synthesis removes their registers.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROWS:0][3:0]                  lane_valid;
   logic [ROWS:0][5:0]                  offset;
   logic [ROWS:0]                       tie_ours;
   logic [ROWS:0]                       group_marker;
-  logic [ROWS:0][6:0]                  group;
-  logic [ROWS:0]                       last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ROWS-1:0]                     marker_ahead;
   logic [ROWS-1:0][3:0]                row_hit;
   logic                                output_clk;
 
@@ -70,8 +75,17 @@ module ipu_array
   assign group[0] = stream_group;
   assign last[0] = stream_last;
 
+  // Row r sees the marker word at the input of row r-1 one cycle before it arrives.
+  assign marker_ahead[0] = 1'b0;
+
+  for (genvar row = 1; row < ROWS; row++) begin : g_ahead
+    assign marker_ahead[row] = valid[row-1] && group_marker[row-1];
+  end
+
   for (genvar row = 0; row < ROWS; row++) begin : g_row
-    ipu_row u_row (
+    ipu_row #(
+      .LOOKAHEAD (row != 0)
+    ) u_row (
       .clk              (clk),
       .rst              (rst),
       .scan_en          (scan_en),
@@ -86,6 +100,7 @@ module ipu_array
       .in_group_marker  (group_marker[row]),
       .in_group         (group[row]),
       .in_last          (last[row]),
+      .marker_ahead     (marker_ahead[row]),
       .preload_write    (preload_valid && (preload_row == 4'(row))),
       .preload_present  (preload_present),
       .preload_atom     (preload_atom),

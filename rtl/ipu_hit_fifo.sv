@@ -30,9 +30,13 @@ module ipu_hit_fifo #(
       .gated_clk   (entry_clk[slot])
     );
 
+    logic [WIDTH-1:0] data;
+
     always_ff @(posedge entry_clk[slot]) begin
-      entry[slot] <= push_data;
+      data <= push_data;
     end
+
+    assign entry[slot] = data;
   end
 
   assign head = entry[read_pointer];

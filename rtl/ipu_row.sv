@@ -1,7 +1,9 @@
 // Array row with four cells, its stream registers and its current and preloaded home atoms.
 module ipu_row
   import ipu_pkg::*;
-(
+#(
+  parameter bit LOOKAHEAD = 1'b1
+) (
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             scan_en,
@@ -18,6 +20,7 @@ module ipu_row
   input  logic [6:0]                       in_group,
   input  logic                             in_last,
 
+  input  logic                             marker_ahead,       // the marker word enters this row next cycle
   input  logic                             preload_write,
   input  logic                             preload_present,
   input  logic [HOME_BITS-1:0]             preload_atom,
@@ -75,9 +78,21 @@ module ipu_row
   end
 
   // CURRENT HOME ATOM
-  // The marker word is tested against the preloaded atom while the swap is still being
-  // registered, so the current atom changes exactly between two words.
-  assign swap = in_valid && in_group_marker;
+  // A row that sees the marker one row ahead swaps as the marker word enters it. The first row
+  // has no such view, so it tests the marker word against the preloaded atom while the swap
+  // is registered. Either way the home atom changes exactly between two words.
+  if (LOOKAHEAD) begin : g_lookahead
+    assign swap = marker_ahead;
+    assign home_atom = home_atom_q;
+    assign home_present = home_present_q;
+  end else begin : g_first
+    logic unused_marker_ahead;
+
+    assign unused_marker_ahead = marker_ahead;
+    assign swap = in_valid && in_group_marker;
+    assign home_atom = swap ? preload_atom_q : home_atom_q;
+    assign home_present = swap ? preload_present_q : home_present_q;
+  end
 
   ipu_clock_gate u_home_gate (
     .clk         (clk),
@@ -97,9 +112,6 @@ module ipu_row
       home_present_q <= preload_present_q;
     end
   end
-
-  assign home_atom = swap ? preload_atom_q : home_atom_q;
-  assign home_present = swap ? preload_present_q : home_present_q;
 
   // DISTANCE FROM THE HOME ATOM TO THE SOURCE BOX
   always_comb begin
