@@ -160,6 +160,8 @@ module ipu_row
   end
 
   // CELLS
+  // Stage 2 takes the key, tie and lane flags from this row's outgoing stream registers, which
+  // hold the same word as the stage-1 registers and do not depend on the home atom.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ipu_cell u_cell (
       .clk         (clk),
