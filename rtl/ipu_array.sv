@@ -34,8 +34,8 @@ module ipu_array
 
   localparam int LANES = 4;
 
-  logic [CUTOFF_BITS-1:0]              cutoff_q;
-  logic [CUTOFF_BITS:0]                sum_limit_q;
+  logic [ROWS-1:0][CUTOFF_BITS-1:0]    cutoff_q;
+  logic [ROWS-1:0][CUTOFF_BITS:0]      sum_limit_q;
   logic [ROWS:0]                       valid;
   logic [ROWS:0][3:0][RECORD_BITS-1:0] atom;
   logic [ROWS:0][BOX_BITS-1:0]         box;
@@ -54,13 +54,20 @@ module ipu_array
   logic                                output_clk;
 
   // CUTOFF LIMITS
+  // Each row keeps its own copy, passed east from row to row, so that no register drives the
+  // compares of the whole array. CUTOFF only changes while idle, and a sweep starts far more
+  // than ROWS cycles after the last configuration write.
   always_ff @(posedge clk) begin
     if (rst) begin
       cutoff_q <= '0;
       sum_limit_q <= '0;
     end else begin
-      cutoff_q <= cutoff;
-      sum_limit_q <= {1'b0, cutoff} + (({1'b0, cutoff} + 13'd1) >> 1) + (({1'b0, cutoff} + 13'd3) >> 2);
+      cutoff_q[0] <= cutoff;
+      sum_limit_q[0] <= {1'b0, cutoff} + (({1'b0, cutoff} + 13'd1) >> 1) + (({1'b0, cutoff} + 13'd3) >> 2);
+      for (int row = 1; row < ROWS; row++) begin
+        cutoff_q[row] <= cutoff_q[row-1];
+        sum_limit_q[row] <= sum_limit_q[row-1];
+      end
     end
   end
 
@@ -89,8 +96,8 @@ module ipu_array
       .clk              (clk),
       .rst              (rst),
       .scan_en          (scan_en),
-      .cutoff           (cutoff_q),
-      .sum_limit        (sum_limit_q),
+      .cutoff           (cutoff_q[row]),
+      .sum_limit        (sum_limit_q[row]),
       .in_valid         (valid[row]),
       .in_lane_valid    (lane_valid[row]),
       .in_atom          (atom[row]),
