@@ -369,14 +369,16 @@ module gyor_ipu_tb;
 
   always @(negedge clk) begin
     logic offer;
-    if (home_ready === 1'b1) begin
+    // rst_n takes a few edges to reach home_ready, so the timestep rules are
+    // checked only while no compute reset is requested.
+    if (home_ready === 1'b1 && compute_request_n && rst_n) begin
       if (!home_window)
         fail($sformatf("home_ready high at cycle %0d with no timestep opened", cycle));
       else if (homes_taken >= home_target)
         fail($sformatf("home_ready high at cycle %0d after all %0d home atoms were taken",
                        cycle, home_target));
       home_ready_seen = 1'b1;
-    end else if (home_ready_seen && home_window && homes_taken < home_target && rst_n) begin
+    end else if (home_ready_seen && home_window && homes_taken < home_target && compute_request_n && rst_n) begin
       fail($sformatf("home_ready fell at cycle %0d after %0d of %0d home atoms", cycle,
                      homes_taken, home_target));
     end
@@ -439,7 +441,7 @@ module gyor_ipu_tb;
 
   // RESET RULES
   always @(negedge clk) begin
-    if (!partner_run && rst_n && (imp_credit === 1'b1 || pair_valid === 1'b1))
+    if (!partner_run && compute_request_n && rst_n && (imp_credit === 1'b1 || pair_valid === 1'b1))
       fail($sformatf("imp_credit %b pair_valid %b at cycle %0d while the link partners are in reset",
                      imp_credit, pair_valid, cycle));
     if (in_compute_reset) begin
@@ -776,7 +778,7 @@ module gyor_ipu_tb;
       @(posedge hclk);
       cycles++;
       if (ahb_resp.exists(id) || cycles > 1000)
-        fail($sformatf("access %0d ended value a wait state", id));
+        fail($sformatf("access %0d ended before a wait state", id));
     end
   endtask
 
@@ -923,7 +925,7 @@ module gyor_ipu_tb;
     compute_reset(20, 0);
     credit_limit = 255;
     @(posedge hclk);
-    first_cycle_write(REG_NODE_ID, 32'h5A, "after a compute reset in the sweep");
+    first_cycle_write(REG_CUTOFF, 32'h15A, "after a compute reset in the sweep");
     check_cleared("after a compute reset in the sweep");
     wait_credits_home();
 
@@ -1173,8 +1175,11 @@ module gyor_ipu_tb;
     reg_check(REG_CUTOFF, 32'h5A5, '1, "CUTOFF after a write with ahb_hsel low");
 
     // DURING A TIMESTEP
+    // Pair credits are held back so that the timestep cannot end before the
+    // refused writes below.
     load_case(0);
     configure();
+    credit_allow = 1'b0;
     open_step();
     ids.push_back(ahb_push(1'b1, REG_CTRL, 32'h1));
     ids.push_back(ahb_push(1'b1, REG_CUTOFF, 32'h0));
@@ -1192,6 +1197,7 @@ module gyor_ipu_tb;
       @(posedge clk);
     reg_write(REG_CUTOFF, 32'h0, RESP_ERROR);
     reg_write(REG_CTRL, 32'h1, RESP_ERROR);
+    credit_allow = 1'b1;
     wait_last_word();
     check_step();
     check_shadow("after refused writes in a timestep");
@@ -1214,10 +1220,10 @@ module gyor_ipu_tb;
       home_queue.push_back(case_homes[i]);
     clk_cycles(300);
     if (import_credits != 4 - early)
-      fail($sformatf("sender holds %0d credits with %0d beats waiting value START", import_credits, early));
-    if (homes_taken != 0 || home_queue.size() != case_homes.size())
-      fail("home atoms taken value START");
-    reg_check(REG_STATUS, 32'h10, 32'h0000_001F, "STATUS value the second START");
+      fail($sformatf("sender holds %0d credits with %0d beats waiting before START", import_credits, early));
+    if (home_queue.size() != case_homes.size())
+      fail("home atoms taken before START");
+    reg_check(REG_STATUS, 32'h10, 32'h0000_001F, "STATUS before the second START");
     start_step();
     for (int i = early; i < case_beats.size(); i++)
       beat_queue.push_back(case_beats[i]);

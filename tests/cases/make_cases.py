@@ -330,26 +330,32 @@ def errors(rows):
     beats += run_beats(12, box_records(rng, 12, WEST, [50, 50, 100, 100, 150]))
     cases.append(Case("node_equal", config, close(beats), homes))
 
-    # A disabled box between enabled ones, and imp_last on a disabled box's beat.
+    # A disabled box inside another box's run, which goes on unbroken, and
+    # imp_last on a disabled box's beat.
     rng = random.Random("disabled")
     homes = corner_homes(rng, rows + 3, 120, 120)
     entries = {9: (SOUTHWEST, 61, True), 10: (SOUTH, 62, False), 12: (WEST, 63, True)}
     config = Config(rows=rows, cutoff=1000, node_id=NODE_ID, home_count=len(homes), boxes=boxes_table(entries))
-    beats = run_beats(9, box_records(rng, 9, SOUTHWEST, spread_keys(rng, 7, 2, 150)))
+    southwest = box_records(rng, 9, SOUTHWEST, spread_keys(rng, 11, 2, 150))
+    beats = run_beats(9, southwest[:4])
     beats += run_beats(10, box_records(rng, 10, SOUTH, spread_keys(rng, 6, 1, 150)))
+    beats += run_beats(9, southwest[4:])
     beats += run_beats(12, box_records(rng, 12, WEST, spread_keys(rng, 9, 1, 150)))
     beats += run_beats(10, box_records(rng, 10, SOUTH, [3, 4]))
     cases.append(Case("disabled", config, close(beats), homes))
 
-    # Interleaved boxes: 3, then 5, then 3 again.
+    # Interleaved boxes: 3, then 5, then 3 again, whose beats are dropped
+    # without ending the run of 5.
     rng = random.Random("interleave")
     homes = corner_homes(rng, rows + 2, 120, 120)
     entries = {3: (WEST, 71, True), 5: (SOUTH, 72, True), 7: (SOUTHWEST, 73, True)}
     config = Config(rows=rows, cutoff=1000, node_id=NODE_ID, home_count=len(homes), boxes=boxes_table(entries))
     west = box_records(rng, 3, WEST, spread_keys(rng, 12, 1, 150))
+    south = box_records(rng, 5, SOUTH, spread_keys(rng, 11, 1, 150))
     beats = run_beats(3, west[:6])
-    beats += run_beats(5, box_records(rng, 5, SOUTH, spread_keys(rng, 7, 1, 150)))
+    beats += run_beats(5, south[:7])
     beats += run_beats(3, west[6:])
+    beats += run_beats(5, south[7:])
     beats += run_beats(7, box_records(rng, 7, SOUTHWEST, spread_keys(rng, 5, 2, 150)))
     cases.append(Case("interleave", config, close(beats), homes))
 
@@ -362,7 +368,8 @@ def errors(rows):
     beats += run_beats(12, box_records(rng, 12, WEST, [5, 10, 200, 7, 12, 150, 30, 31, 20, 300]))
     cases.append(Case("key_order", config, close(beats), homes))
 
-    # More than 1,024 records. The final beat, with imp_last, is dropped whole.
+    # More than 1,024 records. The dropped ones are out of key order, which
+    # must not count, and the final beat, with imp_last, is dropped whole.
     rng = random.Random("overflow")
     homes = corner_homes(rng, rows, 300, 300)
     lateral = [SOUTHWEST, SOUTH, (1, -1, 0), WEST, EAST]
@@ -371,6 +378,8 @@ def errors(rows):
     beats = []
     for box in range(5):
         keys = spread_keys(rng, 206, 2, 400)
+        if box == 4:
+            keys[-6:] = [2] * 6
         beats += run_beats(box, box_records(rng, box, lateral[box], keys))
     cases.append(Case("overflow", config, close(beats), homes))
 
