@@ -2,7 +2,7 @@
 module gyor_ipu
   import ipu_pkg::*;
 #(
-  parameter int ROWS = 8
+  parameter int ROWS = 12
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -120,7 +120,7 @@ module gyor_ipu
   logic [3:0][ROWS-1:0]                 array_hits;
   logic [3:0][INDEX_BITS-1:0]           array_index;
   logic [BOX_BITS-1:0]                  array_box;
-  logic [6:0]                           array_group;
+  logic [HOME_INDEX_BITS-1:0]           array_base;
   logic [1:0]                           hit_credit_return;
   logic                                 tests_valid;
   logic [5:0]                           tests_count;
@@ -386,7 +386,7 @@ module gyor_ipu
     .array_hits          (array_hits),
     .array_index         (array_index),
     .array_box           (array_box),
-    .array_group         (array_group)
+    .array_base          (array_base)
   );
 
   // COMPACTION AND PAIR OUTPUT
@@ -403,7 +403,7 @@ module gyor_ipu
     .array_hits        (array_hits),
     .array_index       (array_index),
     .array_box         (array_box),
-    .array_group       (array_group),
+    .array_base        (array_base),
     .hit_credit_return (hit_credit_return),
     .queue_ready       (queue_ready),
     .queue_write       (queue_write),

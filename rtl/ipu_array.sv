@@ -29,7 +29,7 @@ module ipu_array
   output logic [3:0][ROWS-1:0]        array_hits,
   output logic [3:0][INDEX_BITS-1:0]  array_index,
   output logic [BOX_BITS-1:0]         array_box,
-  output logic [6:0]                  array_group
+  output logic [HOME_INDEX_BITS-1:0]  array_base   // home index of row 0
 );
 
   localparam int LANES = 4;
@@ -164,7 +164,7 @@ module ipu_array
   always_ff @(posedge output_clk) begin
     array_last <= last[ROWS];
     array_box <= box[ROWS];
-    array_group <= group[ROWS];
+    array_base <= HOME_INDEX_BITS'(group[ROWS] * ROWS);
     for (int lane = 0; lane < LANES; lane++) begin
       array_index[lane] <= atom[ROWS][lane][INDEX_LSB +: INDEX_BITS];
     end

@@ -15,7 +15,7 @@ module ipu_compact
   input  logic [3:0][ROWS-1:0]       array_hits,
   input  logic [3:0][INDEX_BITS-1:0] array_index,
   input  logic [BOX_BITS-1:0]        array_box,
-  input  logic [6:0]                 array_group,
+  input  logic [HOME_INDEX_BITS-1:0] array_base,
 
   output logic [1:0]                 hit_credit_return,
 
@@ -33,7 +33,6 @@ module ipu_compact
 
   logic                              any_hit;
   logic                              push;
-  logic [HOME_INDEX_BITS-1:0]        array_base;
   logic [ENTRY_BITS-1:0]             push_entry;
   logic                              fifo_empty;
   logic [ENTRY_BITS-1:0]             head;
@@ -78,7 +77,6 @@ module ipu_compact
   // credit as it leaves the array.
   assign any_hit = |array_hits;
   assign push = array_valid && (any_hit || array_last);
-  assign array_base = HOME_INDEX_BITS'(array_group * ROWS);
   assign push_entry = {array_last, array_box, array_base, array_index, array_hits};
 
   ipu_hit_fifo #(
