@@ -45,7 +45,7 @@ module xcheck_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
-  logic scan_en;
+  logic scan_en = 1'b0;  // a mode pin, tied low in the functional mode from power-up
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
@@ -73,7 +73,6 @@ module xcheck_tb;
     ahb_hsize = 'x;
     ahb_hwdata = 'x;
     bus_ready_free = 'x;
-    scan_en = 'x;
     scan_in = 'x;
   endtask
 
@@ -92,7 +91,6 @@ module xcheck_tb;
     ahb_hsize = $urandom;
     ahb_hwdata = $urandom;
     bus_ready_free = $urandom;
-    scan_en = $urandom;
     scan_in = $urandom;
   endtask
 
@@ -110,7 +108,6 @@ module xcheck_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
-    scan_en = 1'b0;
     scan_in = $urandom;
     bus_legal = 1'b1;
   endtask
