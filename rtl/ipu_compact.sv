@@ -103,8 +103,7 @@ module ipu_compact
   end
 
   // PAIR EXTRACTION
-  // The two earliest hits in lane-major order are taken per cycle. The next entry is loaded
-  // in the cycle that takes the last hits of the current one.
+  // The two earliest hits in lane-major order are taken per cycle.
   assign hits = work_valid ? work_hits : '0;
   assign first = hits & (~hits + 1'b1);
   assign after_first = hits & ~first;
@@ -113,8 +112,10 @@ module ipu_compact
   assign has_first = |first;
   assign has_second = |second;
 
+  // The next entry is loaded only into an empty work register. The bubble keeps the
+  // zero test of the remaining hits off the load select, which fans out to every hit bit.
   assign extract = work_valid && queue_ready && !final_pending;
-  assign load = !work_valid || (extract && (remaining == '0));
+  assign load = !work_valid;
   assign pop = load && !fifo_empty;
 
   always_comb begin
@@ -156,6 +157,7 @@ module ipu_compact
       work_valid <= pop;
       work_hits <= head[HITS-1:0];
     end else if (extract) begin
+      work_valid <= (remaining != '0);
       work_hits <= remaining;
     end
   end
