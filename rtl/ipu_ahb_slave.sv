@@ -30,14 +30,16 @@ module ipu_ahb_slave (
   input logic bridge_ready
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     OPEN,
+    SETTLE,
     WAIT,
     PENDING,
     ERROR_FIRST
   } state_t;
 
   state_t state;
+  logic settle_last;
   logic transfer;
   logic link_free;
   logic acknowledged;
@@ -48,6 +50,9 @@ module ipu_ahb_slave (
   assign link_free = bridge_ready & acknowledged;
 
   // BUS STATE AND RESPONSE
+  // The compute reset is judged two cycles after the address phase. By then the synchronized copy shows
+  // rst_n as it was at the address phase, even when the synchronizer resolves a cycle late, so an access
+  // just after the release waits instead of failing.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= OPEN;
@@ -55,20 +60,26 @@ module ipu_ahb_slave (
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       req_toggle <= 1'b0;
+      settle_last <= 1'b0;
     end else begin
       unique case (state)
         OPEN: begin
-          if (transfer && compute_in_reset) begin
-            state <= ERROR_FIRST;
+          ahb_hresp <= 1'b0;
+          settle_last <= 1'b0;
+          if (transfer) begin
+            state <= SETTLE;
             ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b1;
-          end else if (transfer) begin
-            state <= WAIT;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b0;
           end else begin
             ahb_hreadyout <= 1'b1;
-            ahb_hresp <= 1'b0;
+          end
+        end
+        SETTLE: begin
+          settle_last <= 1'b1;
+          if (!compute_in_reset && link_free) begin
+            state <= PENDING;
+            req_toggle <= ~req_toggle;
+          end else if (settle_last) begin
+            state <= WAIT;
           end
         end
         WAIT: begin
@@ -96,6 +107,8 @@ module ipu_ahb_slave (
         end
         default: begin
           state <= OPEN;
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
         end
       endcase
     end
@@ -109,7 +122,7 @@ module ipu_ahb_slave (
       req_addr <= ahb_haddr;
       req_size <= ahb_hsize;
     end
-    if (state == WAIT && link_free) begin
+    if ((state == SETTLE || state == WAIT) && !compute_in_reset && link_free) begin
       req_wdata <= ahb_hwdata;
     end
   end
