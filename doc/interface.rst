@@ -347,7 +347,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
-``haddr[1:0]`` zero). Fields not listed read as zero.
+``haddr[1:0]`` zero). Fields not listed read as zero, and writes ignore them
+(HOME_COUNT is judged on bits 9:0 alone).
 
 .. list-table::
    :header-rows: 1
@@ -452,11 +453,15 @@ Compute reset alone:
   queue, the credit counters, the registers and the source-box table.
 - While it lasts, ``imp_credit``, ``home_ready`` and ``pair_valid`` are low,
   and ``pair_credit``, ``home_valid`` and ``imp_*`` are ignored.
-- The AHB-Lite slave answers every access with the two-cycle ERROR. An access
+- The AHB-Lite slave answers every access with the two-cycle ERROR, after
+  two wait states in which it reads the synchronized compute reset. An access
   that is waiting when the compute reset begins ends with that ERROR and has
-  no effect.
+  no effect. An access that the compute domain had already performed may
+  still end OKAY when ``rst_n`` falls within two ``hclk`` cycles of its
+  completion; the reset then clears its effect.
 - After ``rst_n`` rises, accesses get wait states until the compute domain is
-  ready, and are then performed exactly once. An access in the first ``hclk``
+  ready, 8 ``clk`` cycles after both resets have ended, and are then
+  performed exactly once. An access in the first ``hclk``
   cycle after the release is such an access.
 
 Fabric reset alone:
