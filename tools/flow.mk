@@ -3,14 +3,14 @@ GATESYN = gatesyn
 LAYPNR = laypnr
 EQCHECK = eqcheck
 
-export SYNTH_NETLIST = $(FLOW_DIR)/1_synth/$(DESIGN_NAME).v
+export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: synth floorplan global_place place cts eqcheck ci-flow
 
 synth:
 	$(call stage,1_synth,tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES),\
-	  $(GATESYN) tools/synth.tcl $(FLOW_DIR)/1_synth $(SDC_FILE) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1,\
+	  $(GATESYN) tools/synth.tcl $(FLOW_DIR)/synth $(SDC_FILE) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1,\
 	  $(SYNTH_NETLIST),$(WC_LIB_FILES) $(DONT_USE_CELLS))
 
 floorplan: synth
@@ -30,5 +30,5 @@ place: global_place
 
 cts: place
 	$(call stage,4_cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS),\
-	  CORNERS="WC BC" $(LAYPNR) -threads $(NUM_CORES) -exit flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1,\
+	  CORNERS="WC BC" REPORT_CORNERS="WC BC" $(LAYPNR) -threads $(NUM_CORES) -exit flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1,\
 	  $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def)
