@@ -4,7 +4,7 @@ FLOW_DIR = build/flow
 export RESULTS_DIR = $(FLOW_DIR)
 export REPORTS_DIR = $(FLOW_DIR)/reports
 export LOG_DIR = $(FLOW_DIR)/logs
-RTL_FILES = rtl/ipu_pkg.sv $(filter-out rtl/ipu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 # STAGE STAMPS
@@ -32,7 +32,8 @@ flow: cts picture
 # PICTURE
 picture: place
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=runs/$(DESIGN_NAME)_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # EARLY SIGN-OFF
 early: place
