@@ -176,6 +176,7 @@ module gyor_ipu_tb;
   int ahb_next_id = 1;
   int ahb_resp[int];
   logic [31:0] ahb_rdata[int];
+  int ahb_low[int];                     // cycles with hreadyout low in the data phase
   int ahb_performed = 0;                // NONSEQ and SEQ transfers that ended, since the last fabric reset
   logic fabric_hold = 1'b1;             // tests hold hresetn low with this
 
@@ -189,6 +190,7 @@ module gyor_ipu_tb;
   task automatic finish_request(int id, int resp, logic [31:0] rdata);
     ahb_resp[id] = resp;
     ahb_rdata[id] = rdata;
+    ahb_low[id] = data_waits;
   endtask
 
   always @(negedge hclk) begin
@@ -581,8 +583,11 @@ module gyor_ipu_tb;
       expected_words.push_back(case_words[i]);
   endtask
 
+  longint start_cycle = 0;
+
   task automatic start_step();
     open_step();
+    start_cycle = cycle;
     reg_write(REG_CTRL, 32'h1);
   endtask
 
@@ -621,6 +626,13 @@ module gyor_ipu_tb;
       fail($sformatf("case %s: %0d pair words missing", step_name, expected_words.size()));
     foreach (case_checks[i])
       reg_check(case_checks[i].addr, case_checks[i].value, case_checks[i].mask, {"case ", step_name});
+    begin
+      logic [31:0] sweep_cycles;
+      reg_read(REG_SWEEP_CYCLES, sweep_cycles);
+      if (sweep_cycles > last_word_cycle - start_cycle || (case_home_count != 0 && sweep_cycles == 0))
+        fail($sformatf("case %s: SWEEP_CYCLES %0d, with %0d cycles from START to the last word",
+                       step_name, sweep_cycles, last_word_cycle - start_cycle));
+    end
     clk_cycles(16);
     if (beat_queue.size() == 0 && import_credits != 4)
       fail($sformatf("case %s: sender holds %0d import credits after the import, not 4", step_name, import_credits));
@@ -742,6 +754,15 @@ module gyor_ipu_tb;
       fail($sformatf("%s: expected %s, got %s", what, resp_name(expected), resp_name(resp)));
   endtask
 
+  // In compute reset an access gets two wait states, then the two-cycle ERROR.
+  task automatic expect_reset_error(int id, string what);
+    int low;
+    expect_response(id, RESP_ERROR, what);
+    low = ahb_low[id];
+    if (low != 3)
+      fail($sformatf("%s: hreadyout low for %0d cycles, not two wait states and the first ERROR cycle", what, low));
+  endtask
+
   task automatic expect_read(int id, logic [31:0] expected, string what);
     int resp;
     logic [31:0] rdata;
@@ -788,6 +809,7 @@ module gyor_ipu_tb;
     reg_check(REG_NODE_ID, 32'h0, '1, what);
     reg_check(REG_HOME_COUNT, 32'h0, '1, what);
     reg_check(REG_TESTS_ISSUED, 32'h0, '1, what);
+    reg_check(REG_SWEEP_CYCLES, 32'h0, '1, what);
     reg_check(REG_PAIRS_OUT, 32'h0, '1, what);
     for (int box = 0; box < 32; box += 5) begin
       reg_check(REG_BOX_CFG + 12'(16 * box), 32'h0, '1, what);
@@ -904,8 +926,8 @@ module gyor_ipu_tb;
     clk_cycles(8);
     write_id = ahb_push(1'b1, REG_CUTOFF, 32'h123);
     read_id = ahb_push(1'b0, REG_ID);
-    expect_response(write_id, RESP_ERROR, "write in compute reset");
-    expect_response(read_id, RESP_ERROR, "read in compute reset");
+    expect_reset_error(write_id, "write in compute reset");
+    expect_reset_error(read_id, "read in compute reset");
     reg_write(REG_HOME_COUNT, 32'h8, RESP_ERROR);
     clk_cycles(4);
     import_gap_pct = 0;
@@ -1165,6 +1187,12 @@ module gyor_ipu_tb;
     reg_write(REG_HOME_COUNT, 32'd513, RESP_ERROR);
     reg_write(REG_HOME_COUNT, 32'd1023, RESP_ERROR);
     reg_check(REG_HOME_COUNT, 32'd512, '1, "HOME_COUNT after writes above 512");
+    reg_write(REG_HOME_COUNT, 32'hFFFF_FC64);
+    reg_check(REG_HOME_COUNT, 32'd100, '1, "HOME_COUNT written with bits above 9:0");
+    config_write(REG_HOME_COUNT, 32'd512);
+    reg_write(REG_BOX_CFG + 12'h0A0, 32'h7F7F_2AD5);
+    reg_check(REG_BOX_CFG + 12'h0A0, 32'h0000_2A15, '1, "BOX_CFG[10] written with unlisted bits");
+    config_write(REG_BOX_CFG + 12'h0A0, 32'h0);
     reg_write(REG_BOX_CFG + 12'h070, 32'h8000_2A16, RESP_ERROR);
     reg_write(REG_BOX_CFG + 12'h070, 32'h8000_2A19, RESP_ERROR);
     reg_write(REG_BOX_CFG + 12'h070, 32'h8000_2A25, RESP_ERROR);
@@ -1191,10 +1219,19 @@ module gyor_ipu_tb;
     reg_write(REG_BOX_CFG, 32'h8000_0100, RESP_ERROR);
     reg_write(REG_CTRL, 32'h1, RESP_ERROR);
     reg_write(REG_CTRL, 32'h0, RESP_OKAY);
-    reg_check(REG_STATUS, 32'h1, 32'h0000_0013, "STATUS in the load phase");
-    send_step_traffic();
-    while (!last_word_seen && homes_taken < case_home_count)
+    reg_check(REG_STATUS, 32'h1, 32'h0000_0073, "STATUS in the load phase");
+    foreach (case_beats[i])
+      beat_queue.push_back(case_beats[i]);
+    while (beat_queue.size() != 0 || import_credits != 4)
       @(posedge clk);
+    reg_check(REG_STATUS, 32'h21, 32'h0000_0073, "STATUS with the import done");
+    foreach (case_homes[i])
+      home_queue.push_back(case_homes[i]);
+    while (homes_taken < case_home_count)
+      @(posedge clk);
+    reg_read(REG_STATUS, value);
+    if (value[6:5] != 2'b11 || value[4] || value[1:0] < 2)
+      fail($sformatf("STATUS 0x%08h with import and home load done and pair credits held back", value));
     reg_write(REG_CUTOFF, 32'h0, RESP_ERROR);
     reg_write(REG_CTRL, 32'h1, RESP_ERROR);
     credit_allow = 1'b1;
