@@ -145,6 +145,12 @@ foreach clock {clk hclk} {
             $clock $corner [llength $arrivals] $low $high [expr {$high - $low}]]
     }
 }
+foreach corner [split $::env(REPORT_CORNERS)] {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins [$root_drive getName]/Y] }
+    if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        puts $clock_report [format "clk %s trunk_ps %.1f" $corner [expr {($early + $late) / 2}]]
+    }
+}
 puts $clock_report [format "hold_wns_BC_ps %.1f" [worst_slack -min -corner BC]]
 close $clock_report
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.txt

@@ -25,4 +25,4 @@ write_def $::env(RESULTS_DIR)/3_place.def
 estimate_parasitics -placement
 set report_name 3_place
 source [file join [file dirname [info script]] report.tcl]
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
