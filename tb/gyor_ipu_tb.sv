@@ -571,6 +571,8 @@ module gyor_ipu_tb;
   endtask
 
   // TIMESTEPS
+  int step_beats = 0;                   // beats sent before the open timestep
+
   task automatic open_step();
     home_window = 1'b1;
     home_ready_seen = 1'b0;
@@ -579,6 +581,7 @@ module gyor_ipu_tb;
     last_word_seen = 1'b0;
     word_index = 0;
     first_beat_cycle = -1;
+    step_beats = beats_sent;
     foreach (case_words[i])
       expected_words.push_back(case_words[i]);
   endtask
@@ -605,7 +608,7 @@ module gyor_ipu_tb;
       cycles++;
       if (cycles > limit)
         fail($sformatf("case %s: no last pair word after %0d cycles (%0d of %0d words, %0d of %0d beats sent, %0d of %0d homes taken)",
-                       step_name, limit, word_index, case_words.size(), beats_sent, case_beats.size(),
+                       step_name, limit, word_index, case_words.size(), beats_sent - step_beats, case_beats.size(),
                        homes_taken, case_home_count));
     end
   endtask
