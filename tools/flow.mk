@@ -6,7 +6,7 @@ EQCHECK = eqcheck
 export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan global_place place cts eqcheck ci-flow
+.PHONY: synth floorplan global_place place cts eqcheck checks ci-flow
 
 synth:
 	$(call stage,1_synth,tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES),\
@@ -21,7 +21,8 @@ floorplan: synth
 global_place: floorplan
 	$(call stage,3_1_global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS),\
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/global_place.tcl > $(LOG_DIR)/3_1_global_place.log 2>&1,\
-	  $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_1_global_place.v)
+	  $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_1_global_place.v \
+	  $(FLOW_DIR)/3_1_global_place_no_scan_out.v)
 
 place: global_place
 	$(call stage,3_place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(LAYOUT_SCRIPTS),\
@@ -32,3 +33,32 @@ cts: place
 	$(call stage,4_cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS),\
 	  CORNERS="WC BC" REPORT_CORNERS="WC BC" $(LAYPNR) -threads $(NUM_CORES) -exit flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1,\
 	  $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def)
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs
+# one level down.
+EQ_DIR = $(FLOW_DIR)/eqcheck
+EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(WC_LIB_FILES),'$(lib)'))
+comma = ,
+
+eqcheck: global_place
+	$(call stage,5_eqcheck,$(FLOW_DIR)/3_1_global_place_no_scan_out.v $(RTL_FILES) tools/eqcheck.yaml,\
+	  rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
+	  $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(WC_LIB_FILES),--lib $(lib)) \
+	    --blackbox fakeram_256x64 --blackbox fakeregfile_128x64 --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(LOG_DIR)/5_eqcheck.log 2>&1 && \
+	  cp $(FLOW_DIR)/3_1_global_place_no_scan_out.v $(EQ_DIR)/in/netlist.v && \
+	  cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages && \
+	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml && \
+	  (cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml >> $(CURDIR)/$(LOG_DIR)/5_eqcheck.log 2>&1),\
+	  $(EQ_DIR)/report.json)
+
+# CI
+checks: global_place
+	@CHECK_SDC=$(SDC_FILE) $(LAYPNR) -exit tools/ci_checks.tcl > $(LOG_DIR)/checks_func.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/checks_func.log; exit 1; }
+	@CHECK_SDC=$(SHIFT_SDC_FILE) $(LAYPNR) -exit tools/ci_checks.tcl > $(LOG_DIR)/checks_shift.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/checks_shift.log; exit 1; }
+	@tail -q -n 1 $(LOG_DIR)/checks_func.log $(LOG_DIR)/checks_shift.log
+
+ci-flow: checks eqcheck
