@@ -454,9 +454,9 @@ Compute reset alone:
 - While it lasts, ``imp_credit``, ``home_ready`` and ``pair_valid`` are low,
   and ``pair_credit``, ``home_valid`` and ``imp_*`` are ignored.
 - The AHB-Lite slave answers every access with the two-cycle ERROR, after
-  two wait states in which it reads the synchronized compute reset. An access
-  that is waiting when the compute reset begins ends with that ERROR and has
-  no effect. An access that the compute domain had already performed may
+  exactly three wait states in which it reads the synchronized compute
+  reset. An access that is waiting when the compute reset begins ends with
+  that ERROR and has no effect. An access that the compute domain had already performed may
   still end OKAY when ``rst_n`` falls within two ``hclk`` cycles of its
   completion; the reset then clears its effect.
 - After ``rst_n`` rises, accesses get wait states until the compute domain is

@@ -757,13 +757,13 @@ module gyor_ipu_tb;
       fail($sformatf("%s: expected %s, got %s", what, resp_name(expected), resp_name(resp)));
   endtask
 
-  // In compute reset an access gets two wait states, then the two-cycle ERROR.
+  // In compute reset an access gets three wait states, then the two-cycle ERROR.
   task automatic expect_reset_error(int id, string what);
     int low;
     expect_response(id, RESP_ERROR, what);
     low = ahb_low[id];
-    if (low != 3)
-      fail($sformatf("%s: hreadyout low for %0d cycles, not two wait states and the first ERROR cycle", what, low));
+    if (low != 4)
+      fail($sformatf("%s: hreadyout low for %0d cycles, not three wait states and the first ERROR cycle", what, low));
   endtask
 
   task automatic expect_read(int id, logic [31:0] expected, string what);
