@@ -29,15 +29,18 @@ set_output_delay {*}$compute -max 455 [get_ports pair_* -filter "direction == ou
 set_output_delay {*}$compute -min 0 [get_ports pair_* -filter "direction == output"]
 
 # CLK: RESET AND SCAN CHAINS 0 TO 6
-set compute_misc [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set compute_misc [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$compute -max 455 $compute_misc
 set_input_delay {*}$compute -min 0 $compute_misc
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$compute -max 455 $compute_scan_out
 set_output_delay {*}$compute -min 0 $compute_scan_out
 
-# rst_n is asynchronous and enters the reset synchronizers only, so its paths get a bound (the port budget and half a
-# period on chip) in place of a clocked check.
+# rst_n is asynchronous, so its delay counts from the clock edge and not from the tree.
+set_input_delay -clock clk -max 455 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+# rst_n enters the reset synchronizers only, so its paths get a bound (the port budget and half a period on chip)
+# in place of a clocked check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # Same reset input: its release is resynchronized, so it has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

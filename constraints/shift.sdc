@@ -11,15 +11,18 @@ source [file join [file dirname [info script]] common.sdc]
 
 # CLK: ALL INTERFACES, RESET AND SCAN CHAINS 0 TO 6
 set compute [at_mean_arrival clk]
-set compute_in [get_ports {imp_* home_* pair_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} -filter "direction == input"]
+set compute_in [get_ports {imp_* home_* pair_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} -filter "direction == input"]
 set compute_out [get_ports {imp_* home_* pair_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} -filter "direction == output"]
 set_input_delay {*}$compute -max 4000 $compute_in
 set_input_delay {*}$compute -min 0 $compute_in
 set_output_delay {*}$compute -max 4000 $compute_out
 set_output_delay {*}$compute -min 0 $compute_out
 
-# rst_n is asynchronous and enters the reset synchronizers only, so its paths get a bound (the port budget and half a
-# clk period of the functional mode on chip) in place of a clocked check.
+# rst_n is asynchronous, so its delay counts from the clock edge and not from the tree.
+set_input_delay -clock clk -max 4000 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+# rst_n enters the reset synchronizers only, so its paths get a bound (the port budget and half a functional clk
+# period on chip) in place of a clocked check.
 set_max_delay 4454 -ignore_clock_latency -from [get_ports rst_n]
 # Same reset input: its release is resynchronized, so it has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
