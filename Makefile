@@ -27,7 +27,7 @@ include tools/flow.mk
 
 .PHONY: flow picture early
 
-flow: cts picture
+flow: cts eqcheck picture early
 
 # PICTURE
 picture: place
