@@ -25,9 +25,12 @@ endef
 
 include tools/flow.mk
 
-.PHONY: flow picture early
+.PHONY: flow picture early ci
 
 flow: cts eqcheck picture early
+
+# CI
+ci: ci-flow early
 
 # PICTURE
 picture: place
