@@ -1,4 +1,4 @@
-# Sourced at the end of a stage with report_name set.
+# REPORT FILES
 set report_file $::env(REPORTS_DIR)/$report_name.txt
 set report [open $report_file w]
 
