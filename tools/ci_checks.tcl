@@ -1,4 +1,3 @@
-# Checks of the placed design for CI, in one constraint mode ($::env(CHECK_SDC)).
 source flow/load.tcl
 read_db $::env(RESULTS_DIR)/3_1_global_place.odb
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Arguments: output folder, SDC file, then the RTL files in compile order.
+# ARGUMENTS
 set out [lindex $argv 0]
 set sdc [lindex $argv 1]
 set sources [lrange $argv 2 end]
