@@ -1,0 +1,2 @@
+# The project's own simulations run in Poppy.
+export SIMULATOR = poppy sim --threads 4
