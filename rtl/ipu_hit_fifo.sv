@@ -19,7 +19,7 @@ module ipu_hit_fifo #(
   logic [POINTER_BITS-1:0]       read_pointer;
   logic [POINTER_BITS:0]         count;
   logic [DEPTH-1:0]              entry_clk;
-  logic [DEPTH-1:0][WIDTH-1:0]   entry;
+  logic [(1<<POINTER_BITS)-1:0][WIDTH-1:0] entry;
 
   // ENTRIES
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
@@ -37,6 +37,11 @@ module ipu_hit_fifo #(
     end
 
     assign entry[slot] = data;
+  end
+
+  // Pointer codes past the last entry never occur. They read zero, so the read mux has no unknown input.
+  for (genvar slot = DEPTH; slot < (1 << POINTER_BITS); slot++) begin : g_unused
+    assign entry[slot] = '0;
   end
 
   assign head = entry[read_pointer];
