@@ -24,13 +24,31 @@ define stage
 endef
 
 include tools/flow.mk
+include tools/sim.mk
 
-.PHONY: flow picture early ci
+.PHONY: flow picture early ci model-test ci-signoff ci-checks signoff
 
 flow: cts eqcheck picture early
 
 # CI
-ci: ci-flow early
+# The function checks, the flow through global placement with its own checks and equivalence,
+# early sign-off on the placed design, and the own checks of the floorplan, Vt mix and reset.
+ci: model-test ci-signoff ci-flow early ci-checks
+
+model-test:
+	python3 -m pytest -q tests
+
+ci-signoff:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-checks: place
+	python3 scripts/own_checks.py ci --logs build/own_checks/ci
+
+# SIGN-OFF
+# Every check of the sign-off command on the final layout, then the project's own checks.
+signoff: layout
+	signoff run signoff/$(DESIGN_NAME).toml
+	python3 scripts/own_checks.py signoff --logs build/own_checks/signoff
 
 # PICTURE
 picture: place

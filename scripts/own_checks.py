@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW = "build/flow"
+FINAL = "build/flow/final"
+
+# CHECKS
+# Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
+# A check that must fail runs the script on a deliberately bad input, so a script that stops
+# finding faults is seen.
+CHECKS = [
+    ("floorplan", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
+                           "--settings", "flow/config.mk", "--stitched"], True),
+    ("floorplan_bad_input", ["ci"], ["python3", "scripts/check_floorplan.py",
+                                     "--def", "tests/cases/floorplan_bad.def",
+                                     "--floorplan-def", "tests/cases/floorplan_bad.def",
+                                     "--settings", "tests/cases/floorplan_bad_settings.mk"], False),
+    ("vt_mix_placed", ["ci"], ["python3", "scripts/vt_mix.py", f"{FLOW}/3_place.def"], True),
+    ("vt_mix_bad_input", ["ci"], ["python3", "scripts/vt_mix.py", "tests/cases/vt_mix_slvt_heavy.v"], False),
+    ("reset_x_rtl", ["ci", "signoff"], ["python3", "scripts/xcheck/run.py"], True),
+    ("floorplan_final", ["signoff"], ["python3", "scripts/check_floorplan.py", "--def", f"{FINAL}/gyor_ipu.def",
+                                      "--floorplan-def", f"{FLOW}/2_floorplan.def",
+                                      "--settings", "flow/config.mk", "--stitched"], True),
+    ("vt_mix_final", ["signoff"], ["python3", "scripts/vt_mix.py", f"{FINAL}/gyor_ipu.def"], True),
+    ("reset_x_netlist", ["signoff"], ["python3", "scripts/xcheck/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
+    ("scan_shift", ["signoff"], ["python3", "scripts/scan_shift/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
+    ("clock_ss", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
+     {"CLOCK_CORNER": "WC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def"}),
+    ("clock_ff", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
+     {"CLOCK_CORNER": "BC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def"}),
+]
+
+
+def pending_keys():
+    keys = {}
+    path = ROOT / "signoff" / "pending"
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys[words[0]] = words[1] if len(words) > 1 else ""
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the project's own checks of one group.")
+    parser.add_argument("group", choices=["ci", "signoff"])
+    parser.add_argument("--logs", default="build/own_checks")
+    args = parser.parse_args()
+
+    logs = ROOT / args.logs
+    logs.mkdir(parents=True, exist_ok=True)
+    listed = pending_keys()
+    passed = 0
+    failed = 0
+    open_items = 0
+
+    for check in CHECKS:
+        key, groups, command, must_pass = check[:4]
+        extra = check[4] if len(check) > 4 else {}
+        if args.group not in groups:
+            continue
+
+        environment = dict(os.environ, **extra)
+        start = time.time()
+        log = logs / f"{key}.log"
+        with open(log, "w") as out:
+            try:
+                result = subprocess.run(command, cwd=ROOT, env=environment, stdout=out,
+                                        stderr=subprocess.STDOUT, timeout=3600)
+                code = result.returncode
+            except (OSError, subprocess.TimeoutExpired) as error:
+                out.write(f"\n{error}\n")
+                code = -1
+        seconds = time.time() - start
+        last = [line for line in log.read_text().splitlines() if line.strip()][-1:] or ["(no output)"]
+
+        # A check that must fail passes only on a plain failure exit, never on a crash or time-out.
+        good = (code == 0) if must_pass else (code == 1)
+        if good:
+            passed += 1
+            print(f"PASS  {key:22s} {seconds:6.0f} s  {last[0][:150]}")
+        elif key in listed:
+            open_items += 1
+            print(f"OPEN  {key:22s} {seconds:6.0f} s  {last[0][:150]}  (listed: {listed[key][:80]})")
+        else:
+            failed += 1
+            print(f"FAIL  {key:22s} {seconds:6.0f} s  {last[0][:150]}  (log {log.relative_to(ROOT)})")
+
+    for key in listed:
+        if not any(check[0] == key for check in CHECKS):
+            failed += 1
+            print(f"FAIL  {key:22s} listed in signoff/pending but no such check")
+
+    print(f"{open_items} open, listed in signoff/pending")
+    print(f"checks: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
