@@ -24,7 +24,7 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.625
+export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export INGEST_WIDTH = 18

@@ -30,13 +30,30 @@ foreach inst [$block getInsts] {
 set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_target / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set aspect $::env(DIE_ASPECT_RATIO)
+
+# The die is exactly DIE_ASPECT_RATIO wide for each unit of height, with both sides on the placement grid, and the
+# core is the die less the margin. Of the die heights that allow that, the one nearest the target utilization wins.
+set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set best_error 1e30
+set first_rows [expr {int(sqrt($core_target / $aspect) / $row_height)}]
+for {set rows $first_rows} {$rows < $first_rows + 200} {incr rows} {
+    set height [expr {$rows * $row_height}]
+    set width_sites [expr {$aspect * $height / $site_width}]
+    if {abs($width_sites - round($width_sites)) > 1e-6} continue
+    set width [expr {round($width_sites) * $site_width}]
+    set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+    set error [expr {abs($core_area - $core_target)}]
+    if {$error < $best_error} {
+        set best_error $error
+        set die_width $width
+        set die_height $height
+    }
+}
+if {![info exists die_width]} { error "no die height on the row grid gives a width on the site grid at $aspect:1" }
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -45,7 +62,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set outline [open $::env(REPORTS_DIR)/outline.txt w]
 puts $outline [format "cells_um2 %.1f\nmacros_um2 %.1f\nutilization_pct %.2f\ncore_um %.3f %.3f\ndie_um %.3f %.3f\naspect %.3f" \
     $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-    $core_width $core_height $die_width $die_height [expr {$core_width / $core_height}]]
+    $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 close $outline
 
 # MACROS
