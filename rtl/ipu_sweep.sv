@@ -247,7 +247,6 @@ module ipu_sweep
   logic [BOX_BITS-1:0]               key_box;
   logic [5:0]                        key_offset;
   logic                              key_tie_ours;
-  logic [DIST_BITS-1:0]              key_limit;
   logic                              key_by_keys;
   logic                              key_marker;
   logic [6:0]                        key_group;
@@ -271,7 +270,6 @@ module ipu_sweep
       key_box <= read_box;
       key_offset <= read_offset;
       key_tie_ours <= read_tie_ours;
-      key_limit <= read_limit;
       key_by_keys <= read_by_keys;
       key_marker <= read_marker;
       key_group <= read_group;
@@ -292,16 +290,50 @@ module ipu_sweep
   end
 
   // KEY COMPARE
-  logic [3:0] key_fail;
-  logic       any_fail;
-  logic       same_visit;
-  logic       kill_valid;
-  logic [1:0] kill_visit;
-  logic       killed;
+  // The compare is split across the key register: the read stage compares each nibble of the key with the limit, and the
+  // key stage only combines the four results. That keeps the pointer loop to a few gates ahead of the address select.
+  logic [3:0][3:0] read_nibble_greater;
+  logic [3:0][3:1] read_nibble_equal;
+  logic [3:0][3:0] key_nibble_greater;
+  logic [3:0][3:1] key_nibble_equal;
+  logic [3:0]      key_fail;
+  logic            any_fail;
+  logic            same_visit;
+  logic            kill_valid;
+  logic [1:0]      kill_visit;
+  logic            killed;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      key_fail[i] = key_lanes[i] & (DIST_BITS'(key_atom[i][KEY_LSB +: KEY_BITS]) > key_limit);
+      logic [15:0] key;
+      logic [15:0] limit;
+
+      key = 16'(shell_read_data[i][KEY_LSB +: KEY_BITS]);
+      limit = 16'(read_limit);
+      for (int n = 0; n < 4; n++) begin
+        read_nibble_greater[i][n] = (key[4*n +: 4] > limit[4*n +: 4]);
+      end
+      for (int n = 1; n < 4; n++) begin
+        read_nibble_equal[i][n] = (key[4*n +: 4] == limit[4*n +: 4]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      key_nibble_greater <= read_nibble_greater;
+      key_nibble_equal <= read_nibble_equal;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] greater;
+      logic [3:1] equal;
+
+      greater = key_nibble_greater[i];
+      equal = key_nibble_equal[i][3:1];
+      key_fail[i] = key_lanes[i] & (greater[3] | (equal[3] & greater[2]) | (equal[3] & equal[2] & greater[1]) | (equal[3] & equal[2] & equal[1] & greater[0]));
     end
   end
 

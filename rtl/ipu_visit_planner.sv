@@ -68,6 +68,28 @@ module ipu_visit_planner
 
   plan_state_t plan_state;
 
+  // All pairs are compared at once, so a maximum of four costs one compare and a select.
+  function automatic logic [DIST_BITS-1:0] maximum_of_four(input logic [3:0][DIST_BITS-1:0] value);
+    logic [3:0]           wins;
+    logic [DIST_BITS-1:0] result;
+
+    wins = '1;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          wins[i] = wins[i] & (value[i] > value[j]);
+        end else if (j > i) begin
+          wins[i] = wins[i] & (value[i] >= value[j]);
+        end
+      end
+    end
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      result = result | (value[i] & {DIST_BITS{wins[i]}});
+    end
+    return result;
+  endfunction
+
   logic plan_move;
   logic queue_full;
 
@@ -200,6 +222,7 @@ module ipu_visit_planner
   logic [BOXES-1:0]    remaining;
   logic [BOXES-1:0]    remaining_rest;
   logic [BOX_BITS-1:0] walk_box;
+  logic                walk_last;
   logic                walk_emit;
 
   always_comb begin
@@ -208,13 +231,37 @@ module ipu_visit_planner
     end
   end
 
+  // The first candidate is found by halving and the last one by a pair tree, to keep both shallow.
   always_comb begin
-    walk_box = '0;
-    for (int b = BOXES - 1; b >= 0; b--) begin
-      if (remaining[b]) begin
-        walk_box = BOX_BITS'(b);
+    logic [14:0] half;
+    logic [6:0]  quarter;
+    logic [2:0]  eighth;
+    logic        first_of_pair;
+
+    walk_box[4] = (remaining[15:0] == '0);
+    half = walk_box[4] ? remaining[30:16] : remaining[14:0];
+    walk_box[3] = (half[7:0] == '0);
+    quarter = walk_box[3] ? half[14:8] : half[6:0];
+    walk_box[2] = (quarter[3:0] == '0);
+    eighth = walk_box[2] ? quarter[6:4] : quarter[2:0];
+    walk_box[1] = (eighth[1:0] == '0);
+    first_of_pair = walk_box[1] ? eighth[2] : eighth[0];
+    walk_box[0] = ~first_of_pair;
+  end
+
+  always_comb begin
+    logic [BOXES-1:0] any;
+    logic [BOXES-1:0] several;
+
+    any = remaining;
+    several = '0;
+    for (int width = 1; width < BOXES; width = width * 2) begin
+      for (int b = 0; b < BOXES; b = b + 2 * width) begin
+        several[b] = several[b] | several[b + width] | (any[b] & any[b + width]);
+        any[b] = any[b] | any[b + width];
       end
     end
+    walk_last = ~several[0];
   end
 
   always_comb begin
@@ -271,7 +318,7 @@ module ipu_visit_planner
         PLAN_WALK: begin
           if (plan_move) begin
             remaining <= remaining_rest;
-            if (remaining_rest == '0) begin
+            if (walk_last) begin
               group_first <= 1'b0;
               if (group_final) begin
                 plan_state <= PLAN_END;
@@ -315,7 +362,7 @@ module ipu_visit_planner
   always_ff @(posedge clk) begin
     if (plan_move) begin
       p1_box <= walk_box;
-      p1_group_end <= (remaining_rest == '0);
+      p1_group_end <= walk_last;
       p1_empty <= (remaining == '0);
       p1_end <= (plan_state == PLAN_END);
       p1_group <= group;
@@ -330,6 +377,7 @@ module ipu_visit_planner
   logic [KEY_BITS-1:0]   p2_last_key;
   logic                  p2_order;
   logic [5:0]            p2_offset;
+  logic [ROWS-1:0][5:0]  p2_row_offset;   // fan-out copies for the distance units
   logic                  p2_tie_ours;
   logic [BOX_BITS-1:0]   p2_box;
   logic                  p2_group_end;
@@ -354,6 +402,9 @@ module ipu_visit_planner
       p2_last_key <= box_last_key[p1_box];
       p2_order <= box_order[p1_box];
       p2_offset <= box_offset[p1_box];
+      for (int r = 0; r < ROWS; r++) begin
+        p2_row_offset[r] <= box_offset[p1_box];
+      end
       p2_tie_ours <= (node_id < box_node[p1_box]);
       p2_box <= p1_box;
       p2_group_end <= p1_group_end;
@@ -364,9 +415,11 @@ module ipu_visit_planner
     end
   end
 
-  // STAGE 3: DISTANCES
-  logic [ROWS-1:0][DIST_BITS-1:0] row_distance;
-  logic [ROWS-1:0][DIST_BITS-1:0] p3_distance;
+  // STAGE 3: DISTANCE TERMS
+  logic [ROWS-1:0][2:0][COORD_BITS-1:0] row_part;
+  logic [ROWS-1:0][1:0]                 row_ones;
+  logic [ROWS-1:0][2:0][COORD_BITS-1:0] p3_part;
+  logic [ROWS-1:0][1:0]                 p3_ones;
   logic                           p3_valid;
   logic [SLOT_BITS-1:0]           p3_base;
   logic [8:0]                     p3_words;
@@ -386,9 +439,10 @@ module ipu_visit_planner
 
   for (genvar r = 0; r < ROWS; r++) begin : g_distance
     ipu_box_distance u_distance (
-      .atom     (plan_atom[r]),
-      .offset   (p2_offset),
-      .distance (row_distance[r])
+      .atom       (plan_atom[r]),
+      .offset     (p2_row_offset[r]),
+      .axis_part  (row_part[r]),
+      .ones       (row_ones[r])
     );
   end
 
@@ -412,7 +466,8 @@ module ipu_visit_planner
   always_ff @(posedge clk) begin
     if (plan_move) begin
       for (int r = 0; r < ROWS; r++) begin
-        p3_distance[r] <= plan_present[r] ? row_distance[r] : '0;
+        p3_part[r] <= plan_present[r] ? row_part[r] : '0;
+        p3_ones[r] <= plan_present[r] ? row_ones[r] : '0;
       end
       p3_base <= p2_base;
       p3_words <= p2_count[COUNT_BITS-1:2] + 9'(p2_count[1:0] != 2'd0);
@@ -431,43 +486,23 @@ module ipu_visit_planner
     end
   end
 
-  // STAGE 4: MAXIMUM OF EACH FOUR ROWS
-  logic [4*QUADS-1:0][DIST_BITS-1:0] padded_distance;
-  logic [QUADS-1:0][DIST_BITS-1:0]   quad_maximum;
-  logic [QUADS-1:0][DIST_BITS-1:0]   p4_maximum;
-  logic                              p4_valid;
-  logic [SLOT_BITS-1:0]              p4_base;
-  logic [8:0]                        p4_words;
-  logic [3:0]                        p4_last_lanes;
-  logic [KEY_BITS-1:0]               p4_first_key;
-  logic [KEY_BITS-1:0]               p4_last_key;
-  logic                              p4_order;
-  logic [5:0]                        p4_offset;
-  logic                              p4_tie_ours;
-  logic [BOX_BITS-1:0]               p4_box;
-  logic                              p4_group_end;
-  logic                              p4_empty;
-  logic                              p4_end;
-  logic [6:0]                        p4_group;
-  logic [3:0]                        p4_atoms;
-
-  always_comb begin
-    padded_distance = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      padded_distance[r] = p3_distance[r];
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < QUADS; q++) begin
-      logic [DIST_BITS-1:0] low;
-      logic [DIST_BITS-1:0] high;
-
-      low = (padded_distance[4*q] > padded_distance[4*q+1]) ? padded_distance[4*q] : padded_distance[4*q+1];
-      high = (padded_distance[4*q+2] > padded_distance[4*q+3]) ? padded_distance[4*q+2] : padded_distance[4*q+3];
-      quad_maximum[q] = (low > high) ? low : high;
-    end
-  end
+  // STAGE 4: DISTANCES
+  logic [ROWS-1:0][DIST_BITS-1:0]       p4_distance;
+  logic                                 p4_valid;
+  logic [SLOT_BITS-1:0]                 p4_base;
+  logic [8:0]                           p4_words;
+  logic [3:0]                           p4_last_lanes;
+  logic [KEY_BITS-1:0]                  p4_first_key;
+  logic [KEY_BITS-1:0]                  p4_last_key;
+  logic                                 p4_order;
+  logic [5:0]                           p4_offset;
+  logic                                 p4_tie_ours;
+  logic [BOX_BITS-1:0]                  p4_box;
+  logic                                 p4_group_end;
+  logic                                 p4_empty;
+  logic                                 p4_end;
+  logic [6:0]                           p4_group;
+  logic [3:0]                           p4_atoms;
 
   always_ff @(posedge clk) begin
     if (rst || step_start) begin
@@ -479,7 +514,9 @@ module ipu_visit_planner
 
   always_ff @(posedge clk) begin
     if (plan_move) begin
-      p4_maximum <= quad_maximum;
+      for (int r = 0; r < ROWS; r++) begin
+        p4_distance[r] <= DIST_BITS'(p3_part[r][0]) + DIST_BITS'(p3_part[r][1]) + DIST_BITS'(p3_part[r][2]) + DIST_BITS'(p3_ones[r]);
+      end
       p4_base <= p3_base;
       p4_words <= p3_words;
       p4_last_lanes <= p3_last_lanes;
@@ -497,38 +534,38 @@ module ipu_visit_planner
     end
   end
 
-  // STAGE 5: LIMIT
-  logic [3:0][DIST_BITS-1:0] padded_maximum;
-  logic [DIST_BITS-1:0]      pair_low;
-  logic [DIST_BITS-1:0]      pair_high;
-  logic [DIST_BITS-1:0]      limit;
-  logic [DIST_BITS-1:0]      p5_limit;
-  logic                      p5_valid;
-  logic [SLOT_BITS-1:0]      p5_base;
-  logic [8:0]                p5_words;
-  logic [3:0]                p5_last_lanes;
-  logic [KEY_BITS-1:0]       p5_first_key;
-  logic [KEY_BITS-1:0]       p5_last_key;
-  logic                      p5_order;
-  logic [5:0]                p5_offset;
-  logic                      p5_tie_ours;
-  logic [BOX_BITS-1:0]       p5_box;
-  logic                      p5_group_end;
-  logic                      p5_empty;
-  logic                      p5_end;
-  logic [6:0]                p5_group;
-  logic [3:0]                p5_atoms;
+  // STAGE 5: MAXIMUM OF EACH FOUR ROWS
+  logic [4*QUADS-1:0][DIST_BITS-1:0] padded_distance;
+  logic [QUADS-1:0][DIST_BITS-1:0]   quad_maximum;
+  logic [QUADS-1:0][DIST_BITS-1:0]   p5_maximum;
+  logic                              p5_valid;
+  logic [SLOT_BITS-1:0]              p5_base;
+  logic [8:0]                        p5_words;
+  logic [3:0]                        p5_last_lanes;
+  logic [KEY_BITS-1:0]               p5_first_key;
+  logic [KEY_BITS-1:0]               p5_last_key;
+  logic                              p5_order;
+  logic [5:0]                        p5_offset;
+  logic                              p5_tie_ours;
+  logic [BOX_BITS-1:0]               p5_box;
+  logic                              p5_group_end;
+  logic                              p5_empty;
+  logic                              p5_end;
+  logic [6:0]                        p5_group;
+  logic [3:0]                        p5_atoms;
 
   always_comb begin
-    padded_maximum = '0;
-    for (int q = 0; q < QUADS; q++) begin
-      padded_maximum[q] = p4_maximum[q];
+    padded_distance = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      padded_distance[r] = p4_distance[r];
     end
   end
 
-  assign pair_low = (padded_maximum[0] > padded_maximum[1]) ? padded_maximum[0] : padded_maximum[1];
-  assign pair_high = (padded_maximum[2] > padded_maximum[3]) ? padded_maximum[2] : padded_maximum[3];
-  assign limit = (pair_low > pair_high) ? pair_low : pair_high;
+  always_comb begin
+    for (int q = 0; q < QUADS; q++) begin
+      quad_maximum[q] = maximum_of_four(padded_distance[4*q +: 4]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || step_start) begin
@@ -540,7 +577,7 @@ module ipu_visit_planner
 
   always_ff @(posedge clk) begin
     if (plan_move) begin
-      p5_limit <= limit;
+      p5_maximum <= quad_maximum;
       p5_base <= p4_base;
       p5_words <= p4_words;
       p5_last_lanes <= p4_last_lanes;
@@ -558,6 +595,63 @@ module ipu_visit_planner
     end
   end
 
+  // STAGE 6: LIMIT
+  logic [3:0][DIST_BITS-1:0] padded_maximum;
+  logic [DIST_BITS-1:0]      limit;
+  logic [DIST_BITS-1:0]      p6_limit;
+  logic                      p6_valid;
+  logic [SLOT_BITS-1:0]      p6_base;
+  logic [8:0]                p6_words;
+  logic [3:0]                p6_last_lanes;
+  logic [KEY_BITS-1:0]       p6_first_key;
+  logic [KEY_BITS-1:0]       p6_last_key;
+  logic                      p6_order;
+  logic [5:0]                p6_offset;
+  logic                      p6_tie_ours;
+  logic [BOX_BITS-1:0]       p6_box;
+  logic                      p6_group_end;
+  logic                      p6_empty;
+  logic                      p6_end;
+  logic [6:0]                p6_group;
+  logic [3:0]                p6_atoms;
+
+  always_comb begin
+    padded_maximum = '0;
+    for (int q = 0; q < QUADS; q++) begin
+      padded_maximum[q] = p5_maximum[q];
+    end
+  end
+
+  assign limit = maximum_of_four(padded_maximum);
+
+  always_ff @(posedge clk) begin
+    if (rst || step_start) begin
+      p6_valid <= 1'b0;
+    end else if (plan_move) begin
+      p6_valid <= p5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_move) begin
+      p6_limit <= limit;
+      p6_base <= p5_base;
+      p6_words <= p5_words;
+      p6_last_lanes <= p5_last_lanes;
+      p6_first_key <= p5_first_key;
+      p6_last_key <= p5_last_key;
+      p6_order <= p5_order;
+      p6_offset <= p5_offset;
+      p6_tie_ours <= p5_tie_ours;
+      p6_box <= p5_box;
+      p6_group_end <= p5_group_end;
+      p6_empty <= p5_empty;
+      p6_end <= p5_end;
+      p6_group <= p5_group;
+      p6_atoms <= p5_atoms;
+    end
+  end
+
   // VISIT DECISION
   logic                  box_item;
   logic                  take_visit;
@@ -567,17 +661,17 @@ module ipu_visit_planner
   logic                  group_pushed;
   logic [ENTRY_BITS-1:0] push_entry;
 
-  assign box_item = p5_valid & ~p5_empty & ~p5_end;
-  assign take_visit = box_item & (p5_order | (DIST_BITS'(p5_first_key) <= p5_limit));
-  assign take_marker = p5_valid & ~p5_end & p5_group_end & ~take_visit & ~group_pushed;
-  assign take_end = p5_valid & p5_end;
+  assign box_item = p6_valid & ~p6_empty & ~p6_end;
+  assign take_visit = box_item & (p6_order | (DIST_BITS'(p6_first_key) <= p6_limit));
+  assign take_marker = p6_valid & ~p6_end & p6_group_end & ~take_visit & ~group_pushed;
+  assign take_end = p6_valid & p6_end;
   assign push = plan_move & (take_visit | take_marker | take_end);
 
   always_ff @(posedge clk) begin
     if (rst || step_start) begin
       group_pushed <= 1'b0;
-    end else if (plan_move && p5_valid) begin
-      if (p5_group_end) begin
+    end else if (plan_move && p6_valid) begin
+      if (p6_group_end) begin
         group_pushed <= 1'b0;
       end else if (take_visit) begin
         group_pushed <= 1'b1;
@@ -588,17 +682,17 @@ module ipu_visit_planner
   always_comb begin
     if (take_visit) begin
       push_entry = {
-        p5_base,
-        p5_words,
-        p5_last_lanes,
-        p5_box,
-        p5_offset,
-        p5_tie_ours,
-        p5_limit,
-        ~p5_order & (DIST_BITS'(p5_last_key) > p5_limit),
+        p6_base,
+        p6_words,
+        p6_last_lanes,
+        p6_box,
+        p6_offset,
+        p6_tie_ours,
+        p6_limit,
+        ~p6_order & (DIST_BITS'(p6_last_key) > p6_limit),
         ~group_pushed,
-        p5_group,
-        p5_atoms,
+        p6_group,
+        p6_atoms,
         1'b0
       };
     end else begin
@@ -612,8 +706,8 @@ module ipu_visit_planner
         DIST_BITS'(0),
         1'b0,
         take_marker,
-        p5_group,
-        p5_atoms,
+        p6_group,
+        p6_atoms,
         take_end
       };
     end
