@@ -101,11 +101,14 @@ class Case:
         check(REG_PAIRS_OUT, len(result.pairs))
         check(REG_ERRORS, result.errors)
         check(REG_STATUS, result.slots_used << 16 | 1 << 4, 0x07FF0013)
-        sent = {beat.box for beat in self.beats if beat.valid}
-        for box in range(BOXES):
-            if not (config.boxes[box].enable or box in sent):
-                continue
+        check(REG_CUTOFF, config.cutoff)
+        check(REG_NODE_ID, config.node_id)
+        check(REG_HOME_COUNT, config.home_count)
+
+        # Every entry, used or not, so that a stray write to any field shows
+        for box, entry in enumerate(config.boxes):
             base, count, first_key, last_key, order, repeat = result.fill[box]
+            check(REG_BOX_CFG + 16 * box, box_cfg_word(entry))
             check(REG_BOX_FILL + 16 * box, base | count << 16 | order << 28 | repeat << 29)
             check(REG_BOX_KEYS + 16 * box, first_key | last_key << 16)
         out.append(line(TAG_END, 0))
