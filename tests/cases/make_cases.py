@@ -8,7 +8,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from ipu_model import BOX_EDGE, BOXES, Beat, BoxConfig, Config, key_of, pack_home, pack_record, run_timestep  # noqa: E402
+from ipu_model import (BOX_EDGE, BOXES, Beat, BoxConfig, Config, distance_to_box, key_of, pack_home,  # noqa: E402
+                       pack_record, run_timestep)
 from workload import plan_workload  # noqa: E402
 
 OUTPUT = pathlib.Path(__file__).resolve().parent
@@ -429,8 +430,89 @@ def cutoff_case(name, rows, cutoff):
     return Case(name, config, close(run_beats(12, records)), homes)
 
 
+# HOME ATOMS OUTSIDE THE HOME BOX
+OUTSIDE_CLUSTERS = {
+    "x_low": (-150, 400, 1000),
+    "y_low": (600, -300, 1200),
+    "z_low": (900, 800, -250),
+    "all_low": (-2600, -1500, -3000),
+    "corner_low": (-4096, -4096, -4096),
+    "x_high": (2300, 1000, 900),
+    "y_high": (1000, 2200, 1100),
+    "z_high": (700, 600, 2600),
+    "all_high": (3900, 3000, 3400),
+    "corner_high": (4095, 4095, 4095),
+    "mixed": (-100, 2200, -50),
+    "inside": (1000, 1000, 1000),
+}
+
+OUTSIDE_GROUPS = [
+    ["x_low", "y_low", "x_high", "inside", "z_high"],
+    ["all_low", "y_high", "z_low", "mixed", "inside"],
+    ["mixed", "all_high", "x_low", "z_high", "y_low"],
+    ["corner_low", "inside", "x_high", "z_low", "all_high"],
+    ["x_low", "corner_high", "y_high", "all_low"],
+]
+
+OUTSIDE_BOXES = {
+    0: (-1, -1, -1), 2: HERE, 4: WEST, 7: EAST, 10: SOUTH, 13: NORTH,
+    16: (0, 0, -1), 19: (0, 0, 1), 22: (1, 1, 1), 25: (-1, 1, -1),
+}
+
+# Sent out of key order, so that its visits run by count
+OUTSIDE_SHUFFLED = {2}
+
+
+def clamp(value):
+    return max(-4096, min(4095, value))
+
+
+def outside_case(name, rows, cutoff, spread, last_group):
+    """Home atoms below 0 and above 2047 on every axis, row 0 always at a negative x."""
+    rng = random.Random(name)
+    clusters = list(OUTSIDE_CLUSTERS)
+    homes = []
+    home_clusters = []
+    for group, plan in enumerate(OUTSIDE_GROUPS):
+        count = last_group if group == len(OUTSIDE_GROUPS) - 1 else rows
+        for row in range(count):
+            cluster = plan[row % len(plan)]
+            center = OUTSIDE_CLUSTERS[cluster]
+            homes.append(tuple(clamp(c + rng.randint(-spread, spread)) for c in center))
+            home_clusters.append(cluster)
+
+    entries = {}
+    beats = []
+    for box, offset in OUTSIDE_BOXES.items():
+        entries[box] = (offset, NODE_ID + (7 if box % 3 else -7), True)
+        chosen = []
+        for _ in range(24):
+            home = rng.randrange(len(homes))
+            key = distance_to_box(homes[home], offset) + rng.choice((-1, 0, 0, 1))
+            center = OUTSIDE_CLUSTERS[home_clusters[home]]
+            position = tuple(clamp(c + rng.randint(-2 * spread, 2 * spread)) for c in center)
+            chosen.append((max(0, min(key, 0x3FFF)), position))
+        for _ in range(4):
+            center = OUTSIDE_CLUSTERS[rng.choice(clusters)]
+            position = tuple(clamp(c + rng.randint(-2 * spread, 2 * spread)) for c in center)
+            chosen.append((rng.randint(0, 9000), position))
+        chosen.sort()
+        if box in OUTSIDE_SHUFFLED:
+            rng.shuffle(chosen)
+        records = [shell_record(offset, position, (box * 41 + slot) & 0x7FF, key=key)
+                   for slot, (key, position) in enumerate(chosen)]
+        beats += run_beats(box, records)
+    config = Config(rows=rows, cutoff=cutoff, node_id=NODE_ID, home_count=len(homes), boxes=boxes_table(entries))
+    return Case(name, config, close(beats), homes)
+
+
 def limits(rows):
     cases = []
+
+    # Home atoms outside 0 to 2047, whose distances decide both ownership and
+    # where each visit ends.
+    cases.append(outside_case("outside", rows, 300, 60, 5))
+    cases.append(outside_case("outside_far", rows, 2000, 400, 1))
 
     # rc 0: only an atom at the home atom's own place is a hit.
     homes = [(10, 20, 30), (0, 0, 0), (2047, 2047, 2047)] + [(5 + row, 5, 5) for row in range(rows)]
