@@ -461,7 +461,7 @@ module gyor_ipu_tb;
   end
 
   // VECTORS
-  localparam int VECTOR_LINES = 8192;
+  localparam int VECTOR_LINES = 16384;
   logic [LINE_BITS-1:0] vectors [0:VECTOR_LINES-1];
   int vector_rows = 0;
   int case_start[$];

@@ -318,7 +318,68 @@ def full_shell(rows):
     homes = [(rng.randint(0, 2047), rng.randint(0, 2047), rng.randint(0, 2047)) for _ in range(2 * rows + 3)]
     homes[:6] = [(3, 5, 1000), (2040, 7, 10), (5, 2044, 2040), (1000, 2, 2), (2046, 2045, 1500), (8, 1020, 2046)]
     config = Config(rows=rows, cutoff=256, node_id=99, home_count=len(homes), boxes=boxes_table(entries))
-    return [Case("full_shell", config, close(beats), homes)]
+    return [Case("full_shell", config, close(beats), homes)] + fill_cases(rows)
+
+
+def fill_case(name, rows, node_id, runs, repeats=(), nodes=None, idle=None):
+    """Boxes of the given counts in link order, then one beat of each box in repeats.
+
+    nodes gives node IDs other than the usual ones, and idle adds enabled or
+    disabled entries that send nothing.
+    """
+    rng = random.Random(name)
+    nodes = nodes or {}
+    entries = {}
+    beats = []
+    for box, count in runs:
+        offset = NEIGHBORS[box % len(NEIGHBORS)]
+        entries[box] = (offset, nodes.get(box, 100 + box), True)
+        keys = spread_keys(rng, count, 0, rng.choice((150, 3000, 0x3FFF)))
+        records = []
+        for slot, key in enumerate(keys):
+            position = [rng.randint(0, 2047) for _ in range(3)]
+            for axis in range(3):
+                if offset[axis] < 0:
+                    position[axis] = -rng.randint(1, 400)
+                elif offset[axis] > 0:
+                    position[axis] = 2047 + rng.randint(1, 400)
+            records.append(shell_record(offset, position, (box * 29 + slot) & 0x7FF, key=key))
+        beats += run_beats(box, records)
+    for box in repeats:
+        beats += run_beats(box, [pack_record(5, 6, 7, 0, 2047), pack_record(8, 9, 10, 1, 2046)])
+    for box, (node, enable) in (idle or {}).items():
+        entries[box] = (SOUTH, node, enable)
+    homes = [(rng.randint(0, 2047), rng.randint(0, 2047), rng.randint(0, 2047)) for _ in range(3)]
+    config = Config(rows=rows, cutoff=900, node_id=node_id, home_count=len(homes), boxes=boxes_table(entries))
+    return Case(name, config, close(beats), homes)
+
+
+def fill_cases(rows):
+    cases = []
+
+    # COUNT of 256 on every entry, four entries at a time. An enabled entry
+    # whose node ID differs from NODE_ID in bit 0 alone must not set
+    # NODE_EQUAL, and neither must a disabled entry with NODE_ID.
+    for step in range(8):
+        node_id = 2 * step + 51
+        boxes = [4 * step + lane for lane in range(4)]
+        cases.append(fill_case(f"fill_{step}", rows, node_id, [(box, 256) for box in boxes],
+                               nodes={boxes[step % 4]: node_id ^ 1},
+                               idle={(boxes[0] + 4) % BOXES: (node_id, False)}))
+
+    # REPEAT on every entry, with a COUNT of 512 on one entry of each step
+    for step in range(4):
+        boxes = [8 * step + lane for lane in range(8)]
+        runs = [(boxes[0], 512)] + [(box, 60) for box in boxes[1:]] + [((boxes[-1] + 1) % BOXES, 20)]
+        cases.append(fill_case(f"repeat_{step}", rows, 0xFF - 2 * step, runs, repeats=boxes,
+                               nodes={boxes[3]: 0xFE - 2 * step}))
+
+    # COUNT of 768 and 1,024, and NODE_EQUAL set by an odd NODE_ID
+    cases.append(fill_case("fill_768a", rows, 0x81, [(5, 768), (17, 256)]))
+    cases.append(fill_case("fill_768b", rows, 0x03, [(26, 768), (12, 256)], nodes={12: 0x02}))
+    cases.append(fill_case("fill_1024a", rows, 0x33, [(20, 1024)], idle={9: (0x33, True)}))
+    cases.append(fill_case("fill_1024b", rows, 0x0B, [(31, 1024)], nodes={31: 0x0B}))
+    return cases
 
 
 # ERRORS
