@@ -398,6 +398,7 @@ module gyor_ipu_tb;
   logic [63:0] expected_words[$];
   int credit_limit = 255;               // credits the receiver may have outstanding
   logic credit_allow = 1'b1;            // tests withhold credits with this
+  int credit_budget = -1;               // credits left to give, or -1 for no limit
   int credits_given = 0;
   int words_received = 0;
   int word_index = 0;                   // words of the open timestep
@@ -434,11 +435,15 @@ module gyor_ipu_tb;
         fail($sformatf("pair_data changed to 0x%016h at cycle %0d while pair_valid was low",
                        pair_data, cycle));
       end
-      give = credit_allow && rise_edges >= 8 && credits_given - words_received < credit_limit;
+      give = credit_allow && credit_budget != 0 && rise_edges >= 8 &&
+             credits_given - words_received < credit_limit;
     end
     pair_credit <= give;
-    if (give)
+    if (give) begin
       credits_given++;
+      if (credit_budget > 0)
+        credit_budget--;
+    end
   end
 
   // RESET RULES
@@ -828,6 +833,20 @@ module gyor_ipu_tb;
       reg_check(REG_BOX_CFG + 12'(16 * box), shadow_value(REG_BOX_CFG + 12'(16 * box)), '1, what);
   endtask
 
+  // Polls STATUS through the load and sweep phases until the drain begins.
+  task automatic wait_drain();
+    logic [31:0] status;
+    for (int polls = 0; polls < 600; polls++) begin
+      reg_read(REG_STATUS, status);
+      if (status[4] || status[1:0] == 2'd0)
+        fail($sformatf("case %s: STATUS 0x%08h with %0d pair words still queued", step_name, status,
+                       expected_words.size()));
+      if (status[1:0] == 2'd3)
+        return;
+    end
+    fail($sformatf("case %s: STATUS 0x%08h, never reached the drain phase", step_name, status));
+  endtask
+
   // A first-cycle access after a release: a write that reads back once.
   task automatic first_cycle_write(logic [11:0] addr, logic [31:0] data, string what);
     int write_id;
@@ -877,9 +896,41 @@ module gyor_ipu_tb;
     run_all_steps();
   endtask
 
-  // Case 0 makes many hits. Case 1 runs with a receiver of one credit.
+  // Case 0 makes many hits. Case 1 runs with a receiver of one credit. Case 2
+  // fits in the pair queue.
   task automatic test_credits();
+    // DRAIN
+    // No credit is given from the reset on until the sweep has queued every
+    // word. The words are then let out one at a time, and the drain must last,
+    // without DONE, until the last word has left.
+    credit_budget = 0;
     power_up();
+    load_case(2);
+    configure();
+    start_step();
+    send_step_traffic();
+    wait_drain();
+    reg_check(REG_STATUS, 32'h0000_0063, 32'h0000_0073, "STATUS at the start of the drain");
+    while (expected_words.size() > 1) begin
+      int taken = words_received;
+      int cycles = 0;
+      credit_budget = 1;
+      while (words_received == taken) begin
+        @(posedge clk);
+        cycles++;
+        if (cycles > 200)
+          fail($sformatf("case %s: no word within 200 cycles of a credit", step_name));
+      end
+      reg_check(REG_STATUS, 32'h0000_0063, 32'h0000_0073,
+                $sformatf("STATUS in the drain with %0d words queued", expected_words.size()));
+    end
+    credit_budget = 1;
+    wait_last_word();
+    reg_check(REG_STATUS, 32'h0000_0010, 32'h0000_0013, "STATUS after the last word");
+    credit_budget = -1;
+    check_step();
+
+    // BACK-PRESSURE
     load_case(0);
     configure();
     import_gap_pct = 20;

@@ -645,7 +645,13 @@ def credits(rows):
     records = [shell_record(WEST, place(rng, WEST, rng.randint(1, 300)), slot, key=0) for slot in range(48)]
     beats += run_beats(12, records)
     many = Case("many_hits", config, close(beats), homes)
-    return [many, small_case(rows, "one_credit")]
+
+    # Few enough words to sit in the pair queue while every credit is held back
+    drain = sweep_case("drain", rows, [(120, 90, rows), (90, 90, 4)], {
+        10: (SOUTH, spread_keys(random.Random(8), 10, 1, 150)),
+        14: (EAST, spread_keys(random.Random(9), 7, 1, 60)),
+    }, cutoff=150)
+    return [many, small_case(rows, "one_credit"), drain]
 
 
 # SMALL TIMESTEPS FOR THE RESET, BUS AND TWO-STEP RUNS
