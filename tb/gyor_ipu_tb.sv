@@ -847,6 +847,21 @@ module gyor_ipu_tb;
     fail($sformatf("case %s: STATUS 0x%08h, never reached the drain phase", step_name, status));
   endtask
 
+  // Offsets take the codes 0, 1 and 3 in turn, and every entry gets its own node ID.
+  function automatic logic [31:0] box_pattern(int box);
+    logic [1:0] codes[3] = '{2'b00, 2'b01, 2'b11};
+    return {box[0], 15'h0, 8'(box * 37 + 11), 2'b00, codes[(box / 9) % 3], codes[(box / 3) % 3], codes[box % 3]};
+  endfunction
+
+  task automatic check_box_table(string what);
+    for (int box = 0; box < 32; box++) begin
+      reg_check(REG_BOX_CFG + 12'(16 * box), shadow_value(REG_BOX_CFG + 12'(16 * box)), '1,
+                $sformatf("BOX_CFG[%0d] %s", box, what));
+      reg_check(REG_BOX_FILL + 12'(16 * box), 32'h0, '1, $sformatf("BOX_FILL[%0d] %s", box, what));
+      reg_check(REG_BOX_KEYS + 12'(16 * box), 32'h0, '1, $sformatf("BOX_KEYS[%0d] %s", box, what));
+    end
+  endtask
+
   // A first-cycle access after a release: a write that reads back once.
   task automatic first_cycle_write(logic [11:0] addr, logic [31:0] data, string what);
     int write_id;
@@ -1255,6 +1270,21 @@ module gyor_ipu_tb;
     // NOT SELECTED
     void'(ahb_push(1'b1, REG_CUTOFF, 32'h222, 3'd2, TRANS_NONSEQ, 1'b0));
     reg_check(REG_CUTOFF, 32'h5A5, '1, "CUTOFF after a write with ahb_hsel low");
+
+    // BOX TABLE AGAINST OTHER WRITES
+    for (int box = 0; box < 32; box++)
+      config_write(REG_BOX_CFG + 12'(16 * box), box_pattern(box));
+    config_write(REG_CUTOFF, 32'h0000_0FFF);
+    config_write(REG_NODE_ID, 32'h0000_00C3);
+    config_write(REG_HOME_COUNT, 32'h0000_013F);
+    reg_write(REG_CTRL, 32'h0000_003E);
+    check_box_table("after writes of CUTOFF, NODE_ID, HOME_COUNT and CTRL");
+    for (int box = 0; box < 32; box++) begin
+      reg_write(REG_BOX_FILL + 12'(16 * box), 32'hFFFF_FFFE, RESP_ERROR);
+      reg_write(REG_BOX_KEYS + 12'(16 * box), 32'hFFFF_FFFE, RESP_ERROR);
+    end
+    check_box_table("after refused writes of BOX_FILL and BOX_KEYS");
+    check_shadow("after refused writes of BOX_FILL and BOX_KEYS");
 
     // DURING A TIMESTEP
     // Pair credits are held back so that the timestep cannot end before the
