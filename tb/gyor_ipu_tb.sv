@@ -973,7 +973,7 @@ module gyor_ipu_tb;
     credit_limit = 255;
   endtask
 
-  // Case 0 is short, case 1 has a long sweep.
+  // Case 0 is short, case 1 has a long sweep, case 2 uses other boxes.
   task automatic test_reset_compute();
     int write_id;
     int read_id;
@@ -1018,6 +1018,33 @@ module gyor_ipu_tb;
     @(posedge hclk);
     first_cycle_write(REG_CUTOFF, 32'h15A, "after a compute reset in the sweep");
     check_cleared("after a compute reset in the sweep");
+    wait_credits_home();
+    run_step(2);
+
+    // IN A STALLED SWEEP, THEN OTHER BOXES
+    // With the pair credits held back the queue and the hit FIFO fill up, so
+    // the reset finds every stage of the sweep holding a word.
+    load_case(1);
+    configure();
+    credit_allow = 1'b0;
+    start_step();
+    send_step_traffic();
+    wait_sweep();
+    clk_cycles(600);
+    compute_reset(5, 0);
+    credit_allow = 1'b1;
+    wait_credits_home();
+    run_step(2);
+    run_step(0);
+
+    // SHORTEST RESETS
+    // rst_n is low for four to six cycles, at shifting phases of hclk, and a
+    // write follows in the first hclk cycle after each release.
+    for (int pulse = 0; pulse < 9; pulse++) begin
+      clk_cycles(pulse + 1);
+      compute_reset(4 + pulse % 3, 0);
+      first_cycle_write(REG_CUTOFF, 32'h300 + pulse, $sformatf("after a compute reset of %0d cycles", 4 + pulse % 3));
+    end
     wait_credits_home();
 
     // AFTER ODD AND EVEN ACCESS COUNTS
@@ -1169,6 +1196,29 @@ module gyor_ipu_tb;
     first_cycle_write(REG_CUTOFF, 32'h0DC, "after hresetn released last");
     check_cleared("after both resets");
     wait_credits_home();
+
+    // SHORTEST PULSES IN BOTH ORDERS
+    // Each reset is held for its shortest time, and the other is released
+    // from two hclk cycles before to two after it.
+    for (int gap = -2; gap <= 2; gap++) begin
+      @(posedge hclk);
+      fabric_hold = 1'b1;
+      compute_reset_assert();
+      clk_cycles(4);
+      if (gap < 0) begin
+        hclk_cycles(2);
+        fabric_hold = 1'b0;
+        hclk_cycles(-gap);
+      end
+      compute_reset_release(0);
+      if (gap >= 0) begin
+        hclk_cycles(gap);
+        @(posedge hclk);
+        fabric_hold = 1'b0;
+      end
+      first_cycle_write(REG_CUTOFF, 32'h0E0 + gap, $sformatf("after both resets, hresetn released %0d hclk cycles after rst_n", gap));
+      wait_credits_home();
+    end
 
     run_step(0);
   endtask

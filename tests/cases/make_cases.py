@@ -673,6 +673,18 @@ def long_sweep_case(rows):
     }, cutoff=120, rng=rng)
 
 
+def other_boxes_case(rows):
+    rng = random.Random("other_boxes")
+    homes = corner_homes(rng, rows + 6, 150, 150)
+    entries = {3: (WEST, 63, True), 14: (EAST, 64, True), 22: ((1, 1, 1), 65, True), 28: (NORTH, 66, True)}
+    config = Config(rows=rows, cutoff=1000, node_id=NODE_ID, home_count=len(homes), boxes=boxes_table(entries))
+    beats = []
+    for box in (22, 3, 28, 14):
+        offset = config.boxes[box].offset
+        beats += run_beats(box, box_records(rng, box, offset, spread_keys(rng, 9, 1, 200)))
+    return Case("other_boxes", config, close(beats), homes)
+
+
 def quick_case(rows):
     config = Config(rows=rows, cutoff=100, node_id=NODE_ID, home_count=0, boxes=boxes_table({12: (WEST, 81, True)}))
     return Case("quick", config, [Beat(valid=0, last=True, box=0)], [])
@@ -721,7 +733,7 @@ def main():
     write_cases("errors", rows, errors(rows))
     write_cases("limits", rows, limits(rows))
     write_cases("credits", rows, credits(rows))
-    write_cases("reset_compute", rows, [small_case(rows), long_sweep_case(rows)])
+    write_cases("reset_compute", rows, [small_case(rows), long_sweep_case(rows), other_boxes_case(rows)])
     write_cases("reset_fabric", rows, [small_case(rows), long_sweep_case(rows), quick_case(rows)])
     write_cases("reset_both", rows, [small_case(rows)])
     write_cases("ahb", rows, [small_case(rows)])
