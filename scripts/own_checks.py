@@ -83,7 +83,10 @@ def main():
 
         # A check that must fail passes only on a plain failure exit, never on a crash or time-out.
         good = (code == 0) if must_pass else (code == 1)
-        if good:
+        if good and key in listed:
+            failed += 1
+            print(f"FAIL  {key:22s} {seconds:6.0f} s  passes, but is still listed in signoff/pending")
+        elif good:
             passed += 1
             print(f"PASS  {key:22s} {seconds:6.0f} s  {last[0][:150]}")
         elif key in listed:
