@@ -412,8 +412,9 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - RO
      - 13:0 FIRST_KEY, 29:16 LAST_KEY
 
-All registers are zero after a compute reset, ID aside. Counters and error
-flags keep their values after a timestep until the next START.
+All registers are zero after a compute reset, ID aside. Counters, error
+flags and the STATUS bits DONE, IMPORT_DONE and HOME_DONE keep their values
+after a timestep until the next START.
 
 An access ends with an ERROR response, and changes nothing, when:
 
@@ -446,6 +447,8 @@ Resets
 ``clk`` edges and leaves it three ``clk`` edges after ``rst_n`` rises. ``clk``
 must run while ``rst_n`` is low, for at least four cycles. ``hresetn`` must be
 low for at least two ``hclk`` cycles, and is released on an ``hclk`` edge.
+``clk`` must also run through a fabric reset, because the compute half of the
+bridge must see it to report ready again.
 
 Compute reset alone:
 
