@@ -5,13 +5,11 @@ module ipu_box_distance
   input  logic [HOME_BITS-1:0]  atom,
   input  logic [5:0]            offset,     // z, y, x in bits 5:4, 3:2, 1:0
   output logic [2:0][COORD_BITS-1:0] axis_part,
-  output logic [1:0]                 ones
+  output logic [2:0]                 axis_one
 );
 
   // PER AXIS
-  // Each axis distance is split into a carry-free part and a one, so that the ones join the final sum as a small term.
-  logic [2:0] axis_one;
-
+  // Each axis distance is split into a carry-free part and a one, and the distance is the sum of all six.
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       logic [COORD_BITS-1:0] coordinate;
@@ -42,8 +40,5 @@ module ipu_box_distance
     end
   end
 
-  // TERMS
-  // The distance is the sum of the three axis parts and ones.
-  assign ones = 2'(axis_one[0]) + 2'(axis_one[1]) + 2'(axis_one[2]);
 
 endmodule

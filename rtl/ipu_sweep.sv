@@ -179,15 +179,6 @@ module ipu_sweep
       issue_words_left <= visit_words;
       issue_final_word <= (visit_words == 9'd1);
       issue_lanes <= (visit_words == 9'd1) ? visit_last_lanes : 4'b1111;
-      issue_last_lanes <= visit_last_lanes;
-      issue_box <= visit_box;
-      issue_offset <= visit_offset;
-      issue_tie_ours <= visit_tie_ours;
-      issue_limit <= visit_limit;
-      issue_by_keys <= visit_by_keys;
-      issue_group <= visit_group;
-      issue_atoms <= visit_atoms;
-      issue_last <= visit_last;
     end else if (issue_fire) begin
       issue_slot <= issue_slot + SLOT_BITS'(4);
       if (issue_words_left != '0) begin
@@ -200,6 +191,28 @@ module ipu_sweep
         issue_lanes <= 4'b0000;
       end
     end
+  end
+
+  // The visit fields sit behind a clock gate, so the redirect drives one enable instead of every field select.
+  logic issue_info_clk;
+
+  ipu_clock_gate u_issue_info_gate (
+    .clk         (clk),
+    .enable      (take_next & visit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_info_clk)
+  );
+
+  always_ff @(posedge issue_info_clk) begin
+    issue_last_lanes <= visit_last_lanes;
+    issue_box <= visit_box;
+    issue_offset <= visit_offset;
+    issue_tie_ours <= visit_tie_ours;
+    issue_limit <= visit_limit;
+    issue_by_keys <= visit_by_keys;
+    issue_group <= visit_group;
+    issue_atoms <= visit_atoms;
+    issue_last <= visit_last;
   end
 
   // READ STAGE

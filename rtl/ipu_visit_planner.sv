@@ -3,7 +3,7 @@ module ipu_visit_planner
   import ipu_pkg::*;
 #(
   parameter int ROWS = 8,
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -416,10 +416,12 @@ module ipu_visit_planner
   end
 
   // STAGE 3: DISTANCE TERMS
+  // The z one is added here, and the two others enter the next stage's sum as carries.
   logic [ROWS-1:0][2:0][COORD_BITS-1:0] row_part;
-  logic [ROWS-1:0][1:0]                 row_ones;
-  logic [ROWS-1:0][2:0][COORD_BITS-1:0] p3_part;
-  logic [ROWS-1:0][1:0]                 p3_ones;
+  logic [ROWS-1:0][2:0]                 row_one;
+  logic [ROWS-1:0][1:0][COORD_BITS-1:0] p3_part;
+  logic [ROWS-1:0][COORD_BITS-1:0]      p3_z;
+  logic [ROWS-1:0][1:0]                 p3_one;
   logic                           p3_valid;
   logic [SLOT_BITS-1:0]           p3_base;
   logic [8:0]                     p3_words;
@@ -442,7 +444,7 @@ module ipu_visit_planner
       .atom       (plan_atom[r]),
       .offset     (p2_row_offset[r]),
       .axis_part  (row_part[r]),
-      .ones       (row_ones[r])
+      .axis_one   (row_one[r])
     );
   end
 
@@ -466,8 +468,9 @@ module ipu_visit_planner
   always_ff @(posedge clk) begin
     if (plan_move) begin
       for (int r = 0; r < ROWS; r++) begin
-        p3_part[r] <= plan_present[r] ? row_part[r] : '0;
-        p3_ones[r] <= plan_present[r] ? row_ones[r] : '0;
+        p3_part[r] <= plan_present[r] ? row_part[r][1:0] : '0;
+        p3_z[r] <= plan_present[r] ? row_part[r][2] + COORD_BITS'(row_one[r][2]) : '0;
+        p3_one[r] <= plan_present[r] ? row_one[r][1:0] : '0;
       end
       p3_base <= p2_base;
       p3_words <= p2_count[COUNT_BITS-1:2] + 9'(p2_count[1:0] != 2'd0);
@@ -515,7 +518,7 @@ module ipu_visit_planner
   always_ff @(posedge clk) begin
     if (plan_move) begin
       for (int r = 0; r < ROWS; r++) begin
-        p4_distance[r] <= DIST_BITS'(p3_part[r][0]) + DIST_BITS'(p3_part[r][1]) + DIST_BITS'(p3_part[r][2]) + DIST_BITS'(p3_ones[r]);
+        p4_distance[r] <= DIST_BITS'(p3_part[r][0]) + DIST_BITS'(p3_part[r][1]) + DIST_BITS'(p3_z[r]) + DIST_BITS'(p3_one[r][0]) + DIST_BITS'(p3_one[r][1]);
       end
       p4_base <= p3_base;
       p4_words <= p3_words;
@@ -603,8 +606,10 @@ module ipu_visit_planner
   logic [SLOT_BITS-1:0]      p6_base;
   logic [8:0]                p6_words;
   logic [3:0]                p6_last_lanes;
-  logic [KEY_BITS-1:0]       p6_first_key;
-  logic [KEY_BITS-1:0]       p6_last_key;
+  logic                      first_within;
+  logic                      last_beyond;
+  logic                      p6_first_within;
+  logic                      p6_last_beyond;
   logic                      p6_order;
   logic [5:0]                p6_offset;
   logic                      p6_tie_ours;
@@ -624,6 +629,16 @@ module ipu_visit_planner
 
   assign limit = maximum_of_four(padded_maximum);
 
+  // The keys are compared with each partial maximum beside the last maximum, so the decision leaves a register.
+  always_comb begin
+    first_within = 1'b0;
+    last_beyond = 1'b1;
+    for (int q = 0; q < QUADS; q++) begin
+      first_within = first_within | (DIST_BITS'(p5_first_key) <= p5_maximum[q]);
+      last_beyond = last_beyond & (DIST_BITS'(p5_last_key) > p5_maximum[q]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || step_start) begin
       p6_valid <= 1'b0;
@@ -638,8 +653,8 @@ module ipu_visit_planner
       p6_base <= p5_base;
       p6_words <= p5_words;
       p6_last_lanes <= p5_last_lanes;
-      p6_first_key <= p5_first_key;
-      p6_last_key <= p5_last_key;
+      p6_first_within <= first_within;
+      p6_last_beyond <= last_beyond;
       p6_order <= p5_order;
       p6_offset <= p5_offset;
       p6_tie_ours <= p5_tie_ours;
@@ -662,7 +677,7 @@ module ipu_visit_planner
   logic [ENTRY_BITS-1:0] push_entry;
 
   assign box_item = p6_valid & ~p6_empty & ~p6_end;
-  assign take_visit = box_item & (p6_order | (DIST_BITS'(p6_first_key) <= p6_limit));
+  assign take_visit = box_item & (p6_order | p6_first_within);
   assign take_marker = p6_valid & ~p6_end & p6_group_end & ~take_visit & ~group_pushed;
   assign take_end = p6_valid & p6_end;
   assign push = plan_move & (take_visit | take_marker | take_end);
@@ -689,7 +704,7 @@ module ipu_visit_planner
         p6_offset,
         p6_tie_ours,
         p6_limit,
-        ~p6_order & (DIST_BITS'(p6_last_key) > p6_limit),
+        ~p6_order & p6_last_beyond,
         ~group_pushed,
         p6_group,
         p6_atoms,
@@ -714,23 +729,37 @@ module ipu_visit_planner
   end
 
   // VISIT QUEUE
+  // The next visit waits in its own head register, so the issue stage reads it without a pointer mux, and a redirect
+  // only opens the head's clock gate.
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
-  logic [ENTRY_BITS-1:0]                  head_entry;
   logic [POINTER_BITS-1:0]                queue_write_pointer;
   logic [POINTER_BITS-1:0]                queue_read_pointer;
   logic [POINTER_BITS:0]                  queue_count;
+  logic                                   queue_empty;
+  logic                                   queue_write;
+  logic                                   queue_read;
   logic                                   pop;
+  logic                                   head_valid;
+  logic                                   head_load;
+  logic                                   head_clk;
+  logic [ENTRY_BITS-1:0]                  head_entry;
+  logic [ENTRY_BITS-1:0]                  head_next;
 
-  assign pop = visit_pop & visit_valid;
+  assign queue_empty = (queue_count == '0);
   assign queue_full = (queue_count == (POINTER_BITS+1)'(QUEUE_DEPTH));
-  assign visit_valid = (queue_count != '0);
+  assign pop = visit_pop & head_valid;
+  assign head_load = (pop | ~head_valid) & (~queue_empty | push);
+  assign queue_read = head_load & ~queue_empty;
+  assign queue_write = push & ~(head_load & queue_empty);
+  assign head_next = queue_empty ? push_entry : queue_entry[queue_read_pointer];
+  assign visit_valid = head_valid;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue_entry
     logic                  entry_write;
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] entry;
 
-    assign entry_write = push & (queue_write_pointer == POINTER_BITS'(e));
+    assign entry_write = queue_write & (queue_write_pointer == POINTER_BITS'(e));
 
     ipu_clock_gate u_entry_gate (
       .clk         (clk),
@@ -751,22 +780,37 @@ module ipu_visit_planner
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
       queue_count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (queue_write) begin
         queue_write_pointer <= queue_write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (queue_read) begin
         queue_read_pointer <= queue_read_pointer + 1'b1;
       end
-      if (push && !pop) begin
+      if (queue_write && !queue_read) begin
         queue_count <= queue_count + 1'b1;
-      end else if (pop && !push) begin
+      end else if (queue_read && !queue_write) begin
         queue_count <= queue_count - 1'b1;
+      end
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end else if (pop) begin
+        head_valid <= 1'b0;
       end
     end
   end
 
-  assign head_entry = queue_entry[queue_read_pointer];
+  ipu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= head_next;
+  end
 
   assign {
     visit_base,
