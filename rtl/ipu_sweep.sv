@@ -400,7 +400,7 @@ module ipu_sweep
       stream_group_marker <= key_valid & ~killed & key_marker;
       stream_last <= key_valid & ~killed & key_last;
       tests_valid <= key_valid & ~killed & (key_lanes != '0);
-      tests_count <= 6'(lane_count) * 6'(key_atoms);
+      tests_count <= (key_valid & ~killed) ? 6'(lane_count) * 6'(key_atoms) : 6'd0;
     end
   end
 
