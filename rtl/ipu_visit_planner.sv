@@ -54,7 +54,8 @@ module ipu_visit_planner
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int ENTRY_BITS = SLOT_BITS + 9 + 4 + BOX_BITS + 6 + 1 + DIST_BITS + 1 + 1 + 7 + 4 + 1;
 
-  // Rows are written with the first preload at least three cycles after the marker left the issue stage.
+  // The next group's home reads start four cycles after the marker was issued, so the array takes row r's preload three
+  // cycles after the marker has passed that row.
   localparam int MARKER_WAIT = 2;
 
   typedef enum logic [2:0] {
