@@ -34,7 +34,7 @@ Registers are reached over AHB-Lite on the north edge.
    * - Unit
      - Module
      - Job
-     - Cells (estimate)
+     - Cells, plan estimate
    * - Ingest
      - ``ipu_ingest``
      - input buffer and credits, frame conversion, box checks, slot
@@ -75,10 +75,18 @@ Registers are reached over AHB-Lite on the north edge.
      - macros, clock gates, synchronizers
      - small
 
-ROWS sets the size. It is 8 by default and is chosen from 7 to 12 after the
-first synthesis, to bring the block nearest 50,000 cells. Six rows are
+ROWS sets the size. The plan allowed 7 to 12 and asked for the count that
+brings the block nearest 50,000 cells at the first synthesis. Six rows are
 excluded because their peak of 24 tests per cycle leaves no margin over the
-throughput goal.
+throughput goal. The first synthesis gave 37,696 cells at 8 rows and 49,324
+at 12 (run 01), because a row came to about 2,300 cells rather than the
+plan's 4,400, so ROWS is 12. The peak is then 48 tests per cycle.
+
+The synthesized netlist is flat, so only its flip-flops can be counted by
+unit. At 12 rows they are 6,916 in the array, 2,815 in the sweep controller,
+2,371 in the compaction, 2,282 in the registers, 1,154 in the ingest, 100 in
+the pair output, 86 in the bridge, 72 in the AHB-Lite slave and 63 in the
+home store (synthesis of the layout runs, 49,783 cells in all).
 
 Ingest and home load
 --------------------
@@ -340,7 +348,8 @@ Floorplan
 
 The outline is sized from the netlist that enters placement (scan flops in,
 no clock tree, repair buffers or taps) together with the macros, at 53%
-utilization.
+utilization. The plan's estimate is below, and the measured figures of the
+12-row design follow it.
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +368,22 @@ utilization.
      - about 186 × 117 µm
    * - die, with a margin of 2.16 µm (eight rows) on each side
      - about 190 × 121 µm
+
+.. list-table:: Measured at 12 rows (floorplan of the layout runs)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells entering placement, scan flops in
+     - 9,613 µm²
+   * - macros
+     - 4,494 µm²
+   * - die, 1.6:1
+     - 212.112 × 132.570 µm
+   * - core, 2.16 µm inside the die
+     - 207.792 × 128.250 µm
+   * - utilization
+     - 52.9%
 
 The width runs east-west. The placement is set by the data flow:
 
@@ -595,9 +620,10 @@ ends early and every shell atom is tested against every home atom
 or be skipped, in the groups that lie close to the box's own face, which saves about 2% of the
 tests at a cost of a few dozen squashed reads. The loss below the peak comes
 from the partly filled last word of each box, from the partial last group
-when ROWS does not divide 512, and from the load phase. At the
-default of 8 rows the estimate is about 30 tests per cycle (95% of the peak),
-and every row count from 7 to 12 meets both parts of the goal.
+when ROWS does not divide 512, and from the load phase. At 12 rows the
+estimate is about 44.6 tests per cycle (93% of the peak), and every row count
+from 7 to 12 meets both parts of the goal. The bench's workload run measured
+43.95 tests per cycle, 91.6% of the peak, at 12 rows.
 
 Verification plan
 -----------------
