@@ -39,7 +39,7 @@ model-test:
 	python3 -m pytest -q tests
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-checks: place
 	python3 scripts/own_checks.py ci --logs build/own_checks/ci
