@@ -38,6 +38,7 @@ export TAP_DISTANCE = 25
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 8
@@ -47,3 +48,24 @@ export REPORT_CORNERS = WC
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 60
+export CTS_MEMORY_BUF = BUFx12f_ASAP7_75t_SL
+export CLOCK_ROUTING_LAYERS = M6-M7
+export CTS_ROOT_PULL = 0
+export CTS_TRUNK_REPEATERS = 0
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Each threshold flavour has its own implant, so every gap takes fill of its neighbours' flavour.
+FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,L SL R,$(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_$(vt)))
+
+# ECO
+export ECO_HOLD_MARGIN = 5
+
+# GDS
+# The kit has no layout for the memories, so they stay empty cells in the GDS.
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram_256x64|fakeregfile_128x64

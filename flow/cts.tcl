@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,44 +20,92 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
             lappend memory_clocks [list $iterm [$iterm getNet]]
-            $iterm disconnect
         }
     }
 }
 
-# TRUNK
-# The clock enters at the southwest corner. A strong buffer at the pin drives a double-width, double-spacing trunk
-# on M6 and M7 to a second one at the centroid of the sinks, which is the root of the tree.
+# SINK CENTROID
+# Every flop of clk counts, behind clock gates too, and so does every memory clock pin.
 set clk_port [$block findBTerm clk]
+set pending [list [$clk_port getNet]]
+set seen {}
 set sink_x 0.0
 set sink_y 0.0
 set sinks 0
-foreach iterm [[$clk_port getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(ICG|BUF|INV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set sink_x [expr {$sink_x + $x}]
+        set sink_y [expr {$sink_y + $y}]
+        incr sinks
+    }
+}
+foreach entry $memory_clocks {
+    lassign [[lindex $entry 0] getAvgXY] found x y
     set sink_x [expr {$sink_x + $x}]
     set sink_y [expr {$sink_y + $y}]
     incr sinks
 }
 set centroid [list [expr {$sink_x / $sinks / $dbu}] [expr {$sink_y / $sinks / $dbu}]]
+foreach entry $memory_clocks {
+    [lindex $entry 0] disconnect
+}
+
+# TRUNK
+# The clock enters at the southwest corner. A strong buffer at the pin drives a trunk on M6 and M7 to the root buffer
+# at the balance point, which drives the tree.
 set pin_box [lindex [[lindex [$clk_port getBPins] 0] getBoxes] 0]
 set pin_place [list [expr {double([$pin_box xMax]) / $dbu + 3}] [expr {double([$pin_box yMin]) / $dbu}]]
+lassign $pin_place pin_x pin_y
+lassign $centroid centroid_x centroid_y
+set pull $::env(CTS_ROOT_PULL)
+set root_place [list [expr {$centroid_x + $pull * ($pin_x - $centroid_x)}] [expr {$centroid_y + $pull * ($pin_y - $centroid_y)}]]
+lassign $root_place root_x root_y
 
 set trunk_drive [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net clk -location $pin_place \
     -buffer_name clk_trunk_drive -net_name clk_pin]
 set trunk_drive [$block findInst [get_name $trunk_drive]]
 set root_drive [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net [[[$trunk_drive findITerm Y] getNet] getName] \
-    -location $centroid -buffer_name clk_root_drive -net_name clk_trunk]
+    -location $root_place -buffer_name clk_root_drive -net_name clk_trunk]
 set root_drive [$block findInst [get_name $root_drive]]
-set trunk_net [[$root_drive findITerm A] getNet]
+set trunk_nets [list [[$root_drive findITerm A] getNet]]
 set root_net [[$root_drive findITerm Y] getNet]
-if {[[$trunk_drive findITerm Y] getNet] ne $trunk_net} { error "the clock trunk is not joined as planned" }
-$trunk_net rename clk_trunk
+if {[[$trunk_drive findITerm Y] getNet] ne [lindex $trunk_nets 0]} { error "the clock trunk is not joined as planned" }
+[lindex $trunk_nets 0] rename clk_trunk
 $root_net rename clk_root
-puts "clock trunk: from $pin_place to the centroid of $sinks sinks at $centroid"
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-assign_ndr -ndr clock_trunk -net clk_trunk
-set_dont_touch clk_trunk
+
+# Repeaters split the trunk into equal lengths, each driven from the one before.
+set repeaters $::env(CTS_TRUNK_REPEATERS)
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set place [list [expr {$pin_x + $share * ($root_x - $pin_x)}] [expr {$pin_y + $share * ($root_y - $pin_y)}]]
+    set repeater [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins [list [get_name $root_drive]/A] \
+        -location $place -buffer_name clk_trunk_repeater -net_name clk_trunk]
+    lappend trunk_nets [[[$block findInst [get_name $repeater]] findITerm Y] getNet]
+}
+puts [format "clock trunk: from %.1f %.1f to the root at %.1f %.1f, %d repeaters, sink centroid %.1f %.1f of %d sinks" \
+    $pin_x $pin_y $root_x $root_y $repeaters $centroid_x $centroid_y $sinks]
+
+# The kit's width table allows 0.032 um and then 0.16 um on M6 and M7, and wider wires need bar vias that the router
+# does not make, so the trunk keeps the least width and gets double spacing.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_dont_touch [$net getName]
+}
 
 # TREE
 # The gated subtrees are built first, so that the tree under the root sees their delay and balances them against
@@ -73,7 +121,31 @@ clock_tree_synthesis -clk_nets $gated_nets -root_buf $::env(CTS_ROOT_BUF) -buf_l
 clock_tree_synthesis -clk_nets {clk_root hclk} -root_buf $::env(CTS_ROOT_BUF) \
     -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW)
 
+# The tree builder puts a root buffer of its own right behind the trunk's. It adds a stage for nothing, so its loads
+# move up to the trunk's root buffer.
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend root_loads $iterm }
+}
+if {[llength $root_loads] == 1 && [string match BUF* [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
+    set extra [[lindex $root_loads 0] getInst]
+    set below [[$extra findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$below getITerms] {
+        if {![$iterm isOutputSignal]} { lappend moved $iterm }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    puts "clock root: [$extra getName] removed, [llength $moved] loads moved to [$root_net getName]"
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $below
+}
+
 # MEMORY CLOCK PINS JOIN THE TREE
+# A memory clock pin loads as much as fifty flops, so each gets a buffer of its own beside it. The buffer hangs on the
+# net above the nearest leaf, which puts the memory at the same depth as the flops.
 proc nearest_leaf {iterm leaves} {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -88,28 +160,72 @@ proc nearest_leaf {iterm leaves} {
     }
     return $best
 }
+# Only leaves of the ungated tree under the root qualify, because the memories are clocked by clk itself.
 set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [[$net getFirstOutput] getInst]
+    set leaf 0
     foreach iterm [$net getITerms] {
-        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { lappend leaves $inst; break }
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[string match SDF* $master]} {
+            set leaf 1
+        }
     }
+    if {$leaf} { lappend leaves $driver }
 }
+set memory_buffer [[ord::get_db] findMaster $::env(CTS_MEMORY_BUF)]
 foreach entry $memory_clocks {
     lassign $entry iterm old_net
     set leaf [nearest_leaf $iterm $leaves]
-    $iterm connect [[$leaf findITerm Y] getNet]
+    set name [regsub -all {\W} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
+    set net [odb::dbNet_create $block clk_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    set macro_box [[$iterm getInst] getBBox]
+    set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$x + $side * 3 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
 }
+global_connect
 detailed_placement
-check_placement
 
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# TREE FIGURES BEFORE REPAIR
+estimate_parasitics -placement
+set trunk_file [open $::env(REPORTS_DIR)/4_cts_trunk.txt w]
+foreach corner [split $::env(REPORT_CORNERS)] {
+    foreach pin [list [$root_drive getName]/A [$root_drive getName]/Y] {
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin] }
+        if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+            puts $trunk_file [format "clk %s %s late_ps %.1f" $corner $pin $late]
+        }
+    }
+}
+close $trunk_file
+
+# REPAIR
+# Setup is repaired at SS and hold at FF in one session. The hold margin is kept for the change from estimated to
+# extracted wires.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
 write_def $::env(RESULTS_DIR)/4_cts.def
@@ -151,6 +267,7 @@ foreach corner [split $::env(REPORT_CORNERS)] {
         puts $clock_report [format "clk %s trunk_ps %.1f" $corner [expr {($early + $late) / 2}]]
     }
 }
-puts $clock_report [format "hold_wns_BC_ps %.1f" [worst_slack -min -corner BC]]
+puts $clock_report [format "hold_wns_BC_ps %.1f\nhold_tns_BC_ps %.1f" [worst_slack -min -corner BC] \
+    [total_negative_slack -min -corner BC]]
 close $clock_report
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.txt

@@ -66,7 +66,7 @@ puts $outline [format "cells_um2 %.1f\nmacros_um2 %.1f\nutilization_pct %.2f\nco
 close $outline
 
 # MACROS
-# Positions are snapped to the site grid from the core origin, so every macro sits on the placement grid.
+# Positions are snapped to the site grid from the core origin.
 proc snap {value step} {
     expr {round($value / $step) * $step}
 }
@@ -113,9 +113,22 @@ set home_east_x [snap [expr {$array_middle + $::env(HOME_GAP) / 2}] $site_width]
 lappend macro_places [list [lindex $home_banks 0] $home_west_x $margin MY]
 lappend macro_places [list [lindex $home_banks 1] $home_east_x $margin R0]
 
+# The memory pins are M4 squares on one edge, which the router reaches only from an M4 track through the pin. Each
+# macro therefore moves down, by less than a track, until its pins sit on the M4 tracks. In x the pins stay off the
+# M5 tracks, since vias onto the pair queue's pins, which stand three tracks apart, short each other on M5.
+set tech [$db getTech]
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_y0 track_y_count track_y_step
 foreach place $macro_places {
     lassign $place inst x y orient
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+    }
+    set pin [$iterm getBBox]
+    set shift_y [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_y0) % $track_y_step}]
+    lassign [$inst getLocation] placed_x placed_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $placed_x [expr {$placed_y - $shift_y}]
     $inst setPlacementStatus FIRM
 }
 

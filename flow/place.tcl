@@ -6,6 +6,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. The tool leaves out inputs under case analysis, so scan_en
+# gets its buffer by hand.
+buffer_ports
+insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in this mode, and would keep all its loads without -case_ports.
 estimate_parasitics -placement

@@ -11,7 +11,7 @@ set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] eq $::env(TAP_CELL_NAME)} continue
+    if {[$master isBlock] || [$master getName] in [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)]} continue
     incr cells
     if {[$master isSequential] && ![string match ICG* [$master getName]]} { incr flops }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -37,6 +37,8 @@ dict for {flavour count} $counts {
 foreach corner [split $::env(REPORT_CORNERS)] {
     puts $report [format "setup_wns_%s_ps %.1f\nsetup_tns_%s_ps %.1f" $corner [worst_slack -max -corner $corner] \
         $corner [total_negative_slack -max -corner $corner]]
+    puts $report [format "hold_wns_%s_ps %.1f\nhold_tns_%s_ps %.1f" $corner [worst_slack -min -corner $corner] \
+        $corner [total_negative_slack -min -corner $corner]]
 }
 close $report
 
