@@ -26,9 +26,13 @@ endef
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: flow picture early ci model-test ci-signoff ci-checks signoff
+.PHONY: flow layout picture early ci model-test ci-signoff ci-checks signoff
 
 flow: cts eqcheck picture early
+
+# LAYOUT
+# Synthesis to the routed database, the final netlist and the GDS.
+layout: final
 
 # CI
 # The function checks, the flow through global placement with its own checks and equivalence,
