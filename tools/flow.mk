@@ -6,7 +6,7 @@ EQCHECK = eqcheck
 export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan global_place place cts eqcheck checks ci-flow
+.PHONY: synth floorplan global_place place cts global_route route eco final handoff eqcheck checks ci-flow
 
 synth:
 	$(call stage,1_synth,tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES),\
@@ -30,9 +30,58 @@ place: global_place
 	  $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def)
 
 cts: place
-	$(call stage,4_cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS),\
+	$(call stage,4_cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
 	  CORNERS="WC BC" REPORT_CORNERS="WC BC" $(LAYPNR) -threads $(NUM_CORES) -exit flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1,\
 	  $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def)
+
+global_route: cts
+	$(call stage,5_1_global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
+	  CORNERS="WC BC" REPORT_CORNERS="WC BC" $(LAYPNR) -threads $(NUM_CORES) -exit flow/global_route.tcl \
+	    > $(LOG_DIR)/5_1_global_route.log 2>&1,\
+	  $(FLOW_DIR)/5_1_global_route.odb)
+
+# Detailed routing takes most of the run, so it gets more threads than the other stages.
+ROUTE_THREADS ?= 8
+
+route: global_route
+	$(call stage,5_2_route,$(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
+	  CORNERS="WC BC" REPORT_CORNERS="WC BC" $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl \
+	    > $(LOG_DIR)/5_2_route.log 2>&1,\
+	  $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def)
+
+FINAL_DIR = $(FLOW_DIR)/final
+
+eco: route
+	$(call stage,6_eco,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
+	  mkdir -p $(FINAL_DIR) && CORNERS="WC BC" REPORT_CORNERS="WC BC" FINAL_DIR=$(FINAL_DIR) \
+	    $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1,\
+	  $(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).def)
+
+final: eco
+	$(call stage,7_final,$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).def flow/final.tcl flow/gds.py \
+	  $(LAYOUT_SCRIPTS),\
+	  FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -exit flow/final.tcl > $(LOG_DIR)/7_final.log 2>&1 && \
+	  $(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds \
+	    >> $(LOG_DIR)/7_final.log 2>&1,\
+	  $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).gds,$(GDS_FILES))
+
+# HAND-OFF VIEWS
+# Each corner's Liberty view is written in a session of its own, with only that corner's libraries loaded.
+HANDOFF_DIR = build/handoff
+export HANDOFF_CORNERS = WC BC TC
+
+handoff: final
+	$(call stage,8_handoff,$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v \
+	  flow/handoff.tcl $(LAYOUT_SCRIPTS),\
+	  rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    CORNERS=$$corner FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(LOG_DIR)/8_handoff_$$corner.log 2>&1 || exit 1; \
+	  done && \
+	  cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/ && \
+	  cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/,\
+	  $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef))
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs
