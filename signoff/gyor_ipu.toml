@@ -2,10 +2,13 @@ include = "signoff/gyor_ipu.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/gyor_ipu.v"
-def = "build/flow/final/gyor_ipu.def"
-gds = "build/flow/final/gyor_ipu.gds"
+synth = "$layout/synth/gyor_ipu.v"
+def = "$layout/final/gyor_ipu.def"
+gds = "$layout/final/gyor_ipu.gds"
 
 # MODES
 [[mode]]
