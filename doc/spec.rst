@@ -686,3 +686,32 @@ The project's own scripts measure what the sign-off command does not: scan
 shift through every chain, a four-state run with no unknown control output
 after reset, clock insertion delay and skew, the Vt mix, the outline,
 utilization, pin sides, macro orientation and routing layers.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The mutation check of the sign-off command catches 29 of 30 mutants over all
+modules and 17 of 20 in control logic. These survive, and we list them with
+the reason that no bench run reaches them:
+
+- The clear by ``rst`` of two pipeline valid bits in the sweep controller
+  (``p6_valid`` in the visit planner and ``key_valid``). The same registers
+  are cleared by START, and during a compute reset each reloads from an
+  earlier stage that is itself cleared within two cycles, well inside the
+  four-cycle minimum reset.
+- The lane clear of reads issued past a box's end in the sweep controller.
+  Such reads occur only in visits that end by keys, and the key redirect
+  always squashes them, so the clear only saves shell reads.
+- The hold of ``release_pending`` in the bridge. At 1.1 GHz against 400 MHz
+  the compute half drops its ready report before either reset is seen to
+  end, so the hold matters only with a compute clock slower than about half
+  the fabric clock, or stopped, during a fabric reset. The interface note
+  requires ``clk`` to run, so no run tests it.
+
+Two behaviours rest on reasoning rather than on a run that could fail them.
+The bridge's protection against repeating an old write after a fabric reset
+(S6 in the review table) depends on ``hresetn`` being low for at least two
+``hclk`` cycles, which the bench respects but cannot violate meaningfully in
+a zero-delay simulation. An access that the compute domain completes as
+``rst_n`` falls may end OKAY although the reset then clears its effect, as
+the interface note states.
