@@ -100,7 +100,14 @@ module ipu_reg_bridge (
     end
   end
 
-  assign ready_level = ready_count == 4'(READY_DELAY);
+  // The compare is registered, so that the synchronizer samples one flip-flop and no decode.
+  always_ff @(posedge clk) begin
+    if (hold_reset) begin
+      ready_level <= 1'b0;
+    end else begin
+      ready_level <= (ready_count == 4'(READY_DELAY));
+    end
+  end
 
   // HCLK HALF
   ipu_reset_sync u_compute_reset_sync (
