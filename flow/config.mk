@@ -57,6 +57,8 @@ export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 # Each threshold flavour has its own implant, so every gap takes fill of its neighbours' flavour.
 FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,L SL R,$(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_$(vt)))

@@ -32,6 +32,10 @@ set drc_file [open $::env(REPORTS_DIR)/5_2_route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
 set report_name 5_route
 source [file join [file dirname [info script]] report.tcl]
 set report [open $::env(REPORTS_DIR)/5_route.txt a]

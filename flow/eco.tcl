@@ -11,27 +11,40 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/6_eco_before.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before.spef
+}
 set setup_before [worst_slack -max -corner WC]
 set hold_before [worst_slack -min -corner BC]
-puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC" $setup_before $hold_before]
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, %d slew and load violations" \
+    $setup_before $hold_before $limits_before]
 
 # REPAIR ROUND
-# Only cells that the repair adds or resizes move. Their nets lose their wires and are routed again, and the rest
-# of the routing stays.
-if {$setup_before < 0 || $hold_before < 0} {
+# Only cells that the repair adds or resizes move: the others are locked while the new ones are legalized. Nets
+# whose pins changed are routed again, and the rest of the routing stays.
+if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
     remove_fillers
-    set fixed {}
+    set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend fixed $inst
-        }
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
-    foreach inst $fixed {
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
@@ -48,5 +61,8 @@ write_def $::env(FINAL_DIR)/$::env(DESIGN_NAME).def
 # REPORTS
 extract_parasitics -ext_model_file $rules
 write_spef $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
+}
 set report_name 6_eco
 source [file join [file dirname [info script]] report.tcl]

@@ -16,9 +16,10 @@ set report_name 5_1_before_repair
 source [file join [file dirname [info script]] report.tcl]
 
 # REPAIR ON GLOBAL ROUTES
-# Both corners are loaded, so setup is held at SS and hold at FF by the same calls. A full second route after the
-# repair takes seconds and leaves no doubt about overflow.
-repair_design
+# Both corners are loaded, so setup is held at SS and hold at FF by the same calls. Slew and load keep a margin for
+# the step from global routes to extracted wires. A full second route after the repair takes seconds and leaves no
+# doubt about overflow.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/${name}_$corner.spef
+read_spef $out/${name}_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
