@@ -625,6 +625,14 @@ estimate is about 44.6 tests per cycle (93% of the peak), and every row count
 from 7 to 12 meets both parts of the goal. The bench's workload run measured
 43.95 tests per cycle, 91.6% of the peak, at 12 rows.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a8d09dd, after the first whole sign-off run
+called for one change (the registered ready level of the bridge). From there
+on, an RTL change needs a reason from a report, a review or a failing test,
+and coverage joins the CI run of the sign-off command.
+
 Verification plan
 -----------------
 

@@ -14,7 +14,8 @@ fabric clock.
 ![placed layout](runs/gyor_ipu_placed.png)
 
 The block is **not signed off yet**. The open items stand in
-`signoff/pending` with their figures.
+`signoff/pending` with their figures. The RTL is frozen at commit a8d09dd;
+a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
