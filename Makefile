@@ -50,7 +50,7 @@ ci-checks: place
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, then the project's own checks.
-signoff: layout
+signoff: layout handoff
 	signoff run signoff/$(DESIGN_NAME).toml
 	python3 scripts/own_checks.py signoff --logs build/own_checks/signoff
 

@@ -20,14 +20,14 @@ Hand-off
      - ``gyor_ipu.gds``
    * - abstract
      - ``gyor_ipu.lef``
-   * - timing, one file per corner
-     - ``gyor_ipu_SS.lib``, ``gyor_ipu_TT.lib``, ``gyor_ipu_FF.lib``
+   * - timing, one file per corner (WC is SS, TC is TT, BC is FF)
+     - ``gyor_ipu_WC.lib``, ``gyor_ipu_TC.lib``, ``gyor_ipu_BC.lib``
    * - final netlist
      - ``gyor_ipu.v``
    * - parasitics, one file per corner
-     - ``gyor_ipu_SS.spef``, ``gyor_ipu_FF.spef``
+     - ``gyor_ipu_WC.spef``, ``gyor_ipu_TC.spef``, ``gyor_ipu_BC.spef``
    * - constraints by mode
-     - ``func.sdc``, ``shift.sdc``
+     - ``constraints/``
 
 The timing views are written in one session per corner, so that the fast
 view carries the fast clock-to-output times. They are built from the SDC
