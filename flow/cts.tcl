@@ -221,9 +221,10 @@ close $trunk_file
 # REPAIR
 # Setup is repaired at SS and hold at FF in one session. The hold margin is kept for the change from estimated to
 # extracted wires.
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_limits
 detailed_placement
 check_placement
 

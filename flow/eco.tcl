@@ -17,7 +17,10 @@ foreach corner $::env(CORNERS) {
 }
 set setup_before [worst_slack -max -corner WC]
 set hold_before [worst_slack -min -corner BC]
+# The case analysis on scan_en hides the slews of its buffer tree, which sign-off still checks.
+unset_case_analysis [get_ports scan_en]
 set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
 puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, %d slew and load violations" \
     $setup_before $hold_before $limits_before]
 
@@ -31,9 +34,10 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -66,3 +70,7 @@ foreach corner $::env(CORNERS) {
 }
 set report_name 6_eco
 source [file join [file dirname [info script]] report.tcl]
+unset_case_analysis [get_ports scan_en]
+set report [open $::env(REPORTS_DIR)/6_eco.txt a]
+puts $report "slew_violations [sta::max_slew_violation_count]\ncapacitance_violations [sta::max_capacitance_violation_count]"
+close $report

@@ -12,3 +12,13 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
+
+# LIMITS
+# The case analysis on scan_en hides the slews of its buffer tree, which sign-off checks in every mode, so the case
+# is lifted while slew and load are repaired. Timing repair leaves that tree alone, since its nets are constant, but
+# may size its cells down, so this runs again after it.
+proc repair_limits {args} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+}

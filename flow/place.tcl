@@ -13,14 +13,14 @@ buffer_ports
 insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
 
 # ELECTRICAL REPAIR
-# scan_en is held by case analysis in this mode, and would keep all its loads without -case_ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+repair_limits
 detailed_placement
 check_placement
 
