@@ -2,8 +2,9 @@ Runs
 ====
 
 Slack is in ps, setup at SS and hold at FF. Figures from sign-off's timing
-are marked so. The others are the flow's own, on estimated wires before
-detailed routing.
+are marked so. The others are the flow's own, from its extraction once the
+run reached detailed routing and from estimated wires before that. The DRC
+count is the router's.
 
 .. list-table::
    :header-rows: 1
@@ -40,3 +41,35 @@ detailed routing.
      - 0
      - 0
      - 10,756
+   * - 03, root at the sink centroid
+     - detailed route
+     - +41.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,731
+   * - 03, root pulled towards the pin
+     - detailed route
+     - +27.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     -
+   * - 03, trunk repeater
+     - detailed route
+     - +29.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     -
+   * - 04, scan enable slew, M2 rails
+     - GDS
+     - +38.4 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0
+     - 0
+     - 10,715
