@@ -56,7 +56,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
-export ROUTING_LAYER_ADJUSTMENT = 0.2
+export ROUTING_LAYER_ADJUSTMENT = 0.15
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 # Each threshold flavour has its own implant, so every gap takes fill of its neighbours' flavour.
