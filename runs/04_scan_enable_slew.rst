@@ -39,3 +39,7 @@ Figures are sign-off's (slack, electrical and clocks only). The second run
 also had the power grid's new M2 rails, with which global routing ended 25
 tracks over the capacity left after a 25% adjustment (all with free tracks).
 With a 20% adjustment it ends with no overflow.
+The power grid's next revision gave each memory its own M5 to M7 straps, and
+M6 over the shell banks then ended 4 tracks over at 20%. At 15% global
+routing ends with no overflow, and detailed routing still closes with no
+marker (setup +37.7 ps and hold +12.0 ps on the flow's extraction).
