@@ -26,7 +26,7 @@ endef
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: flow layout picture early ci model-test ci-signoff ci-checks signoff
+.PHONY: flow layout picture early ci model-test ci-signoff ci-checks signoff own-checks
 
 flow: cts eqcheck picture early
 
@@ -51,8 +51,11 @@ ci-checks: place
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, then the project's own checks.
 signoff: layout handoff
-	signoff run signoff/$(DESIGN_NAME).toml
-	python3 scripts/own_checks.py signoff --logs build/own_checks/signoff
+	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(FLOW_DIR)
+	$(MAKE) own-checks
+
+own-checks:
+	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py signoff --logs build/own_checks/signoff
 
 # PICTURE
 picture: place

@@ -7,8 +7,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW = "build/flow"
-FINAL = "build/flow/final"
+FLOW = os.environ.get("LAYOUT_DIR", "build/flow")
+FINAL = f"{FLOW}/final"
 
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
@@ -31,9 +31,9 @@ CHECKS = [
     ("reset_x_netlist", ["signoff"], ["python3", "scripts/xcheck/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
     ("scan_shift", ["signoff"], ["python3", "scripts/scan_shift/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
     ("clock_ss", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
-     {"CLOCK_CORNER": "WC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def"}),
+     {"CLOCK_CORNER": "WC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def", "CLOCK_SPEF": f"{FINAL}/gyor_ipu.spef"}),
     ("clock_ff", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
-     {"CLOCK_CORNER": "BC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def"}),
+     {"CLOCK_CORNER": "BC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def", "CLOCK_SPEF": f"{FINAL}/gyor_ipu.spef"}),
 ]
 
 
