@@ -73,3 +73,19 @@ count is the router's.
      - 0
      - 0
      - 10,715
+   * - 05, first whole sign-off run
+     - sign-off
+     - +38.9 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 73 (V1.S.3)
+     - 10,756
+   * - 06, memory straps, M8 and M9 at 10.8 um
+     - sign-off
+     - +33.8 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 10,708

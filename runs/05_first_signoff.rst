@@ -1,4 +1,4 @@
-Run 03: first whole sign-off run
+Run 05: first whole sign-off run
 ================================
 
 The first whole ``signoff run`` judged the routed database of the 12-row
