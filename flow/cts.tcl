@@ -12,14 +12,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layers {M5 M6}
 
 # MEMORY CLOCK PINS
-# The memories leave the tree while it is built and join its nearest leaf afterwards, so that they are not balanced
-# on a macro tree of their own ahead of the flops.
+# The memories leave the tree while it is built and join it afterwards, so that they are not balanced on a macro
+# tree of their own ahead of the flops.
 set memory_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-            lappend memory_clocks [list $iterm [$iterm getNet]]
+            lappend memory_clocks $iterm
         }
     }
 }
@@ -53,15 +53,15 @@ while {[llength $pending]} {
         incr sinks
     }
 }
-foreach entry $memory_clocks {
-    lassign [[lindex $entry 0] getAvgXY] found x y
+foreach iterm $memory_clocks {
+    lassign [$iterm getAvgXY] found x y
     set sink_x [expr {$sink_x + $x}]
     set sink_y [expr {$sink_y + $y}]
     incr sinks
 }
 set centroid [list [expr {$sink_x / $sinks / $dbu}] [expr {$sink_y / $sinks / $dbu}]]
-foreach entry $memory_clocks {
-    [lindex $entry 0] disconnect
+foreach iterm $memory_clocks {
+    $iterm disconnect
 }
 
 # TRUNK
@@ -180,8 +180,7 @@ while {[llength $pending]} {
     if {$leaf} { lappend leaves $driver }
 }
 set memory_buffer [[ord::get_db] findMaster $::env(CTS_MEMORY_BUF)]
-foreach entry $memory_clocks {
-    lassign $entry iterm old_net
+foreach iterm $memory_clocks {
     set leaf [nearest_leaf $iterm $leaves]
     set name [regsub -all {\W} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]
     set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
