@@ -22,8 +22,11 @@ if {[regexp {unconstrained endpoints} $text]} {
 
 # MACROS
 # Each memory is fixed, unrotated, inside the core, on the site grid from the core origin, and overlaps no other.
+# The floorplan lowers each memory by less than one M4 track so that its pins sit on the tracks, so in y a memory
+# may lie that far below a row edge and no further.
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
+set m4_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -35,7 +38,8 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend failures "macro $name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+    set below_row [expr {([$site getHeight] - ([$box yMin] - [$core yMin]) % [$site getHeight]) % [$site getHeight]}]
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] || $below_row >= $m4_step} {
         lappend failures "macro $name is off the placement grid"
     }
     foreach other $macros {
