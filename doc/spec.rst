@@ -406,7 +406,11 @@ The width runs east-west. The placement is set by the data flow:
   middle, near the ingest and the sweep controller that read the table.
 
 Macros are placed by script, found by query, on the placement grid, with a
-halo of 2.16 µm and no rotation other than the west column's mirror. The pins
+halo of 2.16 µm and no rotation other than the west column's mirror. The
+memory pins are M4 squares on one edge, which the router reaches only from an
+M4 track through the pin, so each memory is then lowered by less than one M4
+track until its pins sit on the tracks. In x the memories stay on the site
+grid. The pins
 follow the interfaces: the import link on the west edge (137 pins on
 117 µm), the home load on the south, the pair output on the east, and the
 AHB-Lite bus, ``hclk``, ``hresetn`` and the scan ports on the north. ``clk``
