@@ -11,23 +11,38 @@ test. The pairs that this node owns leave on the east edge as 64-bit credit
 words of two pairs each. Registers are reached over AHB-Lite on a 400 MHz
 fabric clock.
 
-![placed layout](runs/gyor_ipu_placed.png)
+![routed layout](runs/gyor_ipu_routed.png)
 
-The block is **not signed off yet**. The open items stand in
-`signoff/pending` with their figures. The RTL is frozen at commit a8d09dd;
+**Sign-off status.** The whole sign-off run on the layout of run 06 passed
+every check of the sign-off command; it failed only on three open rows that
+had nothing left under them, which were then removed. `make signoff` from a
+clean checkout is the confirming run. The RTL is frozen at commit a8d09dd, and
 a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures come from the whole sign-off run of run 06 (`runs/06_power_grid.rst`,
+`runs/signoff.csv`) unless the last column names another run. Power and IR
+figures rest on the SRAM macros' typical-only views and are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock | 909 ps at SS, OCV 5% | placed worst slack +20.2 ps at SS, ideal clocks | placement, runs/02 |
+| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +33.8 ps worst slack | sign-off, run 06 |
+| Hold | at FF with 8 ps uncertainty | +11.5 ps worst slack | sign-off, run 06 |
+| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off, run 06 |
+| Scan shift mode | 100 MHz, every flop on a chain | met; 8 chains, 200 bits through each | sign-off and scan shift check |
 | Throughput | at least 24 tests per cycle and 75% of the peak | 43.95 tests per cycle, 91.6% of 48 | bench `test=workload` |
-| Size | about 50,000 cells, 7 SRAM macros | 49,783 cells at synthesis, 12 rows | runs/01 |
-| Outline | 1.6:1, long side east-west, 53% | die 212.112 x 132.570 um, 52.94% | floorplan check |
-| Vt mix | SLVT at most 25% | 9.9% of placed cells | Vt-mix check |
-| Clock insertion and skew | 350 ps, 80 ps | trial tree 261 to 296 ps, 35 ps skew at SS | clock tree trial |
-| IR drop | 2% per rail | not run yet | |
+| Size | about 50,000 cells, 7 SRAM macros | 49,791 cells at synthesis (ROWS 12), 61,253 placed | runs 01 and 06 |
+| Outline | 1.6:1, long side east-west, 53% | die 211.68 x 132.30 um, 53% at placement | floorplan check |
+| Clock insertion and skew | 350 ps, 80 ps | 273 ps and 34 ps at SS, 190 ps and 27 ps at FF | clock check on run 06 |
+| Vt mix | SLVT at most 25% | 8.4% of placed cells | Vt-mix check on run 06 |
+| Static IR drop | 2% per rail | 0.74% (5.2 mV) | sign-off, run 06 |
+| Power on the workload | | 69.6 mW at TT, 45.7 mW of it in the macros | sign-off, run 06 |
+| Layers | signals M1 to M7, M8 and M9 power | met | sign-off routing, floorplan check |
+| Bench quality | 90% lines and branches, mutants | 99.4% lines, 99.5% branches, 29 of 30 and 17 of 20 mutants | sign-off, run 06 |
+
+The design is one flat level, so flat timing across a hierarchy does not
+apply.
 
 ## Using the repository
 
@@ -42,7 +57,8 @@ it.
 |---|---|
 | `make ci` | the checks above, about 20 minutes from a clean checkout |
 | `make flow` | synthesis, floorplan, placement and the clock tree |
-| `make signoff` | every stage to GDS, then the whole sign-off run and the own checks |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole sign-off run and the own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, final netlist, SPEF and SDC in `build/handoff/` |
 | `python3 tests/cases/make_cases.py` | regenerates the bench's vector files from the model |
 
 Each layout stage saves its database under `build/flow/` and runs again only
