@@ -472,8 +472,9 @@ Clock insertion delay
 The limit is 350 ps at SS with a skew of at most 80 ps. The trunk of about
 170 µm on double-width M6 and M7 with two repeaters is budgeted at 60 ps, and
 the tree, from its root buffer through three buffer levels and the clock gates
-to the leaves, at 260 ps. That leaves 30 ps of margin. Both figures are
-estimates until the clock tree trial reports them.
+to the leaves, at 260 ps. That leaves 30 ps of margin. The routed layout of
+run 06 measures a trunk of 51.8 ps and an insertion delay of 273 ps at SS
+(190 ps at FF), with a skew of 34 ps (27 ps at FF), on extracted wires.
 
 IR drop
 ~~~~~~~
@@ -487,7 +488,11 @@ Power is estimated at 1 to 2 mW per thousand cells in the array
 the seven macros (21 mW), so 70 to 105 mW in all, or 100 to 150 mA. We share
 the 14 mV as 3 mV for the M8 and M9 mesh, 5 mV for the M5 and M6 straps and
 6 mV for the M1 rails and their vias. These are estimates. The sign-off IR
-check at 2% decides.
+check at 2% decides. On the routed layout of run 06 it measures 69.6 mW on
+the workload and a worst drop of 5.2 mV (0.74%) on VDD and 0.73% on VSS. The
+memories have their own M5 to M7 straps, and the M8 and M9 straps stand at a
+10.8 um pitch, because the pair queue at the east edge drew its current
+through a single strap at first (run 06).
 
 Vt mix
 ~~~~~~
