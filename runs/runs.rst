@@ -89,3 +89,11 @@ count is the router's.
      - 0
      - 0
      - 10,708
+   * - 05, memory straps, 15% adjustment
+     - GDS
+     - +43.2 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 10,714
