@@ -89,7 +89,7 @@ count is the router's.
      - 0
      - 0
      - 10,708
-   * - 05, memory straps, 15% adjustment
+   * - 07, run 06's grid, 15% routing adjustment
      - GDS
      - +43.2 (sign-off)
      - 0
