@@ -97,3 +97,11 @@ count is the router's.
      - 0
      - 0
      - 10,714
+   * - 08, make signoff from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +43.2 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 10,714

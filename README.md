@@ -13,33 +13,33 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status.** The whole sign-off run on the layout of run 06 passed
-every check of the sign-off command; it failed only on three open rows that
-had nothing left under them, which were then removed. `make signoff` from a
-clean checkout is the confirming run. The RTL is frozen at commit a8d09dd, and
-a later RTL change needs a reason from a report, a review or a failing test.
+**Sign-off status: SIGNOFF PASS.** `make signoff` from a clean checkout of
+commit 73232c7 rebuilt the layout and gave SIGNOFF PASS with every check of
+the sign-off command, and the project's own checks passed (run 08,
+`runs/08_clean_signoff.rst`). The RTL is frozen at commit a8d09dd, and a
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run 06 (`runs/06_power_grid.rst`,
-`runs/signoff.csv`) unless the last column names another run. Power and IR
+Figures come from the sign-off run of run 08 (`runs/08_clean_signoff.rst`)
+unless the last column names another run. Power and IR
 figures rest on the SRAM macros' typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +33.8 ps worst slack | sign-off, run 06 |
-| Hold | at FF with 8 ps uncertainty | +11.5 ps worst slack | sign-off, run 06 |
-| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off, run 06 |
+| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +43.2 ps worst slack | sign-off, run 08 |
+| Hold | at FF with 8 ps uncertainty | +11.8 ps worst slack | sign-off, run 08 |
+| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off, run 08 |
 | Scan shift mode | 100 MHz, every flop on a chain | met; 8 chains, 200 bits through each | sign-off and scan shift check |
 | Throughput | at least 24 tests per cycle and 75% of the peak | 43.95 tests per cycle, 91.6% of 48 | bench `test=workload` |
-| Size | about 50,000 cells, 7 SRAM macros | 49,791 cells at synthesis (ROWS 12), 61,253 placed | runs 01 and 06 |
+| Size | about 50,000 cells, 7 SRAM macros | 49,791 cells at synthesis (ROWS 12), 61,269 placed | runs 01 and 08 |
 | Outline | 1.6:1, long side east-west, 53% | die 211.68 x 132.30 um, 53% at placement | floorplan check |
-| Clock insertion and skew | 350 ps, 80 ps | 273 ps and 34 ps at SS, 190 ps and 27 ps at FF | clock check on run 06 |
-| Vt mix | SLVT at most 25% | 8.4% of placed cells | Vt-mix check on run 06 |
-| Static IR drop | 2% per rail | 0.74% (5.2 mV) | sign-off, run 06 |
-| Power on the workload | | 69.6 mW at TT, 45.7 mW of it in the macros | sign-off, run 06 |
+| Clock insertion and skew | 350 ps, 80 ps | 272 ps and 34 ps at SS, 189 ps and 27 ps at FF | clock check on run 08 |
+| Vt mix | SLVT at most 25% | 8.8% of placed cells | Vt-mix check on run 08 |
+| Static IR drop | 2% per rail | 0.74% | sign-off, run 08 |
+| Power on the workload | | 69.6 mW at TT, 45.7 mW of it in the macros | sign-off, run 08 |
 | Layers | signals M1 to M7, M8 and M9 power | met | sign-off routing, floorplan check |
-| Bench quality | 90% lines and branches, mutants | 99.4% lines, 99.5% branches, 29 of 30 and 17 of 20 mutants | sign-off, run 06 |
+| Bench quality | 90% lines and branches, mutants | 99.4% lines, 99.5% branches, 29 of 30 and 17 of 20 mutants | sign-off, run 08 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
