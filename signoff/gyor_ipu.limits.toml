@@ -82,3 +82,8 @@ min = 24.0
 [[goal]]
 figure = "bench_issue_pct"
 min = 75.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 28006.0
