@@ -28,7 +28,7 @@ include tools/sim.mk
 
 .PHONY: flow layout picture early ci model-test ci-signoff ci-checks signoff own-checks
 
-flow: cts eqcheck picture early
+flow: cts equivalence picture early
 
 # LAYOUT
 # Synthesis to the routed database, the final netlist and the GDS.
