@@ -6,7 +6,7 @@ EQCHECK = eqcheck
 export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan global_place place cts global_route route eco final handoff eqcheck checks ci-flow
+.PHONY: synth floorplan global_place place cts global_route route eco final handoff equivalence checks ci-flow
 
 synth:
 	$(call stage,1_synth,tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES),\
@@ -90,7 +90,7 @@ EQ_DIR = $(FLOW_DIR)/eqcheck
 EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(WC_LIB_FILES),'$(lib)'))
 comma = ,
 
-eqcheck: global_place
+equivalence: global_place
 	$(call stage,5_eqcheck,$(FLOW_DIR)/3_1_global_place_no_scan_out.v $(RTL_FILES) tools/eqcheck.yaml,\
 	  rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
 	  $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(WC_LIB_FILES),--lib $(lib)) \
@@ -110,4 +110,4 @@ checks: global_place
 	  || { tail -20 $(LOG_DIR)/checks_shift.log; exit 1; }
 	@tail -q -n 1 $(LOG_DIR)/checks_func.log $(LOG_DIR)/checks_shift.log
 
-ci-flow: checks eqcheck
+ci-flow: checks equivalence
