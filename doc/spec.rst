@@ -346,10 +346,14 @@ Every flip-flop is on a chain. Chains 0 to 6 are on ``clk`` and chain 7 on
 Floorplan
 ---------
 
-The outline is sized from the netlist that enters placement (scan flops in,
-no clock tree, repair buffers or taps) together with the macros, at 53%
-utilization. The plan's estimate is below, and the measured figures of the
-12-row design follow it.
+The outline was sized once, at RTL freeze, from the netlist that enters
+placement (scan flops in, no clock tree, repair buffers or taps) together with
+the macros, at 53% utilization. It is now frozen. The floorplan takes the die
+and core as fixed figures from the flow's settings (``DIE_AREA`` and
+``CORE_AREA``), so that a new synthesis, a tool update or an ECO cannot move
+the outline of the block or the node-top floorplan with it, and the floorplan
+check fails when the layout differs from them. The plan's estimate is below,
+and the derivation of the frozen figures follows it.
 
 .. list-table::
    :header-rows: 1
@@ -369,21 +373,26 @@ utilization. The plan's estimate is below, and the measured figures of the
    * - die, with a margin of 2.16 µm (eight rows) on each side
      - about 190 × 121 µm
 
-.. list-table:: Measured at 12 rows (floorplan of the layout runs)
+.. list-table:: Frozen outline, derived from the netlist of the RTL freeze
    :header-rows: 1
 
    * - Item
      - Figure
    * - standard cells entering placement, scan flops in
-     - 9,613 µm²
+     - 9,583.8 µm²
    * - macros
-     - 4,494 µm²
-   * - die, 1.6:1
-     - 212.112 × 132.570 µm
-   * - core, 2.16 µm inside the die
-     - 207.792 × 128.250 µm
-   * - utilization
-     - 52.9%
+     - 4,494.3 µm²
+   * - core area at 53%, 14,078.1 / 0.53
+     - 26,562 µm²
+   * - die, 1.6:1, the height of whole rows (0.27 µm) nearest that core whose
+       width at 1.6:1 falls on the site grid (0.054 µm)
+     - 211.68 × 132.30 µm (490 rows, 3,920 sites), 28,005.3 µm²
+   * - core, 2.16 µm (eight rows, 40 sites) inside the die
+     - 207.36 × 127.98 µm, 26,537.9 µm²
+   * - utilization at the start of placement
+     - 53.05%
+
+The die-area goal of the limits (at most 28,006 µm²) holds this outline.
 
 The width runs east-west. The placement is set by the data flow:
 

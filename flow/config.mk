@@ -23,9 +23,11 @@ export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 
 # FLOORPLAN
+# The outline is frozen. It was derived at RTL freeze from the synthesized netlist at 53% utilization and 1.6:1 on
+# the placement grid, and the specification keeps the derivation.
+export DIE_AREA = 0 0 211.68 132.30
+export CORE_AREA = 2.16 2.16 209.52 130.14
 export CORE_UTILIZATION = 53
-export DIE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export INGEST_WIDTH = 18
 export SWEEP_CHANNEL = 20

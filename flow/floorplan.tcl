@@ -27,36 +27,28 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# The outline is frozen at the figures of the settings, which were derived once at the target utilization, so a new
+# netlist never moves it. Both must sit on the placement grid.
 set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT_RATIO)
-
-# The die is exactly DIE_ASPECT_RATIO wide for each unit of height, with both sides on the placement grid, and the
-# core is the die less the margin. Of the die heights that allow that, the one nearest the target utilization wins.
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set best_error 1e30
-set first_rows [expr {int(sqrt($core_target / $aspect) / $row_height)}]
-for {set rows $first_rows} {$rows < $first_rows + 200} {incr rows} {
-    set height [expr {$rows * $row_height}]
-    set width_sites [expr {$aspect * $height / $site_width}]
-    if {abs($width_sites - round($width_sites)) > 1e-6} continue
-    set width [expr {round($width_sites) * $site_width}]
-    set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
-    set error [expr {abs($core_area - $core_target)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set die_width $width
-        set die_height $height
-    }
+proc on_grid {value step} {
+    expr {abs($value / $step - round($value / $step)) < 1e-6}
 }
-if {![info exists die_width]} { error "no die height on the row grid gives a width on the site grid at $aspect:1" }
-set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {$die_height - 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+foreach value [list $die_x1 $core_x0 $core_x1] {
+    if {![on_grid $value $site_width]} { error "outline edge $value um is off the $site_width um site grid" }
+}
+foreach value [list $die_y1 $core_y0 $core_y1] {
+    if {![on_grid $value $row_height]} { error "outline edge $value um is off the $row_height um row grid" }
+}
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set margin $core_x0
+initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set outline [open $::env(REPORTS_DIR)/outline.txt w]

@@ -40,7 +40,7 @@ PIN_SIDES = [
 ]
 CORNER_PINS = ("clk", "rst_n")
 
-SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORE_UTILIZATION", "MACRO_HALO", "MIN_ROUTING_LAYER",
+SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "CORE_UTILIZATION", "MACRO_HALO", "MIN_ROUTING_LAYER",
             "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "SCAN_CHAINS"]
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -259,6 +259,22 @@ def check_outline(report, design):
     report.line("outline", abs(error_pct) <= ASPECT_TOLERANCE_PCT and width > height,
                 f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f} east-west to north-south "
                 f"({error_pct:+.2f}% against {ASPECT}:1, limit {ASPECT_TOLERANCE_PCT}%)")
+
+
+def check_frozen_outline(report, design, sites, settings):
+    # The outline is frozen: the die and the rows' extent must equal the settings to the nanometre.
+    problems = []
+    for name, found in (("DIE_AREA", design["die"]), ("CORE_AREA", core_box(design, sites))):
+        words = settings[name].split()
+        if len(words) != 4:
+            raise InputError(f"{name} is '{settings[name]}', not four numbers")
+        wanted = tuple(float(word) for word in words)
+        if any(abs(a - b) > 0.0005 for a, b in zip(found, wanted)):
+            problems.append(f"{name.split('_')[0].lower()} is {' '.join(f'{v:.3f}' for v in found)}, "
+                            f"the setting {' '.join(f'{v:.3f}' for v in wanted)}")
+    x0, y0, x1, y1 = design["die"]
+    report.line("frozen_outline", not problems, f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, {(x1 - x0) * (y1 - y0):.1f} um2"
+                + (": " + "; ".join(problems) if problems else ", die and core as set"))
 
 
 def check_utilization(report, start, macros, sites, setting):
@@ -649,6 +665,7 @@ def main():
             raise InputError(f"{args.placed} has unplaced components")
 
         check_outline(report, design)
+        check_frozen_outline(report, design, sites, settings)
         check_utilization(report, start, macros, sites, settings["CORE_UTILIZATION"])
         found = find_macros(report, design, macros)
         check_keepouts(report, design, found, macros, sites, float(settings["MACRO_HALO"]))

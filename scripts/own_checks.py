@@ -13,7 +13,7 @@ FINAL = f"{FLOW}/final"
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
 # A check that must fail runs the script on a deliberately bad input, so a script that stops
-# finding faults is seen.
+# finding faults is seen. Where a text is given in place of False, the failure must also print it.
 CHECKS = [
     ("floorplan", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
                            "--settings", "flow/config.mk", "--stitched"], True),
@@ -21,6 +21,9 @@ CHECKS = [
                                      "--def", "tests/cases/floorplan_bad.def",
                                      "--floorplan-def", "tests/cases/floorplan_bad.def",
                                      "--settings", "tests/cases/floorplan_bad_settings.mk"], False),
+    ("floorplan_moved_die", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
+                                     "--settings", "tests/cases/floorplan_moved_die.mk", "--stitched"],
+     "FAIL 1 of 9 checks: frozen_outline"),
     ("vt_mix_placed", ["ci"], ["python3", "scripts/vt_mix.py", f"{FLOW}/3_place.def"], True),
     ("vt_mix_bad_input", ["ci"], ["python3", "scripts/vt_mix.py", "tests/cases/vt_mix_slvt_heavy.v"], False),
     ("reset_x_rtl", ["ci", "signoff"], ["python3", "scripts/xcheck/run.py"], True),
@@ -82,7 +85,9 @@ def main():
         last = [line for line in log.read_text().splitlines() if line.strip()][-1:] or ["(no output)"]
 
         # A check that must fail passes only on a plain failure exit, never on a crash or time-out.
-        good = (code == 0) if must_pass else (code == 1)
+        good = (code == 0) if must_pass is True else (code == 1)
+        if good and isinstance(must_pass, str) and must_pass not in log.read_text():
+            good = False
         if good and key in listed:
             failed += 1
             print(f"FAIL  {key:22s} {seconds:6.0f} s  passes, but is still listed in signoff/pending")
