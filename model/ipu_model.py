@@ -53,6 +53,15 @@ class Result:
 
 
 @dataclass
+class VisitReads:
+    box: int
+    base: int
+    words: int
+    reads: int
+    key_ended: bool
+
+
+@dataclass
 class SweepStatistics:
     groups: int = 0
     visits: int = 0
@@ -63,6 +72,7 @@ class SweepStatistics:
     marker_slots: int = 0
     beats: int = 0
     group_slots: list = field(default_factory=list)
+    visit_reads: list = field(default_factory=list)
 
 
 # RECORDS
@@ -278,6 +288,8 @@ def timestep_with_statistics(config, beats, homes):
             reads, key_ended = reads_of_visit(entry.base, keys, entry.order, limit)
             statistics.visits += 1
             statistics.reads += len(reads)
+            words = (entry.count + LANES - 1) // LANES
+            statistics.visit_reads.append(VisitReads(box, entry.base, words, len(reads), key_ended))
             group_reads += len(reads)
             if key_ended:
                 statistics.key_ended += 1

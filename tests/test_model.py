@@ -9,6 +9,7 @@ from ipu_model import (  # noqa: E402
     Beat,
     BoxConfig,
     Config,
+    VisitReads,
     all_hits,
     convert_record,
     distance_to_box,
@@ -16,6 +17,7 @@ from ipu_model import (  # noqa: E402
     pack_record,
     pack_words,
     run_timestep,
+    sweep_statistics,
     unpack_record,
 )
 from workload import plan_workload  # noqa: E402
@@ -152,6 +154,17 @@ def test_one_word_box_between_two_others():
     assert result.slots_used == 14
 
 
+def key_ended_case(fail_slot):
+    config = make_config({0: ((0, -1, 0), 30), 5: ((1, 0, 0), 30)}, rows=1)
+    keys = list(range(1, 11))
+    if fail_slot is not None:
+        keys = [key if i < fail_slot else 149 + i for i, key in enumerate(keys)]
+    box0 = [pack_record(500, 2000, 1000, 1, i) for i in range(3)]
+    box5 = [pack_record(0, 1000, 1000, key, i) for i, key in enumerate(keys)]
+    beats = beats_of(0, box0) + beats_of(5, box5, last=True)
+    return config, beats, [(1900, 1000, 1000)]
+
+
 @pytest.mark.parametrize("fail_slot, box_tests", [
     (None, 10),
     (9, 10),
@@ -162,16 +175,36 @@ def test_one_word_box_between_two_others():
     (0, 0),
 ])
 def test_key_ended_visit(fail_slot, box_tests):
-    config = make_config({0: ((0, -1, 0), 30), 5: ((1, 0, 0), 30)}, rows=1)
-    keys = list(range(1, 11))
-    if fail_slot is not None:
-        keys = [key if i < fail_slot else 149 + i for i, key in enumerate(keys)]
-    box0 = [pack_record(500, 2000, 1000, 1, i) for i in range(3)]
-    box5 = [pack_record(0, 1000, 1000, key, i) for i, key in enumerate(keys)]
-    beats = beats_of(0, box0) + beats_of(5, box5, last=True)
-    result = run(config, beats, [(1900, 1000, 1000)])
+    result = run(*key_ended_case(fail_slot))
     assert result.fill[5][0] == 3
     assert result.tests_issued == 3 + box_tests
+
+
+# Box 5 holds 10 atoms from slot 3, so its three reads start at slots 3, 7 and
+# 11, and a read at slot 15 would lie past its end.
+@pytest.mark.parametrize("fail_slot, reads", [
+    (None, 3),
+    (9, 3),
+    (8, 3),
+    (7, 2),
+    (4, 2),
+    (3, 1),
+])
+def test_reads_of_each_visit(fail_slot, reads):
+    config, beats, homes = key_ended_case(fail_slot)
+    config.home_count = len(homes)
+    visits = sweep_statistics(config, beats, homes).visit_reads
+    assert visits == [
+        VisitReads(box=0, base=0, words=1, reads=1, key_ended=False),
+        VisitReads(box=5, base=3, words=3, reads=reads, key_ended=fail_slot is not None),
+    ]
+
+
+def test_box_whose_first_key_fails_has_no_visit():
+    config, beats, homes = key_ended_case(0)
+    config.home_count = len(homes)
+    visits = sweep_statistics(config, beats, homes).visit_reads
+    assert [visit.box for visit in visits] == [0]
 
 
 def test_box_skipped_for_one_group_and_swept_for_the_next():
