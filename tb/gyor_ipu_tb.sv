@@ -516,6 +516,7 @@ module gyor_ipu_tb;
   logic [38:0] case_homes[$];
   logic [63:0] case_words[$];
   check_t case_checks[$];
+  visit_t case_visits[$];
   int case_home_count;
 
   task automatic load_case(int index);
@@ -530,6 +531,7 @@ module gyor_ipu_tb;
     case_homes.delete();
     case_words.delete();
     case_checks.delete();
+    case_visits.delete();
     case_home_count = 0;
     i = case_start[index] + 1;
     forever begin
@@ -550,6 +552,15 @@ module gyor_ipu_tb;
           check.mask = line[63:32];
           check.value = line[31:0];
           case_checks.push_back(check);
+        end
+        TAG_VISIT: begin
+          visit_t visit;
+          visit.box = line[60:56];
+          visit.base = line[9:0];
+          visit.words = line[24:16];
+          visit.reads = line[40:32];
+          visit.key_ended = line[48];
+          case_visits.push_back(visit);
         end
         TAG_END: return;
         default: fail($sformatf("case %s: bad line %0d (0x%040h)", step_name, i, line));
@@ -575,6 +586,83 @@ module gyor_ipu_tb;
       end
   endtask
 
+  // SHELL READS
+  // The shell banks are watched through gyor_ipu_bank_probe, a white-box probe
+  // bound into the bank macros at the end of this file. In a timestep every
+  // read must follow the model's visits: each visit's counted reads from the
+  // box's first slot in steps of four, then, for a visit that ends by keys, at
+  // most the two squashed reads that the redirect leaves, and only while they
+  // still start inside the box.
+  visit_t step_visits[$];
+  logic read_checks = 1'b0;             // a timestep is open and not reset
+  int visit_index = 0;
+  int visit_reads = 0;                  // reads of the visit in progress
+  int shell_reads = 0;
+  int squashed_reads = 0;
+
+  // Bank k reads word w + 1 when it lies below the start lane, else word w.
+  function automatic int read_slot(logic [3:0][7:0] word);
+    int lane = 0;
+    while (lane < 3 && word[lane] === word[3] + 8'd1)
+      lane++;
+    for (int k = 0; k < 4; k++)
+      if (word[k] !== (k < lane ? word[3] + 8'd1 : word[3]))
+        return -1;
+    return 4 * int'(word[3]) + lane;
+  endfunction
+
+  task automatic check_shell_read(logic [3:0] banks, logic [3:0][7:0] word);
+    int slot;
+    visit_t visit;
+    if (banks !== 4'b1111)
+      fail($sformatf("case %s: shell banks %b read alone at cycle %0d", step_name, banks, cycle));
+    slot = read_slot(word);
+    if (slot < 0)
+      fail($sformatf("case %s: shell bank words %0d %0d %0d %0d at cycle %0d are not one read",
+                     step_name, word[0], word[1], word[2], word[3], cycle));
+    shell_reads++;
+    if (visit_index >= step_visits.size())
+      fail($sformatf("case %s: shell read at slot %0d at cycle %0d, with no visit", step_name, slot, cycle));
+    visit = step_visits[visit_index];
+
+    // COUNTED AND SQUASHED READS OF THE VISIT
+    if (visit_reads < visit.reads) begin
+      if (slot != visit.base + 4 * visit_reads)
+        fail($sformatf("case %s: shell read at slot %0d at cycle %0d, expected slot %0d, read %0d of box %0d",
+                       step_name, slot, cycle, visit.base + 4 * visit_reads, visit_reads, visit.box));
+      visit_reads++;
+      return;
+    end
+    if (visit.key_ended && visit_reads < visit.reads + 2 && visit_reads < visit.words &&
+        slot == visit.base + 4 * visit_reads) begin
+      visit_reads++;
+      squashed_reads++;
+      return;
+    end
+
+    // FIRST READ OF THE NEXT VISIT
+    if (visit.key_ended && visit_reads >= visit.words && slot == visit.base + 4 * visit_reads &&
+        (visit_index + 1 >= step_visits.size() || slot != step_visits[visit_index + 1].base))
+      fail($sformatf("case %s: shell read at slot %0d at cycle %0d, past the end of box %0d (%0d words from slot %0d)",
+                     step_name, slot, cycle, visit.box, visit.words, visit.base));
+    visit_index++;
+    visit_reads = 1;
+    if (visit_index >= step_visits.size())
+      fail($sformatf("case %s: shell read at slot %0d at cycle %0d, after the last visit (box %0d)",
+                     step_name, slot, cycle, visit.box));
+    if (slot != step_visits[visit_index].base)
+      fail($sformatf("case %s: shell read at slot %0d at cycle %0d, expected the first slot %0d of box %0d",
+                     step_name, slot, cycle, step_visits[visit_index].base, step_visits[visit_index].box));
+  endtask
+
+  always @(negedge clk) begin
+    if (bank_read != '0) begin
+      if (read_checks)
+        check_shell_read(bank_read, bank_read_word);
+      bank_read = '0;
+    end
+  end
+
   // TIMESTEPS
   int step_beats = 0;                   // beats sent before the open timestep
 
@@ -589,6 +677,12 @@ module gyor_ipu_tb;
     step_beats = beats_sent;
     foreach (case_words[i])
       expected_words.push_back(case_words[i]);
+    step_visits = case_visits;
+    visit_index = 0;
+    visit_reads = 0;
+    shell_reads = 0;
+    squashed_reads = 0;
+    read_checks = 1'b1;
   endtask
 
   longint start_cycle = 0;
@@ -649,7 +743,13 @@ module gyor_ipu_tb;
     if (homes_taken != case_home_count)
       fail($sformatf("case %s: %0d home atoms taken, HOME_COUNT %0d", step_name, homes_taken, case_home_count));
     home_window = 1'b0;
-    note($sformatf("case %s exact: %0d words, %0d checks", step_name, word_index, case_checks.size()));
+    if (step_visits.size() != 0 && (visit_index != step_visits.size() - 1 ||
+                                    visit_reads < step_visits[visit_index].reads))
+      fail($sformatf("case %s: the shell reads ended in visit %0d of %0d after %0d reads", step_name,
+                     visit_index, step_visits.size(), visit_reads));
+    read_checks = 1'b0;
+    note($sformatf("case %s exact: %0d words, %0d checks, %0d shell reads of %0d visits, %0d of them squashed",
+                   step_name, word_index, case_checks.size(), shell_reads, step_visits.size(), squashed_reads));
   endtask
 
   task automatic run_step(int index);
@@ -674,6 +774,7 @@ module gyor_ipu_tb;
     home_window = 1'b0;
     home_ready_seen = 1'b0;
     last_word_seen = 1'b0;
+    read_checks = 1'b0;
   endtask
 
   task automatic compute_reset_assert();
@@ -1429,3 +1530,40 @@ module gyor_ipu_tb;
   end
 
 endmodule
+
+// Bound into every bank macro, whose pins the RTL and the netlists share. Only
+// the shell banks report, found by their instance names.
+module gyor_ipu_bank_probe (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in,
+  input logic [7:0] addr_in
+);
+  import gyor_ipu_tb_pkg::*;
+
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 10 < path.len(); i++)
+      if (path.substr(i, i + 9) == "shell_bank")
+        bank = path.getc(i + 10) - 8'h30;
+    if (bank > 3)
+      bank = -1;
+  end
+
+  always @(posedge clk)
+    if (bank >= 0 && ce_in !== 1'b0 && we_in !== 1'b1) begin
+      bank_read[bank] = 1'b1;
+      bank_read_word[bank] = addr_in;
+    end
+
+endmodule
+
+bind fakeram_256x64 gyor_ipu_bank_probe bank_probe (
+  .clk(clk),
+  .ce_in(ce_in),
+  .we_in(we_in),
+  .addr_in(addr_in)
+);

@@ -45,6 +45,7 @@ package gyor_ipu_tb_pkg;
   localparam logic [7:0] TAG_HOME = 8'h14;
   localparam logic [7:0] TAG_WORD = 8'h15;
   localparam logic [7:0] TAG_CHECK = 8'h16;
+  localparam logic [7:0] TAG_VISIT = 8'h17;
   localparam logic [7:0] TAG_END = 8'h1F;
   localparam logic [7:0] TAG_EOF = 8'hFF;
 
@@ -60,5 +61,19 @@ package gyor_ipu_tb_pkg;
     logic [31:0] mask;
     logic [31:0] value;
   } check_t;
+
+  typedef struct {
+    int box;
+    int base;                           // first slot
+    int words;                          // reads that hold the whole box
+    int reads;                          // counted reads
+    bit key_ended;
+  } visit_t;
+
+  // SHELL BANK PROBE
+  // The probes set these at a clk edge and the bench reads and clears them at
+  // the falling edge that follows.
+  logic [3:0] bank_read = '0;
+  logic [3:0][7:0] bank_read_word = '0;
 
 endpackage

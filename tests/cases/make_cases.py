@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from ipu_model import (BOX_EDGE, BOXES, Beat, BoxConfig, Config, distance_to_box, key_of, pack_home,  # noqa: E402
-                       pack_record, run_timestep)
+                       pack_record, timestep_with_statistics)
 from workload import plan_workload  # noqa: E402
 
 OUTPUT = pathlib.Path(__file__).resolve().parent
@@ -34,6 +34,7 @@ TAG_BEAT = 0x13
 TAG_HOME = 0x14
 TAG_WORD = 0x15
 TAG_CHECK = 0x16
+TAG_VISIT = 0x17
 TAG_END = 0x1F
 TAG_EOF = 0xFF
 
@@ -73,7 +74,7 @@ class Case:
             if beat.last:
                 break
         self.homes = homes[:config.home_count]
-        self.result = run_timestep(config, self.beats, self.homes)
+        self.result, self.statistics = timestep_with_statistics(config, self.beats, self.homes)
 
     def lines(self, number):
         config = self.config
@@ -94,6 +95,9 @@ class Case:
             out.append(line(TAG_HOME, pack_home(*home)))
         for word in result.words:
             out.append(line(TAG_WORD, word))
+        for visit in self.statistics.visit_reads:
+            payload = visit.base | visit.words << 16 | visit.reads << 32 | int(visit.key_ended) << 48
+            out.append(line(TAG_VISIT, visit.box << 56 | payload))
 
         def check(addr, value, mask=0xFFFFFFFF):
             out.append(line(TAG_CHECK, addr << 64 | mask << 32 | value))
