@@ -717,22 +717,79 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules and 17 of 20 in control logic. These survive, and we list them with
-the reason that no bench run reaches them:
+modules (96.7%) and 18 of 20 in control logic (90%), in a run of ``signoff
+run --only bench,mutants,coverage`` on the testbench with the shell read
+check below.
 
-- The clear by ``rst`` of two pipeline valid bits in the sweep controller
-  (``p6_valid`` in the visit planner and ``key_valid``). The same registers
-  are cleared by START, and during a compute reset each reloads from an
-  earlier stage that is itself cleared within two cycles, well inside the
-  four-cycle minimum reset.
-- The lane clear of reads issued past a box's end in the sweep controller.
-  Such reads occur only in visits that end by keys, and the key redirect
-  always squashes them, so the clear only saves shell reads.
-- The hold of ``release_pending`` in the bridge. At 1.1 GHz against 400 MHz
-  the compute half drops its ready report before either reset is seen to
-  end, so the hold matters only with a compute clock slower than about half
-  the fabric clock, or stopped, during a fabric reset. The interface note
-  requires ``clk`` to run, so no run tests it.
+The lane clear of reads issued past a box's end (``issue_lanes`` in
+``ipu_sweep``) used to survive, because the ports do not show it. Without the
+clear, a visit that ends by keys in one of the box's last two words still
+reads the banks at the slots past the box's end until the redirect, so the
+count and the addresses of the shell-bank reads change. The testbench now
+watches the four shell banks through a white-box probe bound into the bank
+macro, whose pins the RTL and the netlists share. Every read of a timestep
+must follow the model's visits: the counted reads from the box's first slot
+in steps of four, then at most two squashed reads of a visit that ends by
+keys, each still starting inside the box. With the clear stuck off, 11 of the
+12 runs fail, the first of ``test=directed`` at the read of slot 12 past
+box 10 (three words from slot 0). Only the workload run passes, since none of
+its visits ends by keys. The sign-off run catches it in ``test=reset_both``.
+
+Three mutants survive. None of them can be told from the design at the ports
+by any input sequence that keeps to the interface note, for the reasons
+below. Two of them rest on the length of the compute reset. ``rst`` is the
+output of a two-flop synchronizer on ``rst_n``, and the interface note keeps
+``rst_n`` low for at least four ``clk`` cycles with ``clk`` running, so
+``rst`` is high at three or more consecutive ``clk`` edges. We call the first
+two E1 and E2.
+
+- The clear by ``rst`` of ``p6_valid`` in the visit planner, with the clear
+  by START kept. The mutant loads ``p5_valid`` into ``p6_valid`` whenever the
+  planner moves, in reset too. At E1 the reset clears ``p5_valid``, the queue
+  pointers, the queue count and ``head_valid``, so the queue is not full and
+  the planner moves. At E2 ``p6_valid`` therefore loads a cleared
+  ``p5_valid`` and stays low from then on, as in the design. In the cycle
+  before E2 it can push one stale entry, but that only writes an entry
+  register and the head register. The pointers, the count, ``head_valid``
+  and ``group_pushed`` are cleared again at E2, an entry is read only after a
+  later push has written it, and the head register counts only while
+  ``head_valid`` is set. Nothing else reads ``p6_valid``.
+- The whole clear of ``key_valid`` in the sweep controller, by ``rst`` and by
+  START. The mutant loads ``read_valid`` into ``key_valid`` in every cycle.
+  ``read_valid`` is cleared at every reset edge, so ``key_valid`` is low from
+  E2 on. In the cycle before E2 a stale word at the key stage can redirect,
+  squash or stream, but every register that these reach is cleared at E2
+  with the reset taking priority (``issue_active`` and the issue visit
+  number, the hit credits, ``kill_valid``, the stream valid bits and
+  ``tests_valid``). The issue fields without a reset are loaded from the
+  planner again before the issue stage turns active. START is accepted only
+  in the idle phase, and a START write in any other phase gets ERROR. In idle
+  ``read_valid`` is already low. After a reset nothing is issued before the
+  sweep starts, and a timestep ends with the last pair word, which leaves
+  the array and the compaction well after the sweep's end slot, the last
+  issue of the timestep. Loading ``read_valid`` at START thus gives the same
+  zero as the clear.
+- The hold of ``release_pending`` in the bridge. The mutant clears it at the
+  first ``hclk`` edge after the slave's reset, without waiting to see
+  ``ready_seen`` low. ``bridge_ready`` can then rise early only if
+  ``ready_seen`` is high at the second edge after the reset, that is, if the
+  compute half's ``ready_level`` was still high when the ``hclk`` half
+  sampled it at the last edge of its reset. Either reset clears
+  ``ready_level`` at the third ``clk`` edge after its pin falls (two
+  synchronizer flip-flops and the register), 2.7 ns later at 1.1 GHz, or
+  3.6 ns if a synchronizer takes one more edge. The last reset edge of the
+  ``hclk`` half comes at least 5 ns after the pin falls, because ``hresetn``
+  is low for at least two ``hclk`` cycles and released on an ``hclk`` edge,
+  and ``rst_n`` reaches that half through two ``hclk`` flip-flops of its own.
+  ``ready_level`` rises again at the eleventh ``clk`` edge after the later
+  reset is released, at least 9.1 ns later, while the ``hclk`` half leaves its
+  reset within two ``hclk`` edges (5 ns) of that release. So ``ready_seen``
+  is always low where it matters. The mutant differs only with a compute
+  clock below about 600 MHz (800 MHz with the extra synchronizer edge), where
+  the clear comes after the shortest fabric reset, above about 2.2 GHz, where
+  ready returns before the ``hclk`` half leaves its reset, or with ``clk``
+  stopped during a fabric reset. The interface note fixes ``clk`` at 1.1 GHz
+  and requires it to run through a fabric reset, so no bench run tests it.
 
 Two behaviours rest on reasoning rather than on a run that could fail them.
 The bridge's protection against repeating an old write after a fabric reset
