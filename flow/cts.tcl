@@ -145,7 +145,10 @@ if {[llength $root_loads] == 1 && [string match BUF* [[[[lindex $root_loads 0] g
 
 # MEMORY CLOCK PINS JOIN THE TREE
 # A memory clock pin loads as much as fifty flops, so each gets a buffer of its own beside it. The buffer hangs on the
-# net above the nearest leaf, which puts the memory at the same depth as the flops.
+# branch of the nearest leaf, at most CTS_MEMORY_TAP_DEPTH stages below the root. On the net above the leaf a memory
+# sits at the depth of the flops, and its 50 ps hold time costs three or four hold buffers on each input. Each stage
+# nearer the root clocks it about 20 ps earlier at FF and saves one, but every sink must stay within the 80 ps skew
+# limit at SS, where the stages near the root are the slowest.
 proc nearest_leaf {iterm leaves} {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -162,6 +165,7 @@ proc nearest_leaf {iterm leaves} {
 }
 # Only leaves of the ungated tree under the root qualify, because the memories are clocked by clk itself.
 set leaves {}
+set parent [dict create]
 set pending [list $root_net]
 while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -172,7 +176,9 @@ while {[llength $pending]} {
         if {[$iterm isOutputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {[regexp {^(BUF|INV)} $master]} {
-            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            set below [[[$iterm getInst] findITerm Y] getNet]
+            dict set parent $below $net
+            lappend pending $below
         } elseif {[string match SDF* $master]} {
             set leaf 1
         }
@@ -186,7 +192,13 @@ foreach iterm $memory_clocks {
     set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
     set net [odb::dbNet_create $block clk_memory_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set path [list [[$leaf findITerm Y] getNet]]
+    while {[dict exists $parent [lindex $path 0]]} {
+        set path [linsert $path 0 [dict get $parent [lindex $path 0]]]
+    }
+    set tap [lindex $path [expr {min($::env(CTS_MEMORY_TAP_DEPTH), [llength $path] - 2)}]]
+    puts "memory clock: [[$iterm getInst] getName] [[$iterm getMTerm] getName] from [$tap getName]"
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     lassign [$iterm getAvgXY] found x y
@@ -197,6 +209,9 @@ foreach iterm $memory_clocks {
 }
 global_connect
 detailed_placement
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
