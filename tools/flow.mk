@@ -30,7 +30,7 @@ place: global_place
 	  $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def)
 
 cts: place
-	$(call stage,4_cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
+	$(call stage,4_cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
 	  CORNERS="WC BC" REPORT_CORNERS="WC BC" $(LAYPNR) -threads $(NUM_CORES) -exit flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1,\
 	  $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def)
 
