@@ -26,7 +26,7 @@ endef
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: flow layout picture early ci model-test ci-signoff ci-checks signoff own-checks
+.PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-checks signoff own-checks records
 
 flow: cts equivalence picture early
 
@@ -50,18 +50,44 @@ ci-checks: place
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, then the project's own checks.
+# SIGNOFF_FLAGS = --release holds the run to the release bars.
 signoff: layout handoff
-	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(FLOW_DIR)
+	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(FLOW_DIR) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) records routed-picture
 
 own-checks:
 	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py signoff --logs build/own_checks/signoff
+
+# RECORDS
+# The worst paths of each mode at SS and FF, the pointer loop with both shell read paths, and the placed cells by
+# origin, from the routed layout and the parasitics of the last whole sign-off run.
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+RECORDS_DIR = build/records
+
+records:
+	@mkdir -p $(RECORDS_DIR)
+	for mode in func shift; do for corner in WC BC; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = WC ] && echo SS || echo FF ).spef; \
+	  PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PATH_SPEF=$$spef \
+	    PATH_REPORT=$(RECORDS_DIR)/paths_$${mode}_$$corner.txt \
+	    openroad -no_init -exit scripts/path_report.tcl > $(RECORDS_DIR)/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(RECORDS_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	  tail -1 $(RECORDS_DIR)/paths_$${mode}_$$corner.log; \
+	done; done
+	python3 scripts/cell_origins.py $(FINAL_DIR)/$(DESIGN_NAME).def --synthesized $(SYNTH_NETLIST) \
+	  > $(RECORDS_DIR)/cell_origins.txt
+	cat $(RECORDS_DIR)/cell_origins.txt
 
 # PICTURE
 picture: place
 	@mkdir -p runs
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=runs/$(DESIGN_NAME)_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+routed-picture:
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(DESIGN_NAME)_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
 # EARLY SIGN-OFF
 early: place
