@@ -66,22 +66,61 @@ final: eco
 	  $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).gds,$(GDS_FILES))
 
 # HAND-OFF VIEWS
-# Each corner's Liberty view is written in a session of its own, with only that corner's libraries loaded.
+# Each corner's Liberty view is written in a session of its own, with only that corner's libraries loaded, and each
+# mode's SDC in a session that reads the routed database, its SPEF and the sign-off SDC. The views are then loaded
+# once as the node top would: LEF and GDS in KLayout, the netlist with SPEF and SDC, and the macro's Liberty in a
+# wrapper, both in OpenSTA.
 HANDOFF_DIR = build/handoff
 export HANDOFF_CORNERS = WC BC TC
+HANDOFF_MODES = $(notdir $(basename $(SDC_FILE) $(SHIFT_SDC_FILE)))
+HANDOFF_LOAD = $(LOG_DIR)/8_handoff_load
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_load.py scripts/handoff_load.tcl
+HANDOFF_VIEWS = $(foreach view,lef gds v,$(HANDOFF_DIR)/$(DESIGN_NAME).$(view)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).$(view))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach view,.sdc _clocks.csv,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)$(view))) \
+  $(HANDOFF_DIR)/README.txt
+HANDOFF_LOAD_ARGS = --views $(HANDOFF_DIR) --top $(DESIGN_NAME) --corners "$(HANDOFF_CORNERS)" \
+  --modes "$(HANDOFF_MODES)"
 
-handoff: final
-	$(call stage,8_handoff,$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v \
-	  flow/handoff.tcl $(LAYOUT_SCRIPTS),\
-	  rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints && \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    CORNERS=$$corner FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	      $(LAYPNR) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(LOG_DIR)/8_handoff_$$corner.log 2>&1 || exit 1; \
-	  done && \
-	  cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/ && \
-	  cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/,\
-	  $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).v \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef))
+# A failed step shows the end of its log.
+handoff_step = $(1) > $(2) 2>&1 || { tail -n 5 $(2); exit 1; }
+
+HANDOFF_COMMAND = rm -rf $(HANDOFF_DIR) $(HANDOFF_LOAD) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOAD) && \
+  for corner in $(HANDOFF_CORNERS); do \
+    $(call handoff_step,CORNERS=$$corner FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+      $(LAYPNR) -threads $(NUM_CORES) -exit flow/handoff.tcl,$(LOG_DIR)/8_handoff_$$corner.log); \
+  done && \
+  for mode in $(HANDOFF_MODES); do \
+    $(call handoff_step,CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=$(dir $(SDC_FILE))$$mode.sdc \
+      FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl,\
+      $(HANDOFF_LOAD)/sdc_$$mode.log); \
+  done && \
+  cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/ && \
+  $(call handoff_step,$(PYTHON_EXE) scripts/handoff_load.py layout $(HANDOFF_LOAD_ARGS),\
+    $(HANDOFF_LOAD)/layout.log) && \
+  $(call handoff_step,$(PYTHON_EXE) scripts/handoff_load.py liberty $(HANDOFF_LOAD_ARGS),\
+    $(HANDOFF_LOAD)/liberty.log) && \
+  $(call handoff_step,$(PYTHON_EXE) scripts/handoff_load.py wrapper $(HANDOFF_LOAD_ARGS) --out $(HANDOFF_LOAD),\
+    $(HANDOFF_LOAD)/wrapper.log) && \
+  for mode in $(HANDOFF_MODES); do \
+    $(call handoff_step,HANDOFF_DIR=$(HANDOFF_DIR) LOAD_STEP=netlist LOAD_MODE=$$mode \
+      sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_load.tcl,\
+      $(HANDOFF_LOAD)/netlist_$$mode.log); \
+  done && \
+  for corner in $(HANDOFF_CORNERS); do \
+    $(call handoff_step,HANDOFF_DIR=$(HANDOFF_DIR) LOAD_STEP=wrapper LOAD_CORNER=$$corner \
+      LOAD_WRAPPER_DIR=$(HANDOFF_LOAD) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_load.tcl,\
+      $(HANDOFF_LOAD)/wrapper_$$corner.log); \
+  done && \
+  $(call handoff_step,$(PYTHON_EXE) scripts/handoff_load.py notes $(HANDOFF_LOAD_ARGS) --logs $(HANDOFF_LOAD),\
+    $(HANDOFF_LOAD)/notes.log)
+
+# The stage keeps its stamp and logs beside the final database that it reads. A copy of that database, named by
+# FINAL_DIR, is then handed off without the flow's stages or folder.
+handoff: private FLOW_DIR := $(patsubst %/,%,$(dir $(FINAL_DIR)))
+handoff: $(if $(filter $(FLOW_DIR)/final,$(FINAL_DIR)),final)
+	$(call stage,8_handoff,$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).gds \
+	  $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_SCRIPTS) $(LAYOUT_SCRIPTS),$(HANDOFF_COMMAND),$(HANDOFF_VIEWS))
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs
