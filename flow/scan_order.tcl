@@ -42,8 +42,9 @@ if {[dict size $leaf_of] != $scan_flops} {
 }
 
 # CHAIN ENDS
-# The head of a chain is the net on its first scan input, behind the port buffer. The tail is the cell input that
-# leads from the last flop to the scan output.
+# The head of a chain is the net on its first scan input, behind the port buffer. The tail is the input of the scan
+# output's port buffer. Cells between that buffer and the last flop may also serve the flop's functional loads, so
+# the chain is never cut behind the port buffer.
 proc follow_to_scan_input {net} {
     for {set depth 0} {$depth < 8} {incr depth} {
         set next ""
@@ -59,27 +60,21 @@ proc follow_to_scan_input {net} {
     }
     error "no scan input behind net [$net getName]"
 }
-proc follow_to_last_flop {net} {
-    set load ""
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} break
-        set master [[$driver getMaster] getName]
-        if {[string match SDF* $master]} { return $load }
-        if {![regexp {^(BUF|INV)} $master]} break
-        set load [$driver findITerm A]
-        set net [$load getNet]
+proc port_buffer_input {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    error "no flop drives scan output net [$net getName]"
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        error "scan output net [$net getName] is not driven by a port buffer"
+    }
+    return [$driver findITerm A]
 }
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     lappend heads [follow_to_scan_input [[$block findBTerm scan_in\[$chain\]] getNet]]
-    lappend tails [follow_to_last_flop [[$block findBTerm scan_out\[$chain\]] getNet]]
+    lappend tails [port_buffer_input [[$block findBTerm scan_out\[$chain\]] getNet]]
 }
 
 # SYNCHRONIZER FIRST STAGES
