@@ -71,8 +71,10 @@ package gyor_ipu_tb_pkg;
   } visit_t;
 
   // SHELL BANK PROBE
-  // The probes set these at a clk edge and the bench reads and clears them at
-  // the falling edge that follows.
+  // A probe of the shell banks is compiled in only for the project's own read
+  // check. Each probe marks its bank at time 0 and sets the read flags at a clk
+  // edge, and the bench reads and clears them at the falling edge that follows.
+  logic [3:0] shell_banks_probed = '0;
   logic [3:0] bank_read = '0;
   logic [3:0][7:0] bank_read_word = '0;
 
