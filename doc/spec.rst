@@ -710,38 +710,45 @@ against the model. Its runs cover the features as follows.
 
 The project's own scripts measure what the sign-off command does not: scan
 shift through every chain, a four-state run with no unknown control output
-after reset, clock insertion delay and skew, the Vt mix, the outline,
-utilization, pin sides, macro orientation and routing layers.
+after reset, every shell-bank read against the model's visits, clock
+insertion delay and skew, the Vt mix, the outline, utilization, pin sides,
+macro orientation and routing layers.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules (96.7%) and 18 of 20 in control logic (90%), in a run of ``signoff
-run --only bench,mutants,coverage`` on the testbench with the shell read
-check below.
+modules (96.7%) and 17 of 20 in control logic (85%), in a run of ``signoff
+run --only design,bench,mutants,coverage`` on the sign-off testbench, which
+has no view of the shell-bank reads.
 
 The lane clear of reads issued past a box's end (``issue_lanes`` in
-``ipu_sweep``) used to survive, because the ports do not show it. Without the
-clear, a visit that ends by keys in one of the box's last two words still
-reads the banks at the slots past the box's end until the redirect, so the
-count and the addresses of the shell-bank reads change. The testbench now
-watches the four shell banks through a white-box probe bound into the bank
-macro, whose pins the RTL and the netlists share. Every read of a timestep
-must follow the model's visits: the counted reads from the box's first slot
-in steps of four, then at most two squashed reads of a visit that ends by
-keys, each still starting inside the box. With the clear stuck off, 11 of the
-12 runs fail, the first of ``test=directed`` at the read of slot 12 past
-box 10 (three words from slot 0). Only the workload run passes, since none of
-its visits ends by keys. The sign-off run catches it in ``test=reset_both``.
+``ipu_sweep``) survives that bench. Without the clear, a visit that ends by
+keys in one of the box's last two words still reads the banks at the slots
+past the box's end until the redirect. Only the count and the addresses of
+the shell-bank reads change. No port shows them, and the sign-off bench may
+not reach inside the design to watch them.
 
-Three mutants survive. None of them can be told from the design at the ports
-by any input sequence that keeps to the interface note, for the reasons
-below. Two of them rest on the length of the compute reset. ``rst`` is the
-output of a two-flop synchronizer on ``rst_n``, and the interface note keeps
-``rst_n`` low for at least four ``clk`` cycles with ``clk`` running, so
-``rst`` is high at three or more consecutive ``clk`` edges. We call the first
-two E1 and E2.
+Our own white-box check ``shell_reads`` (``scripts/shell_reads/run.py``)
+catches it. It runs the sign-off bench's 12 runs at 0.909 ns with a probe
+(``tb/gyor_ipu_bank_probe.sv``) bound into the bank macro, whose pins the RTL
+and the netlists share. Every read of a timestep must follow the model's
+visits: the counted reads from the box's first slot in steps of four, then at
+most two squashed reads of a visit that ends by keys, each still starting
+inside the box. Each run must pass and report its reads as checked on all four
+banks. In a ci run of the own checks it passes with 27,331 reads in all. Its
+must-fail case ``shell_reads_bad_input`` applies the mutant as a patch
+(``tests/cases/lane_clear_mutant.patch``), and 11 of the 12 runs then fail,
+the first of ``test=directed`` at the read of slot 12 past box 10 (three words
+from slot 0). Only the workload run passes, since none of its visits ends by
+keys.
+
+The other three survivors cannot be told from the design at the ports by any
+input sequence that keeps to the interface note, for the reasons below. Two of
+them rest on the length of the compute reset. ``rst`` is the output of a
+two-flop synchronizer on ``rst_n``, and the interface note keeps ``rst_n`` low
+for at least four ``clk`` cycles with ``clk`` running, so ``rst`` is high at
+three or more consecutive ``clk`` edges. We call the first two E1 and E2.
 
 - The clear by ``rst`` of ``p6_valid`` in the visit planner, with the clear
   by START kept. The mutant loads ``p5_valid`` into ``p6_valid`` whenever the
