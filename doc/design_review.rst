@@ -6,7 +6,9 @@ requirements and its own budgets. Every finding below was shown with a
 concrete failing case. Rows R1 to R12 come from the first review of the plan,
 rows S1 to S6 from a second review of the plan together with the interface
 note. Every fix is part of the specification and of the interface
-note, and the reference model follows it.
+note, and the reference model follows it. Rows T1 to T6 come from a reading
+of the repository and its records against the requirements after the first
+clean sign-off, and concern the layout, the hand-off and the bench.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
 name the run of the flow or of sign-off that shows them closed.
@@ -184,3 +186,65 @@ name the run of the flow or of sign-off that shows them closed.
        a fabric reset causes arrives while the reset copy is still asserted
        and is absorbed into the acknowledge.
      - ``test=reset_fabric`` (after odd and even numbers of accesses)
+   * - T1
+     - The floorplan derived the die from whatever netlist it was given, at
+       53% utilization. A new synthesis, a tool update or an ECO would move
+       the outline of the frozen block by a row or two, and the node-top
+       floorplan with it.
+     - high
+     - The die (211.68 × 132.30 µm) and core are fixed settings, derived
+       once in the specification. The floorplan check fails when the layout
+       differs from them, and the limits hold a die-area goal of at most
+       28,006 µm².
+     - floorplan check ``frozen_outline``, its failing case
+       ``floorplan_moved_die`` (one row taller), goal ``die_area_um2`` in
+       run 09
+   * - T2
+     - The pointer loop's routed timing was on no record, and the
+       specification's loop budget was still an estimate. Nothing showed that
+       no exception of either mode touched the loop.
+     - medium
+     - The loop and both shell read paths are reported from the sign-off
+       run's SS parasitics beside the budget. An own check fails unless every
+       loop endpoint is timed ``clk`` to ``clk`` over one period and the loop
+       closes.
+     - own check ``pointer_loop``, its failing case on a multicycle path, run 09
+   * - T3
+     - The routed block had 61,269 placed cells against 49,791 at synthesis,
+       23% more. 5,091 of the added cells were hold buffers on scan shift
+       paths, since chains stitched by location joined flops of different
+       clock branches, and 1,167 were hold buffers on memory inputs, since the
+       memories were clocked at the flops' depth against a 50 ps hold time.
+     - medium
+     - The chains are stitched again leaf by leaf once the tree is built, and
+       the memories are clocked from the third stage below the root, with all
+       sinks within the 80 ps skew limit. ROWS and the function are unchanged.
+     - cell origins of run 09 (about 55,600 placed, 11.6% over synthesis),
+       scan shift check, equivalence
+   * - T4
+     - The mode SDCs source the sign-off installation's helper for the
+       ports' reference arrivals. A timer session at the node top without it
+       stops with an unknown command, so the owner cannot time the block's
+       context.
+     - high
+     - ``make handoff`` writes a stand-alone SDC per mode from the routed
+       database with every port delay resolved to a reference pin, and loads
+       every view once without the helper. The sign-off SDCs are unchanged.
+     - load checks of ``make handoff`` and their failing cases (an SDC that
+       still sources the helper, an unknown command, a missing pin)
+   * - T5
+     - The top Makefile named the equivalence step after its tool, so a tool
+       name stood outside ``tools/``.
+     - low
+     - The target is ``equivalence``.
+     - ``make ci``
+   * - T6
+     - The lane clear of shell reads issued past a box's end was listed as an
+       equivalent mutant that only saves reads. It changes the number and the
+       addresses of shell-bank reads, which a white-box bench can see.
+     - low
+     - The reads of every visit are checked against the model through a probe
+       in the memories. The sign-off bench may not reach inside the design,
+       so the probe runs in an own check. The specification argues in full
+       why no port shows the three other survivors.
+     - own check ``shell_reads``, its failing case on the mutant
