@@ -341,7 +341,15 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz on their own pins, ``scan_en`` is high and enables every clock gate.
 Every flip-flop is on a chain. Chains 0 to 6 are on ``clk`` and chain 7 on
-``hclk``, so no chain mixes clocks.
+``hclk``, so no chain mixes clocks. The chains are first stitched by location
+after global placement, for a placement that sees them, and stitched again
+once the clock tree is built. The compute flops are then taken leaf by leaf
+from west to east and cut into seven chains of equal length, and each chain
+passes all flops of one leaf in turn, down the west half of its band and back
+up the east half to its pins on the north edge. Almost every shift path then
+runs between two flops of one leaf net, where the clock skew is a few
+picoseconds and no hold buffer is needed. No chain ends on a synchronizer's
+first stage.
 
 Floorplan
 ---------
@@ -429,9 +437,16 @@ link adapter.
 The clock enters at the southwest corner. A trunk on M6 and M7 with
 double-width and double-spacing rules carries it to the balance point near
 the centroid of all sinks, about 170 µm away in Manhattan distance. The tree
-is built from there with strong buffers and a wire model of M5 and M6, clock
-gates drive their leaf clusters directly, and the SRAM clock pins join the
-register tree after clock tree synthesis.
+is built from there with strong buffers and a wire model of M5 and M6, and
+clock gates drive their leaf clusters directly. The SRAM clock pins join the
+tree once it is built, each through a buffer of its own that hangs on the
+branch of the nearest leaf at the third stage below the root. A memory's
+inputs need 50 ps of hold against about 40 ps from clock to output at the
+flops that launch them, so a memory clocked at the flops' depth needs three
+or four hold buffers on every input. Clocked from the third stage it runs
+ahead of its launching flops and needs about one, while every sink stays
+within the 80 ps skew limit. Clocked from the first stage it would need none,
+but it would lie 119 ps ahead of the latest flops at SS (run 09).
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh and the block's
 power pins, and feed M5 and M6 straps over the M1 rails. The strap pitch is
