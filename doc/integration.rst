@@ -111,8 +111,8 @@ or a missing section, and the stage fails with it.
        ``func`` port budgets plus the reference pin's arrival, port-path
        slack within 5 ps of the flat netlist's
 
-We ran ``make handoff`` on a copy of run 06's routed database. The timer
-gave these figures in ps (estimates):
+On run 09's routed database ``make handoff`` gave these figures in ps
+(estimates), as ``README.txt`` beside the views records them:
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +123,23 @@ gave these figures in ps (estimates):
      - Netlist port paths, setup, hold
      - Wrapper setup, hold
    * - WC
-     - 237.7
-     - +37.9, +37.6
-     - +108.8, +47.5
-     - +108.5, +46.8
+     - 234.7
+     - +33.3, +36.4
+     - +84.8, +47.7
+     - +84.3, +47.0
    * - BC
-     - 163.8
-     - +258.3, +12.0
-     - +258.3, +14.9
-     - +258.2, +14.6
+     - 161.1
+     - +249.6, +13.5
+     - +249.6, +15.0
+     - +249.5, +14.7
    * - TC
-     - 189.3
-     - +211.0, +24.1
-     - +211.0, +25.3
-     - +210.7, +24.6
+     - 186.4
+     - +194.9, +23.6
+     - +194.9, +25.4
+     - +194.6, +24.8
+
+The netlist figures come from the flow's own extraction in the hand-off SPEF,
+so they differ by a few picoseconds from the sign-off run's.
 
 In the ``shift`` mode ``scan_en`` holds every clock gate open, and OpenSTA
 then passes only the falling edge through the kit's ICG cells. The
@@ -324,28 +327,28 @@ spread, memory clock pins included, stays within the skew below.
      - FF
      - Limit
    * - insertion delay, ``clk`` pin to the latest sink
-     - 274.5 ps
-     - 190.2 ps
+     - 272.3 ps
+     - 188.1 ps
      - 350 ps
    * - skew over all 15,700 sinks, the memory clock pins included
-     - 71.8 ps
-     - 47.5 ps
+     - 71.5 ps
+     - 47.3 ps
      - 80 ps
    * - trunk, ``clk`` pin to the root buffer's input
-     - 53 ps
+     - 52 ps
      - 41 ps
      -
    * - memory clock pins
-     - 203 to 237 ps
-     - 143 to 165 ps
+     - 201 to 236 ps
+     - 141 to 164 ps
      -
    * - flop clock pins
-     - 237 to 275 ps
-     - 159 to 190 ps
+     - 235 to 272 ps
+     - 159 to 188 ps
      -
    * - ``hclk`` insertion delay and skew, over 80 sinks
-     - 82.5 ps, 6.6 ps
-     - 57.5 ps, 7.5 ps
+     - 82.6 ps, 6.8 ps
+     - 57.6 ps, 7.7 ps
      -
 
 The insertion delay and the skew come from the project's own clock check,
@@ -354,7 +357,7 @@ arrivals of the memories and flops come from an OpenSTA session of ours on
 the same files, rounded to whole picoseconds, since repeated sessions
 differed by up to 2 ps at FF. The skew is the spread of late arrivals at one
 corner. With the 5% OCV derates, from the earliest early arrival to the
-latest late one, the spread is 98.7 ps at SS and 65.7 ps at FF. The
+latest late one, the spread is 98.2 ps at SS and 65.2 ps at FF. The
 sign-off run's clocks check passed with a mean register latency of 237.5 ps
 at SS, a skew of 34.0 ps as that check measures it, and every one of the 688
 port registers of ``clk`` within 16.4 ps of the mean (the limit is 45.5 ps).

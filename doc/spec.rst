@@ -428,8 +428,9 @@ memory pins are M4 squares on one edge, which the router reaches only from an
 M4 track through the pin, so each memory is then lowered by less than one M4
 track until its pins sit on the tracks. In x the memories stay on the site
 grid. The pins
-follow the interfaces: the import link on the west edge (137 pins on
-117 µm), the home load on the south, the pair output on the east, and the
+follow the interfaces: the import link on the west edge (137 pins, which
+the pin placer packs into 28 µm beside the ingest's input registers), the
+home load on the south, the pair output on the east, and the
 AHB-Lite bus, ``hclk``, ``hresetn`` and the scan ports on the north. ``clk``
 and ``rst_n`` are at the southwest corner, next to the node spine and the
 link adapter.
@@ -496,9 +497,12 @@ Clock insertion delay
 The limit is 350 ps at SS with a skew of at most 80 ps. The trunk of about
 170 µm on double-width M6 and M7 with two repeaters is budgeted at 60 ps, and
 the tree, from its root buffer through three buffer levels and the clock gates
-to the leaves, at 260 ps. That leaves 30 ps of margin. The routed layout of
-run 06 measures a trunk of 51.8 ps and an insertion delay of 273 ps at SS
-(190 ps at FF), with a skew of 34 ps (27 ps at FF), on extracted wires.
+to the leaves, at 260 ps. That leaves 30 ps of margin. On the routed layout
+of run 09, with extracted wires, the insertion delay is 272.3 ps at SS
+(188.1 ps at FF). The skew over every sink, the
+memory clock pins included, is 71.5 ps at SS (47.3 ps at FF). The memories,
+clocked from the third stage below the root, set its early end. Over the
+registers alone the sign-off run measures 34.0 ps.
 
 IR drop
 ~~~~~~~
@@ -512,11 +516,12 @@ Power is estimated at 1 to 2 mW per thousand cells in the array
 the seven macros (21 mW), so 70 to 105 mW in all, or 100 to 150 mA. We share
 the 14 mV as 3 mV for the M8 and M9 mesh, 5 mV for the M5 and M6 straps and
 6 mV for the M1 rails and their vias. These are estimates. The sign-off IR
-check at 2% decides. On the routed layout of run 06 it measures 69.6 mW on
-the workload and a worst drop of 5.2 mV (0.74%) on VDD and 0.73% on VSS. The
-memories have their own M5 to M7 straps, and the M8 and M9 straps stand at a
-10.8 um pitch, because the pair queue at the east edge drew its current
-through a single strap at first (run 06).
+check at 2% decides. On the routed layout of run 09 it measures 69.4 mW on
+the workload and a worst drop of 6.4 mV (0.91%) on VDD and 0.85% on VSS,
+against 0.74% in run 06. The worst point moved to a clock leaf buffer near the
+west shell banks. The memories have their own M5 to M7 straps, and the M8 and
+M9 straps stand at a 10.8 um pitch, because the pair queue at the east edge
+drew its current through a single strap at first (run 06).
 
 Vt mix
 ~~~~~~
