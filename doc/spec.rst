@@ -460,36 +460,65 @@ Pointer loop
 ~~~~~~~~~~~~
 
 The cycle at SS is 909 ps less 27 ps of setup uncertainty, 882 ps. The loop
-is budgeted as follows, with a 5% derate on every figure. All figures are
-estimates until the placed timing at SS reports the path.
+was budgeted as follows, with a 5% derate on every figure. The measured
+column is the worst path from the key stage to ``read_addr`` (``issue_slot``)
+on the routed layout of run 09, timed at SS with the sign-off run's
+parasitics and both derates (``make records``).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Budget (ps)
+     - Run 09 (ps)
    * - key register clock to output
      - 45
-   * - 14-bit compare with the visit's limit
+     - 103
+   * - 14-bit compare with the visit's limit (nibbles compared in the read
+       stage, combined here with the lane mask)
      - 110
+     - 244
    * - first-fail pick of four lanes and the visit compare
      - 50
+     - 67
+   * - redirect fanout to the select of ten address bits and the issue fields
+     - (in the select)
+     - 123
    * - two-way select of the next address or the next base
      - 40
+     - 104
    * - wire inside the channel
      - 40
+     - (in each step)
    * - ``read_addr`` setup
      - 25
+     - 35
    * - total, derated by 5%
      - about 325
+     - 676
+   * - slack at SS, with the capture clock 8 ps earlier after pessimism removal
+     -
+     - +198.3
 
-That leaves more than 500 ps, so the loop can absorb a poor placement without
-a second cycle. The read paths must each fit in one cycle too. From
-``read_addr`` to the bank address pins, the word-or-next select and the wire
-take about 200 ps. From the bank data pins to the key registers, the macro's
-0.22 ns access time with its 10% derate, the two-level rotation and the wire
-take about 400 ps. The limit entry that a key needs is selected by the visit
-number one cycle earlier and registered, so it adds no delay to the loop.
+The loop closes in one cycle with no timing exception, and no exception of
+either mode's SDC reaches it: the own check ``pointer_loop`` finds all 29
+endpoints that the key stage reaches timed ``clk`` to ``clk`` over one
+period. It takes twice its budget, since the compare and the pick map to
+complex gates in series and the redirect drives every select of the issue
+stage, and still leaves 198 ps. The worst endpoint of the loop is the word
+count of the issue stage, behind the same select, at +165.8 ps, and the pop
+of the visit planner's queue has +148.0 ps.
+
+The read paths fit one cycle too. From ``read_addr`` to the bank address
+pins, the word-or-next increment and select take 545 ps from the clock,
+against the memories' 50 ps setup and a memory clock that runs about 80 ps
+ahead of the flops, and leave +218.7 ps (budget about 200 ps of logic and
+wire). From the bank data pins to the key stage, the access of 240 ps (the
+0.22 ns of the typical view with its 10% derate), the rotation and the nibble
+compare take 586 ps from the memory clock and leave +303.3 ps (budget about
+400 ps). Both read paths rest on the memories' typical-only view and are
+estimates. The limit entry that a key needs is selected by the visit number
+one cycle earlier and registered, so it adds no delay to the loop.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

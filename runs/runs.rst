@@ -105,3 +105,27 @@ count is the router's.
      - 0
      - 0
      - 10,714
+   * - 09, scan chains by leaf, memories from the first stage below the root
+     - sign-off timing
+     - +34.4 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 0
+     - 0
+     - 10,224
+   * - 09, memories three stages above the leaf
+     - GDS
+     - +26.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     -
+   * - 09, memories from the third stage below the root, chain tail at the port buffer
+     - sign-off, SIGNOFF PASS
+     - +41.1 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 2 over adjusted capacity, free tracks
+     - 0
+     - 10,260

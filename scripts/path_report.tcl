@@ -51,6 +51,14 @@ puts $report "mode $mode corner $corner layout $design parasitics $parasitics"
 # Setup at the slow corner and hold at the fast one, five endpoints each, worst first over every path group.
 set delay [expr {$corner eq "BC" ? "min" : "max"}]
 set check [expr {$corner eq "BC" ? "hold" : "setup"}]
+# A path starts or ends at a pin or at a port.
+proc terminal {name} {
+    set found [get_pins -quiet $name]
+    if {![llength $found]} { set found [get_ports -quiet $name] }
+    if {![llength $found]} { fail "no pin or port $name" }
+    return $found
+}
+
 # Path ends lose their paths at the next search, so their names and slacks are taken first.
 set worst {}
 foreach end [lrange [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4] {
@@ -67,7 +75,7 @@ foreach path $worst {
     lassign $path slack from to
     puts $report ""
     puts $report [capture { report_checks -path_delay $delay -format full_clock_expanded -fields {fanout cap slew} \
-        -digits 1 -from [get_pins $from] -to [get_pins $to] }]
+        -digits 1 -from [terminal $from] -to [terminal $to] }]
 }
 
 if {$mode ne "func" || $corner ne "WC"} {
@@ -98,6 +106,12 @@ set loop_slack [get_property [lindex $loop_ends 0] slack]
 puts $report "\npointer loop, worst path from the key stage to the issue stage"
 puts $report [capture { report_checks -path_delay max -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 -from $key_stage -to $issue_stage }]
+
+# The address register itself, read_addr in the specification, is one of the issue stage's registers.
+set address [cells {u_sweep.issue_slot*}]
+puts $report "\npointer loop, worst path from the key stage to read_addr"
+puts $report [capture { report_checks -path_delay max -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 -from $key_stage -to $address }]
 
 # The redirect also pops the visit planner's queue, whose registers hold the next base.
 set planner [cells {u_sweep.u_planner.*}]
