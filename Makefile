@@ -86,7 +86,8 @@ picture: place
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 routed-picture:
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(DESIGN_NAME)_routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(DESIGN_NAME)_routed.png PICTURE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
 # EARLY SIGN-OFF

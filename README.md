@@ -13,59 +13,91 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS.** `make signoff` from a clean checkout of
-commit 73232c7 rebuilt the layout and gave SIGNOFF PASS with every check of
-the sign-off command, and the project's own checks passed (run 08,
-`runs/08_clean_signoff.rst`). The RTL is frozen at commit a8d09dd, and a
-later RTL change needs a reason from a report, a review or a failing test.
+**Sign-off status: SIGNOFF PASS.** The whole sign-off run of run 09, on the
+layout that commit 6a514d5 builds, passed every check of the sign-off
+command, and the project's own checks passed 13 of 13
+(`runs/09_closure.rst`). Nothing stands open in `signoff/pending`. The RTL is
+frozen at commit a8d09dd, and a later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the sign-off run of run 08 (`runs/08_clean_signoff.rst`)
-unless the last column names another run. Power and IR
-figures rest on the SRAM macros' typical-only views and are estimates.
+Figures come from run 09's sign-off run and own checks, and the path
+records of `make records` on its parasitics.
+Power, IR drop and every timing figure through the SRAM macros rest on the
+macros' typical-only views and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +43.2 ps worst slack | sign-off, run 08 |
-| Hold | at FF with 8 ps uncertainty | +11.8 ps worst slack | sign-off, run 08 |
-| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off, run 08 |
-| Scan shift mode | 100 MHz, every flop on a chain | met; 8 chains, 200 bits through each | sign-off and scan shift check |
-| Throughput | at least 24 tests per cycle and 75% of the peak | 43.95 tests per cycle, 91.6% of 48 | bench `test=workload` |
-| Size | about 50,000 cells, 7 SRAM macros | 49,791 cells at synthesis (ROWS 12), 61,269 placed | runs 01 and 08 |
-| Outline | 1.6:1, long side east-west, 53% | die 211.68 x 132.30 um, 53% at placement | floorplan check |
-| Clock insertion and skew | 350 ps, 80 ps | 272 ps and 34 ps at SS, 189 ps and 27 ps at FF | clock check on run 08 |
-| Vt mix | SLVT at most 25% | 8.8% of placed cells | Vt-mix check on run 08 |
-| Static IR drop | 2% per rail | 0.74% | sign-off, run 08 |
-| Power on the workload | | 69.6 mW at TT, 45.7 mW of it in the macros | sign-off, run 08 |
+| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +41.1 ps worst slack | sign-off |
+| Pointer loop | one cycle, no timing exception | one cycle, +165.8 ps at SS, 29 of 29 loop endpoints timed `clk` to `clk` with no exception | own check `pointer_loop`, path report |
+| Hold | at FF with 8 ps uncertainty | +12.7 ps worst slack | sign-off |
+| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off |
+| Scan shift mode | 100 MHz, full scan, every flop on a chain | met; 8 chains, 200 bits through each | sign-off, scan shift check |
+| Throughput | at least 24 of 32 tests per cycle | 43.95 tests per cycle, 91.6% of the 48 that 12 rows offer | bench `test=workload` |
+| Size | about 50,000 placed cells plus seven SRAM macros | 49,791 cells at synthesis and 55,569 placed, with seven macros; the layout adds timing repair, hold and clock buffers and restructures some synthesized gates | sign-off, cell origins |
+| Outline | 1.6:1, long side east-west, 53% at the start, frozen | die 211.68 x 132.30 um (28,005 um2, goal at most 28,006), 53.05% at the start of placement | sign-off goal, floorplan check |
+| Clock insertion and skew | 350 ps, 80 ps | 272.3 ps and 71.5 ps at SS, 188.1 ps and 47.3 ps at FF, over every sink with the memory clock pins | clock check |
+| Vt mix | SLVT at most 25% | 9.1% of placed cells | Vt-mix check |
+| Static IR drop | 2% per rail, shared with the node grid | 0.91% (6.4 mV) | sign-off |
+| Power on the workload | | 69.4 mW at TT, 45.7 mW of it in the macros | sign-off |
 | Layers | signals M1 to M7, M8 and M9 power | met | sign-off routing, floorplan check |
-| Bench quality | 90% lines and branches, mutants | 99.4% lines, 99.5% branches, 29 of 30 and 17 of 20 mutants | sign-off, run 08 |
+| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.5% branches, 29 of 30 and 17 of 20 mutants | sign-off |
 
-The design is one flat level, so flat timing across a hierarchy does not
-apply.
+The layout adds 6,589 cells to synthesis's: timing repair (3,364), hold
+buffers (1,720), the clock tree (1,059) and port, tie and scan enable buffers
+(446). Timing repair also replaces 811 of the synthesized gates, so the
+placed count is 5,778 (11.6%) above synthesis's, as `runs/09_closure.rst`
+breaks it down. The surviving
+lane-clear mutant changes only the shell-bank reads, which the sign-off bench
+may not watch, and the own check `shell_reads` catches it. The design is one
+flat level, so flat timing across a hierarchy does not apply.
+
+## Hand-off views
+
+`make handoff` builds the views from the routed database into
+`build/handoff/`, and then loads each one as the node top would, in KLayout
+and OpenSTA with no part of the sign-off installation. `README.txt` beside the
+views says what was read and what was not.
+
+| View | File |
+|---|---|
+| layout, memories as empty cells | `gyor_ipu.gds` |
+| abstract: outline, pins, obstructions on M1 to M8, VDD and VSS on M9 | `gyor_ipu.lef` |
+| final netlist, the one that passed LVS and equivalence | `gyor_ipu.v` |
+| timing at SS, FF and TT, with the clock insertion in the arcs | `gyor_ipu_WC.lib`, `gyor_ipu_BC.lib`, `gyor_ipu_TC.lib` |
+| parasitics per corner | `gyor_ipu_WC.spef`, `gyor_ipu_BC.spef`, `gyor_ipu_TC.spef` |
+| constraints per mode, standing alone | `gyor_ipu_func.sdc`, `gyor_ipu_shift.sdc` |
+
+The integration notes (`doc/integration.rst`) give pins, clocks, resets,
+port budgets, scan chains, power and the placement rules for the twelve
+copies. The release notes are in `doc/release.rst`.
 
 ## Using the repository
 
 The test command is `make ci`. It runs the model's unit tests, the sign-off
-command's lock, design, bench and mutation checks, the flow through global
-placement with its own checks and an equivalence proof of that netlist
+command's lock, design, bench, mutation and coverage checks, the flow through
+global placement with its own checks and an equivalence proof of that netlist
 against the RTL, early sign-off on the placed design, and the project's own
-floorplan, Vt-mix and reset checks. `.ci/run` installs what it needs and calls
-it.
+floorplan, Vt-mix, reset and shell-read checks. `.ci/run` installs what it
+needs and calls it.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above, about 20 minutes from a clean checkout |
-| `make flow` | synthesis, floorplan, placement and the clock tree |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole sign-off run and the own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, final netlist, SPEF and SDC in `build/handoff/` |
+| `make flow` | synthesis, floorplan, placement, the clock tree and the equivalence proof |
+| `make layout` | every stage to the routed database, the final netlist and the GDS |
+| `make handoff` | the hand-off views, loaded once as the node top would |
+| `make signoff` | every stage to GDS and the hand-off views, the whole sign-off run, the own checks, the path records and the routed picture; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make records` | the worst paths of each mode, the pointer loop and the cell origins, from the last sign-off run's parasitics |
 | `python3 tests/cases/make_cases.py` | regenerates the bench's vector files from the model |
 
 Each layout stage saves its database under `build/flow/` and runs again only
-when the content of its inputs changes.
+when the content of its inputs changes. `build/` may be a link to a folder
+elsewhere.
 
-Tools that the project needs: the sign-off command `signoff`, OpenROAD,
-KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and the synthesis,
+Tools that the project needs: the sign-off command `signoff`, OpenROAD and
+OpenSTA, KLayout, Verilator, Python 3 with pytest, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
 in `tools/README.rst`.
 
@@ -74,13 +106,13 @@ in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` has the macro and clock-gate models for simulation |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the shell-bank probe of the own read check |
 | `model/` | the Python reference model and workload generator |
 | `tests/` | model unit tests, and in `tests/cases/` the bench's vectors and bad inputs for the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `tools/` | tool-specific make rules and scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, unit interfaces, design review, integration notes |
-| `runs/` | run records and the layout picture |
+| `doc/` | specification, interface, unit interfaces, design review, integration notes, release notes |
+| `runs/` | run records, the sign-off figures and the layout pictures |
