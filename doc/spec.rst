@@ -854,3 +854,19 @@ The bridge's protection against repeating an old write after a fabric reset
 a zero-delay simulation. An access that the compute domain completes as
 ``rst_n`` falls may end OKAY although the reset then clears its effect, as
 the interface note states.
+
+Weaknesses found in the closure work of run 09:
+
+- ``shell_reads`` runs on the RTL only, not on the netlists, and its probe
+  finds the shell banks by the text ``shell_bank`` in their instance names. A
+  renamed bank leaves the sign-off bench silent about the reads, and the own
+  check then fails.
+- The skew limit is held on the late arrivals at one corner, over every sink
+  with the memory clock pins, as the own clock check measures it (71.5 ps at
+  SS). With the 5% derates, from the earliest early arrival to the latest
+  late one, the spread is 98.2 ps at SS, most of it the memories that run
+  ahead of the flops on purpose.
+- A timer without the sign-off command's handling of clock gates, such as
+  plain OpenSTA, passes no rising edge through a gate that ``scan_en`` holds
+  open, and leaves 21,297 registers untimed in the shift mode. The hand-off
+  load check and the path records say so, and the sign-off run times them.
