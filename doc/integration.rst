@@ -12,6 +12,8 @@ Unless a figure names another run, it comes from run 09, whose routed layout
 is the one in the final stage of the flow and whose whole sign-off run gave
 SIGNOFF PASS. Run 09 clocks the memories from the third stage of the tree
 and stitches the scan chains again leaf by leaf after the tree is built.
+Run 10, the release run from a clean checkout, rebuilt the same layout byte
+for byte and gave the same figures.
 
 Hand-off
 --------

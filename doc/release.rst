@@ -6,8 +6,10 @@ the twelve import and pair units of each node: 12 array rows of four cells,
 four shell banks, two home banks and the pair queue, at 1.1 GHz on the
 compute clock and 400 MHz on the fabric clock. The release is tagged
 ``v1.0``.
-The figures come from run 09, the whole sign-off run on the layout that
-commit 6a514d5 builds.
+The figures come from run 10, ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout of commit cf560a0 with an empty build folder, which gave
+SIGNOFF PASS under the release bars, with the project's own checks passing
+11 of 11. The commits after cf560a0 change documents only.
 
 What is delivered
 -----------------

@@ -160,7 +160,7 @@ Sign-off
 --------
 
 The whole sign-off run on this layout, with ``--record``, passed every check
-(about 21 minutes), and the own checks passed 13 of 13:
+(about 21 minutes), and the own checks passed 11 of 11:
 
 .. code-block:: text
 

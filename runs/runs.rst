@@ -129,3 +129,11 @@ count is the router's.
      - 2 over adjusted capacity, free tracks
      - 0
      - 10,260
+   * - 10, release 1.0, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +41.1 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 2 over adjusted capacity, free tracks
+     - 0
+     - 10,260

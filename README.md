@@ -13,17 +13,19 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS.** The whole sign-off run of run 09, on the
-layout that commit 6a514d5 builds, passed every check of the sign-off
-command, and the project's own checks passed 13 of 13
-(`runs/09_closure.rst`). Nothing stands open in `signoff/pending`. The RTL is
-frozen at commit a8d09dd, and a later RTL change needs a reason from a
-report, a review or a failing test.
+**Sign-off status: SIGNOFF PASS, release 1.0 (tag `v1.0`).** Run 10 ran
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+cf560a0 with an empty build folder. It rebuilt the layout and the hand-off
+views, the sign-off command passed every check under its release bars, and
+the project's own checks passed 11 of 11 (`runs/10_release.rst`). Later
+commits change documents only. Nothing stands open in `signoff/pending`. The
+RTL is frozen at commit a8d09dd, and a later RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run 09's sign-off run and own checks, and the path
-records of `make records` on its parasitics.
+Figures come from run 10's sign-off run and own checks, and the path
+records of `make records` on its parasitics. Run 09 gave the same figures.
 Power, IR drop and every timing figure through the SRAM macros rest on the
 macros' typical-only views and are estimates.
 
