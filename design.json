@@ -12,6 +12,7 @@
     "rtl/ipu_hit_fifo.sv",
     "rtl/ipu_home_store.sv",
     "rtl/ipu_ingest.sv",
+    "rtl/ipu_memory_clock_gate.sv",
     "rtl/ipu_pair_out.sv",
     "rtl/ipu_reg_bridge.sv",
     "rtl/ipu_regs.sv",

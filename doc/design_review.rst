@@ -8,7 +8,11 @@ rows S1 to S6 from a second review of the plan together with the interface
 note. Every fix is part of the specification and of the interface
 note, and the reference model follows it. Rows T1 to T6 come from a reading
 of the repository and its records against the requirements after the first
-clean sign-off, and concern the layout, the hand-off and the bench.
+clean sign-off, and concern the layout, the hand-off and the bench. Rows M1
+and M2 come from a review of the clock gating of the memories in release 1.1,
+read against the requirements, the specification and the change before its
+RTL was written. The cases that this review worked through and found to hold
+follow the table.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
 name the run of the flow or of sign-off that shows them closed.
@@ -248,3 +252,50 @@ name the run of the flow or of sign-off that shows them closed.
        so the probe runs in an own check. The specification argues in full
        why no port shows the three other survivors.
      - own check ``shell_reads``, its failing case on the mutant
+   * - M1
+     - The block's clock gate cell (ICGx2, LVT) drives a memory clock pin of
+       25 fF with 81.6 ps of delay and 148 ps of slew at SS, 96 ps of slew at
+       TT. Every memory clock pin then breaks the 60 ps clock slew limit at
+       TT, repair may not resize a clock gate, and the later memory clock at
+       FF costs about one more hold buffer on each of some 520 memory inputs.
+     - high
+     - The memories get a gate wrapper of their own on ICGx8DC (SLVT), with
+       27.8 ps and 35 ps slew at SS. It takes the place of the buffer that
+       clocked each memory from the tree, with nothing in series, so the
+       memory clock arrives as before.
+     - sign-off clock slew and hold at FF, own clock insertion and skew
+       check, hold buffers on memory inputs in the cell origins of run 12
+   * - M2
+     - A clock tree script that takes the memory clock pins themselves off
+       the tree and hangs them on their taps bypasses the new gates and
+       leaves them without load, and a gate's net left among the gated
+       subtrees gets a root buffer behind the gate. Equivalence on the netlist
+       before the tree would not see either.
+     - medium
+     - The tree script finds each memory's gate from its clock pin, stops if
+       a memory clock pin has no gate, moves the gate's clock pin to the tap,
+       and leaves the gates' nets out of the subtree build and the centroid.
+     - tree log of run 12 (one line per gate), sign-off equivalence and
+       netlist simulation on the final netlist
+
+The memory clock review found these cases to hold:
+
+- First access after a long idle. Every enable comes from registers through
+  a few gates. The gate's latch takes it while the clock is low and passes
+  the next edge, the edge at which the memory samples its enable anyway.
+- Read data held while the clock is gated. Held data reaches the key
+  registers only on a marker slot and the home planner only past a group's
+  end, and both are masked. The pair output takes read data only in the cycle
+  after a read.
+- A compute reset in mid-traffic lets the access already enabled take its
+  edge, and then every enable is low. A fabric reset touches no memory
+  enable. The first access after a reset comes many cycles after its end.
+- Scan shift. ``scan_en`` opens every memory gate, so the memories are
+  clocked on every shift edge as before. In the cycle after ``scan_en``
+  falls, the gate passes the capture edge only with the memory's enable.
+- A write and a read of the pair queue in one cycle never meet on one
+  address, and each port has its own gate.
+- The enables have more than 500 ps of setup at the gates' early clock, and
+  hold is met since the gates are clocked before the launching flops.
+- A gated and an ungated memory model gave the same outputs over 500 cycles
+  in three simulators, so zero-delay simulation shows no race.

@@ -12,15 +12,21 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layers {M5 M6}
 
 # MEMORY CLOCK PINS
-# The memories leave the tree while it is built and join it afterwards, so that they are not balanced on a macro
-# tree of their own ahead of the flops.
+# Each memory is clocked through a clock gate of its own, enabled by the access. The gates leave the tree while it
+# is built and join it afterwards, so that the memories are not balanced on a macro tree of their own ahead of the
+# flops.
 set memory_clocks {}
+set memory_gate_nets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-            lappend memory_clocks $iterm
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "memory clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
         }
+        lappend memory_clocks [$gate findITerm CLK]
+        lappend memory_gate_nets [[$gate findITerm GCLK] getNet]
     }
 }
 
@@ -41,6 +47,7 @@ while {[llength $pending]} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {[$iterm getNet] in $memory_gate_nets} continue
         if {[regexp {^(ICG|BUF|INV)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
@@ -112,7 +119,7 @@ foreach net $trunk_nets {
 # the free flops. Built in one call, gated branches come out over 100 ps late.
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ni $memory_gate_nets} {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -143,12 +150,12 @@ if {[llength $root_loads] == 1 && [string match BUF* [[[[lindex $root_loads 0] g
     odb::dbNet_destroy $below
 }
 
-# MEMORY CLOCK PINS JOIN THE TREE
-# A memory clock pin loads as much as fifty flops, so each gets a buffer of its own beside it. The buffer hangs on the
-# branch of the nearest leaf, at most CTS_MEMORY_TAP_DEPTH stages below the root. On the net above the leaf a memory
-# sits at the depth of the flops, and its 50 ps hold time costs three or four hold buffers on each input. Each stage
-# nearer the root clocks it about 20 ps earlier at FF and saves one, but every sink must stay within the 80 ps skew
-# limit at SS, where the stages near the root are the slowest.
+# MEMORY CLOCK GATES JOIN THE TREE
+# A memory clock pin loads as much as fifty flops, so its clock gate stands beside it and drives it alone. The gate
+# hangs on the branch of the nearest leaf, at most CTS_MEMORY_TAP_DEPTH stages below the root. On the net above the
+# leaf a memory sits at the depth of the flops, and its 50 ps hold time costs three or four hold buffers on each
+# input. Each stage nearer the root clocks it about 20 ps earlier at FF and saves one, but every sink must stay within
+# the 80 ps skew limit at SS, where the stages near the root are the slowest.
 proc nearest_leaf {iterm leaves} {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -185,27 +192,24 @@ while {[llength $pending]} {
     }
     if {$leaf} { lappend leaves $driver }
 }
-set memory_buffer [[ord::get_db] findMaster $::env(CTS_MEMORY_BUF)]
 foreach iterm $memory_clocks {
+    set gate [$iterm getInst]
     set leaf [nearest_leaf $iterm $leaves]
-    set name [regsub -all {\W} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]
-    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
-    set net [odb::dbNet_create $block clk_memory_$name]
-    $net setSigType CLOCK
     set path [list [[$leaf findITerm Y] getNet]]
     while {[dict exists $parent [lindex $path 0]]} {
         set path [linsert $path 0 [dict get $parent [lindex $path 0]]]
     }
     set tap [lindex $path [expr {min($::env(CTS_MEMORY_TAP_DEPTH), [llength $path] - 2)}]]
-    puts "memory clock: [[$iterm getInst] getName] [[$iterm getMTerm] getName] from [$tap getName]"
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    lassign [$iterm getAvgXY] found x y
-    set macro_box [[$iterm getInst] getBBox]
+    puts "memory clock: [$gate getName] from [$tap getName]"
+    $iterm connect $tap
+    foreach found [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$found getInst] getMaster] isBlock]} { set memory_pin $found }
+    }
+    lassign [$memory_pin getAvgXY] found x y
+    set macro_box [[$memory_pin getInst] getBBox]
     set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$x + $side * 3 * $dbu}] $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation [expr {$x + $side * 3 * $dbu}] $y
+    $gate setPlacementStatus PLACED
 }
 global_connect
 detailed_placement

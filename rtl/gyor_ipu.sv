@@ -293,6 +293,7 @@ module gyor_ipu
   ipu_shell_store u_shell_store (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .shell_write      (shell_write),
     .shell_write_addr (shell_write_addr),
     .shell_write_data (shell_write_data),
@@ -414,6 +415,7 @@ module gyor_ipu
   ipu_pair_out u_pair_out (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .queue_write      (queue_write),
     .queue_write_data (queue_write_data),
     .queue_ready      (queue_ready),

@@ -104,6 +104,7 @@ module ipu_home_store
 
   ipu_sram_256x64 u_home_bank0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -113,6 +114,7 @@ module ipu_home_store
 
   ipu_sram_256x64 u_home_bank1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),

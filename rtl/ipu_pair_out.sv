@@ -4,6 +4,7 @@ module ipu_pair_out
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   queue_write,
   input  logic [RECORD_BITS-1:0] queue_write_data,
@@ -31,6 +32,7 @@ module ipu_pair_out
   // PAIR QUEUE
   ipu_rf_128x64 u_pair_queue (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (queue_write),
     .write_address (write_address),
     .write_data    (queue_write_data),

@@ -1,6 +1,7 @@
 // Two-port 128x64 register-file macro with both ports on one clock.
 module ipu_rf_128x64 (
   input logic clk,
+  input logic test_enable,
   input logic write,
   input logic [6:0] write_address,
   input logic [63:0] write_data,
@@ -9,13 +10,31 @@ module ipu_rf_128x64 (
   output logic [63:0] read_data
 );
 
+  // Each port draws its clock energy on every edge, so each is clocked only when used.
+  logic write_clk;
+  logic read_clk;
+
+  ipu_memory_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  ipu_memory_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write),
     .waddr_in(write_address),
     .wdata_in(write_data),
     .wmask_in({64{1'b1}}),
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read),
     .raddr_in(read_address),
     .rdata_out(read_data)

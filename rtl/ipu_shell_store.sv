@@ -4,6 +4,7 @@ module ipu_shell_store
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   input  logic [3:0]                           shell_write,
   input  logic [3:0][BANK_ADDR_BITS-1:0]       shell_write_addr,
@@ -42,6 +43,7 @@ module ipu_shell_store
 
   ipu_sram_256x64 u_shell_bank0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[0]),
     .write      (shell_write[0]),
     .address    (bank_address[0]),
@@ -51,6 +53,7 @@ module ipu_shell_store
 
   ipu_sram_256x64 u_shell_bank1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[1]),
     .write      (shell_write[1]),
     .address    (bank_address[1]),
@@ -60,6 +63,7 @@ module ipu_shell_store
 
   ipu_sram_256x64 u_shell_bank2 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[2]),
     .write      (shell_write[2]),
     .address    (bank_address[2]),
@@ -69,6 +73,7 @@ module ipu_shell_store
 
   ipu_sram_256x64 u_shell_bank3 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[3]),
     .write      (shell_write[3]),
     .address    (bank_address[3]),
