@@ -57,7 +57,34 @@ module ipu_array
   // Each row keeps its own copy, passed east from row to row, so that no register drives the
   // compares of the whole array. CUTOFF only changes while idle, and a sweep starts far more
   // than ROWS cycles after the last configuration write.
+  localparam int SETTLE_BITS = $clog2(ROWS);
+
+  logic                   cutoff_changed;
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic                   limit_clk;
+
+  assign cutoff_changed = (cutoff != cutoff_q[0]);
+
+  // The copies are clocked only while a new cutoff walks east, since they hold equal values
+  // once it has reached the last row.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+    end else if (cutoff_changed) begin
+      settle_count <= SETTLE_BITS'(ROWS - 1);
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  ipu_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (rst | cutoff_changed | (settle_count != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
     if (rst) begin
       cutoff_q <= '0;
       sum_limit_q <= '0;
@@ -135,8 +162,18 @@ module ipu_array
       end
     end else begin : g_delay
       logic [DELAY-1:0][3:0] stage;
+      logic                  stage_clk;
 
-      always_ff @(posedge clk) begin
+      // Hits are rare, and a line of zeros shifting in zeros holds its value, so the line is
+      // clocked only while it holds or takes a hit.
+      ipu_clock_gate u_delay_gate (
+        .clk         (clk),
+        .enable      ((row_hit[row] != '0) || (stage != '0)),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
         if (rst) begin
           stage <= '0;
         end else begin
