@@ -82,11 +82,11 @@ records:
 # PICTURE
 picture: place
 	@mkdir -p runs
-	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=runs/$(DESIGN_NAME)_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=runs/$(DESIGN_NAME)_placed.png PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 routed-picture:
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(DESIGN_NAME)_routed.png PICTURE_RESOLUTION=0.2 \
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(DESIGN_NAME)_routed.png PICTURE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 

@@ -39,6 +39,11 @@ reason = "scan chains are stitched after global placement"
 [power]
 workload = "test=workload"
 
+# The block's own 42.0 mW on the workload at TT, plus the 3 mW that the limits add for each of the seven memories.
+[[goal]]
+figure = "power_mw"
+max = 63.0
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
