@@ -165,10 +165,10 @@ module ipu_array
       logic                  stage_clk;
 
       // Hits are rare, and a line of zeros shifting in zeros holds its value, so the line is
-      // clocked only while it holds or takes a hit.
+      // clocked only while it holds or takes a hit, and in reset.
       ipu_clock_gate u_delay_gate (
         .clk         (clk),
-        .enable      ((row_hit[row] != '0) || (stage != '0)),
+        .enable      (rst || (row_hit[row] != '0) || (stage != '0)),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
       );
