@@ -14,6 +14,8 @@ import cell_models  # noqa: E402
 
 BENCH = ROOT / "scripts/scan_shift/scan_shift_tb.sv"
 MACRO_MODELS = ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeregfile_128x64.sv"]
+MEMORY_CLOCK_PINS = {"fakeram_256x64": ["clk"], "fakeregfile_128x64": ["wclk", "rclk"]}
+MEMORY_PIN_COUNT = 8
 CHAINS = 8
 PATTERN_BITS = 200
 SCAN_FLOP = re.compile(r"^SDF")
@@ -134,6 +136,25 @@ def main():
         f"function automatic bit chain_inverts(input int chain);\n    case (chain)\n{inversions}\n"
         f"      default: return 1'b0;\n    endcase\nendfunction\n")
 
+    # MEMORY CLOCKS
+    # scan_en opens every clock gate, the memories' too, so each memory clock pin must see every clk edge.
+    memory_pins = []
+    for macro, name in re.findall(r"^\s*(fakeram_256x64|fakeregfile_128x64)\s+(\\\S+|\w+)\s*\(", netlist.read_text(),
+                                  re.M):
+        for pin in MEMORY_CLOCK_PINS[macro]:
+            memory_pins.append((name, pin))
+    if len(memory_pins) != MEMORY_PIN_COUNT:
+        print(f"scan_shift: FAIL {len(memory_pins)} memory clock pins found in the netlist, not {MEMORY_PIN_COUNT}")
+        return 1
+    counters = "\n".join(f"  always @(posedge dut.{name} .{pin}) memory_edges[{index}]++;"
+                         for index, (name, pin) in enumerate(memory_pins))
+    labels = "\n".join(f'      {index}: return "{name.lstrip(chr(92))}/{pin}";'
+                       for index, (name, pin) in enumerate(memory_pins))
+    (work / "memories.svh").write_text(
+        f"localparam int MEMORY_PINS = {len(memory_pins)};\n\nint memory_edges [MEMORY_PINS];\n\n{counters}\n\n"
+        f"function automatic string memory_pin(input int index);\n    case (index)\n{labels}\n"
+        f"      default: return \"\";\n    endcase\nendfunction\n")
+
     # BUILD AND RUN
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
@@ -171,8 +192,15 @@ def main():
     bad = [chain for chain, (_, compared, mismatches) in results.items() if mismatches or compared != PATTERN_BITS]
     figures = ", ".join(f"{chain}: {length} flops {'inverting' if chains[chain][1] else 'true'} "
                         f"{mismatches} wrong" for chain, (length, _, mismatches) in sorted(results.items()))
+    clocked = {name: (int(edges), int(clk_edges)) for name, edges, clk_edges in
+               re.findall(r"^SCANSHIFT memory (\S+) edges (\d+) of (\d+)$", log, re.M)}
+    stopped = [name for name, (edges, clk_edges) in clocked.items() if edges != clk_edges or clk_edges == 0]
+    if len(clocked) != MEMORY_PIN_COUNT or stopped:
+        print(f"scan_shift: FAIL {len(clocked)} memory clock pins reported, and these missed clk edges in shift: "
+              f"{', '.join(stopped) or 'none'}, see {log_path}")
+        return 1
     print(f"scan_shift: {'FAIL' if bad else 'PASS'} {PATTERN_BITS} bits through each of {CHAINS} chains "
-          f"({figures}) on {netlist.name}")
+          f"({figures}), and all {len(clocked)} memory clock pins clocked on every clk edge, on {netlist.name}")
     return 1 if bad else 0
 
 

@@ -50,6 +50,14 @@ module scan_shift_tb;
 
   gyor_ipu dut (.*);
 
+  // MEMORY CLOCKS
+  // Each memory clock pin counts its edges, found in the netlist by the script.
+  int clk_edges = 0;
+
+  always @(posedge clk) clk_edges++;
+
+  `include "memories.svh"
+
   // SHIFT
   // Bit n goes in before rising edge n, so it leaves the last flop after edge n + length - 1 and is
   // read at the following falling edge.
@@ -91,6 +99,8 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       $display("SCANSHIFT chain %0d length %0d compared %0d mismatches %0d", chain, chain_length(chain),
                compared[chain], mismatches[chain]);
+    for (int index = 0; index < MEMORY_PINS; index++)
+      $display("SCANSHIFT memory %s edges %0d of %0d", memory_pin(index), memory_edges[index], clk_edges);
     $display("SCANSHIFT end");
     $finish;
   end
