@@ -74,7 +74,8 @@ HANDOFF_DIR = build/handoff
 export HANDOFF_CORNERS = WC BC TC
 HANDOFF_MODES = $(notdir $(basename $(SDC_FILE) $(SHIFT_SDC_FILE)))
 HANDOFF_LOAD = $(LOG_DIR)/8_handoff_load
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_load.py scripts/handoff_load.tcl
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl scripts/handoff_load.py scripts/handoff_load.tcl \
+  tools/handoff_timing.tcl
 HANDOFF_VIEWS = $(foreach view,lef gds v,$(HANDOFF_DIR)/$(DESIGN_NAME).$(view)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,lib spef,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).$(view))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach view,.sdc _clocks.csv,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)$(view))) \
@@ -92,7 +93,7 @@ HANDOFF_COMMAND = rm -rf $(HANDOFF_DIR) $(HANDOFF_LOAD) && mkdir -p $(HANDOFF_DI
   done && \
   for mode in $(HANDOFF_MODES); do \
     $(call handoff_step,CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=$(dir $(SDC_FILE))$$mode.sdc \
-      FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl,\
+      HANDOFF_TIMING_TCL=tools/handoff_timing.tcl FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl,\
       $(HANDOFF_LOAD)/sdc_$$mode.log); \
   done && \
   cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/ && \
