@@ -105,8 +105,9 @@ or a missing section, and the stage fails with it.
    * - netlist, SPEF and SDC of each mode
      - OpenSTA
      - no source line and no helper call in the SDC, every driver with
-       loads annotated, and in ``func`` a clean ``check_setup`` and slack
-       within 2 ps of the sign-off SDC's in the writing session
+       loads annotated, a clean ``check_setup`` with no untimed endpoint in
+       either mode, and slack within 2 ps of the same constraints in the
+       writing session
    * - Liberty in a wrapper
      - OpenSTA
      - the macro as one cell with an ideal clock at its pins and the
@@ -143,12 +144,19 @@ On run 09's routed database ``make handoff`` gave these figures in ps
 The netlist figures come from the flow's own extraction in the hand-off SPEF,
 so they differ by a few picoseconds from the sign-off run's.
 
-In the ``shift`` mode ``scan_en`` holds every clock gate open, and OpenSTA
-then passes only the falling edge through the kit's ICG cells. The
-registers behind the gates, and port delays that count from one of them,
-have no rising clock, so 21,297 endpoints stay untimed in a plain OpenSTA
-session. The load checks that this is the cause of each one. Sign-off timed
-them, and a top that times the shift mode needs a timer that does too.
+The ``shift`` SDC leaves ``scan_en`` free, although scan shift holds it
+high. The sign-off SDC holds it at 1, which keeps every clock gate open, and
+OpenSTA then passes only the falling clock edge through the kit's ICG cells,
+so a plain OpenSTA session would leave every register behind a gate
+untimed. With ``scan_en`` free the gates stay clock gates, every register is
+timed, and the functional paths are timed at the 10 ns shift period as well.
+The load fails on any untimed endpoint, and the count is zero in both modes.
+
+Note that ``scan_en`` is then timed itself, from its ``clk`` budget of
+4,000 ps. The SE pins of the 80 ``hclk`` flops of chain 7 fall under the
+909 ps bound between the clocks and miss it by 3.9 ns at WC, and one SE pin
+next to the port buffer misses hold by 27.1 ps at BC. The other paths of the
+mode meet setup and hold at every corner.
 
 The memories' layout was not read, since their GDS cells are empty, and
 neither was any memory timing at SS or FF.

@@ -17,17 +17,23 @@ foreach corner $::env(CORNERS) {
 }
 set setup_before [worst_slack -max -corner WC]
 set hold_before [worst_slack -min -corner BC]
-# The case analysis on scan_en hides the slews of its buffer tree, which sign-off still checks.
+# The case analysis on scan_en hides the slews of its buffer tree, which sign-off still checks. It also hides the
+# hold checks from scan_en, which hold in the shift mode when the case is lifted there.
+proc scan_enable_hold {} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -corner BC]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+}
 unset_case_analysis [get_ports scan_en]
 set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set scan_hold_before [scan_enable_hold]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, %d slew and load violations" \
-    $setup_before $hold_before $limits_before]
+puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, scan_en hold %.1f ps, %d slew and load violations" \
+    $setup_before $hold_before $scan_hold_before $limits_before]
 
 # REPAIR ROUND
 # Only cells that the repair adds or resizes move: the others are locked while the new ones are legalized. Nets
 # whose pins changed are routed again, and the rest of the routing stays.
-if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
+if {$setup_before < 0 || $hold_before < 0 || $scan_hold_before < 0 || $limits_before > 0} {
     remove_fillers
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -37,6 +43,14 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
     repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+    # scan_en changes between shift and capture at the tester's 10 ns, so its paths have no setup check at 1.1 GHz,
+    # which they could not meet through its buffer tree. Their setup misses here are let stand.
+    unset_case_analysis [get_ports scan_en]
+    if {[scan_enable_hold] < 0} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -hold_missed_only
+    }
+    set_case_analysis 0 [get_ports scan_en]
     repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -7,6 +7,12 @@ foreach corner $corners {
     read_spef -corner $corner $out/${name}_$corner.spef
 }
 
+# TIMER SETTINGS
+# Settings of the timer in use that keep its figures comparable with those of the load, if the make include names any.
+if {[info exists ::env(HANDOFF_TIMING_TCL)]} {
+    source $::env(HANDOFF_TIMING_TCL)
+}
+
 # SIGN-OFF CONSTRAINTS
 # The sign-off SDC is read as sign-off reads it, after the tree, so that its port delays take their reference pins
 # from this layout.
@@ -21,7 +27,8 @@ foreach corner $corners {
 
 # RESOLVED TEXT
 # Each file is copied line by line with its comments. A common file is inlined, the helper's source line is
-# dropped, and every variable that the helper filled is written out as the words it gave in this session.
+# dropped, every variable that the helper filled is written out as the words it gave in this session, and a case
+# value of 1 on scan_en gives way to a note.
 proc resolve_file {path} {
     set source [open $path]
     set lines [split [string trimright [read $source] "\n"] "\n"]
@@ -29,6 +36,14 @@ proc resolve_file {path} {
     set text {}
     foreach line $lines {
         if {[regexp {^\s*source\s+/opt/signoff/} $line]} continue
+        if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]\s*$} $line]} {
+            while {[llength $text] && [regexp {^\s*#} [lindex $text end]]} {
+                set text [lrange $text 0 end-1]
+            }
+            lappend text {*}$::scan_en_note
+            set ::scan_en_free 1
+            continue
+        }
         if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> file]} {
             lappend text {*}[resolve_file [file join [file dirname $path] $file]]
             continue
@@ -58,9 +73,54 @@ proc resolve_file {path} {
     return $text
 }
 
+# Note in place of the case value on scan_en
+set scan_en_note {
+    "# Scan shift holds scan_en high, but it is left free here so that the clock gates stay clock gates. With SE held"
+    "# at 1, OpenSTA passes only the falling clock edge through the kit's ICG cells, and every register behind a gate"
+    "# would go untimed. The functional paths are therefore timed at the shift period too."
+}
+set scan_en_free 0
 set resolved {}
 set reference {}
 set text [resolve_file $sdc]
+
+# SCAN ENABLE IN BOTH DOMAINS
+# Once the case value is gone, scan_en reaches the scan flops of both clocks. The sign-off SDC budgets it against clk
+# alone, so the hclk flops would fall under the bound between the two clocks. It takes the fabric inputs' budget
+# against hclk too, and each clock's budget is kept to its own flops.
+if {$scan_en_free} {
+    set fabric_lines [lsearch -all -inline -regexp $text {^set_input_delay -clock hclk .*\$fabric_in$}]
+    set budget {}
+    foreach line $fabric_lines {
+        if {[regexp {\-(max|min) ([-0-9.]+) \$fabric_in$} $line -> side value]} { dict set budget $side $value }
+    }
+    if {[dict size $budget] != 2} {
+        error "handoff_sdc: no fabric input budget to give scan_en against hclk"
+    }
+    set fabric_pin [dict get $reference hclk]
+    set scan_en_lines [list "" "# SCAN ENABLE IN BOTH DOMAINS" \
+        "# scan_en reaches the scan flops of both clocks, so it has the fabric inputs' budget against hclk as well," \
+        "# and each clock's budget holds for its own flops only." \
+        "set_input_delay -clock hclk -reference_pin \[get_pins {$fabric_pin}\] -max [dict get $budget max] -add_delay \[get_ports scan_en\]" \
+        "set_input_delay -clock hclk -reference_pin \[get_pins {$fabric_pin}\] -min [dict get $budget min] -add_delay \[get_ports scan_en\]" \
+        "set_false_path -from \[get_clocks clk\] -through \[get_ports scan_en\] -to \[get_clocks hclk\]" \
+        "set_false_path -from \[get_clocks hclk\] -through \[get_ports scan_en\] -to \[get_clocks clk\]"]
+    foreach line $scan_en_lines {
+        if {$line ne "" && ![string match "#*" $line]} { eval $line }
+    }
+    lappend text {*}$scan_en_lines
+}
+
+# HAND-OFF CONSTRAINTS IN THIS SESSION
+# The load must reproduce these figures from the stand-alone file.
+if {$scan_en_free} {
+    unset_case_analysis [get_ports scan_en]
+    puts "handoff_sdc: $mode, scan_en left free"
+}
+foreach corner $corners {
+    puts [format "handoff_sdc: %s %s, hand-off SDC, setup %.1f ps, hold %.1f ps" $mode $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 
 # The helper propagated the clocks, so the stand-alone file does it right after the last clock.
 set last_clock [lindex [lsearch -all -regexp $text {^\s*create_clock\M}] end]

@@ -437,8 +437,9 @@ NETLIST = re.compile(r"^LOAD netlist (\w+) (\w+) setup (\S+) hold (\S+) port pat
 WRAPPER = re.compile(r"^LOAD wrapper (\w+) setup (\S+) hold (\S+) port paths setup (\S+) hold (\S+)$", re.M)
 SETUP_ARC = re.compile(r"^LOAD wrapper (\w+) arc (\w+) (\S+) setup (\S+) hold (\S+)$", re.M)
 OUTPUT_ARC = re.compile(r"^LOAD wrapper (\w+) arc (\w+) (\S+) clock-to-output (\S+) to (\S+)$", re.M)
-UNTIMED = re.compile(r"^LOAD netlist (\w+) endpoints without a rising clock (\d+)$", re.M)
-WRITER = re.compile(r"^handoff_sdc: (\w+) (\w+), sign-off SDC, setup (\S+) ps, hold (\S+) ps$", re.M)
+UNTIMED = re.compile(r"^LOAD netlist (\w+) untimed endpoints (\d+)$", re.M)
+WRITER = re.compile(r"^handoff_sdc: (\w+) (\w+), (sign-off|hand-off) SDC, setup (\S+) ps, hold (\S+) ps$", re.M)
+SCAN_EN_FREE = re.compile(r"^handoff_sdc: (\w+), scan_en left free$", re.M)
 
 
 def log_text(path, marker):
@@ -466,15 +467,20 @@ def write_notes(views, logs, top, corners, modes, report):
     liberty = log_text(logs / "liberty.log", "LOAD PASSED: liberty")
     netlist = {}
     writer = {}
+    signoff = {}
     untimed = {}
+    scan_en_free = []
     for mode in modes:
         text = log_text(logs / f"netlist_{mode}.log", f"LOAD netlist {mode}")
         for found in NETLIST.findall(text):
             netlist[(found[0], found[1])] = [float(value) for value in found[2:]]
         for found in UNTIMED.findall(text):
             untimed[found[0]] = int(found[1])
-        for found in WRITER.findall(log_text(logs / f"sdc_{mode}.log", f"handoff_sdc: {mode}")):
-            writer[(found[0], found[1])] = [float(value) for value in found[2:]]
+        text = log_text(logs / f"sdc_{mode}.log", f"handoff_sdc: {mode}")
+        for found in WRITER.findall(text):
+            figures = signoff if found[2] == "sign-off" else writer
+            figures[(found[0], found[1])] = [float(value) for value in found[3:]]
+        scan_en_free += SCAN_EN_FREE.findall(text)
     wrapper = {}
     setup_arcs = []
     output_arcs = []
@@ -485,21 +491,19 @@ def write_notes(views, logs, top, corners, modes, report):
         setup_arcs += SETUP_ARC.findall(text)
         output_arcs += OUTPUT_ARC.findall(text)
     main_mode = modes[0]
-    if untimed.get(main_mode) != 0:
-        fail(f"{untimed.get(main_mode, 'no count of')} endpoints without a rising clock in mode {main_mode}")
     for mode in modes:
         if mode not in untimed:
-            fail(f"no count of endpoints without a rising clock in mode {mode}")
+            fail(f"no count of untimed endpoints in mode {mode}")
+        if untimed[mode]:
+            fail(f"{untimed[mode]} endpoints are untimed in mode {mode}")
         for corner in corners:
-            if (mode, corner) not in netlist or (mode, corner) not in writer:
+            if (mode, corner) not in netlist or (mode, corner) not in writer or (mode, corner) not in signoff:
                 fail(f"no timing of the netlist in {mode} at {corner}")
-            if untimed[mode]:
-                continue
             for index, side in enumerate(("setup", "hold")):
                 difference = netlist[(mode, corner)][index] - writer[(mode, corner)][index]
                 if abs(difference) > SDC_TOLERANCE_PS:
                     fail(f"{mode} {corner} {side}: the hand-off SDC gives {netlist[(mode, corner)][index]} ps "
-                         f"and the sign-off SDC {writer[(mode, corner)][index]} ps")
+                         f"here and {writer[(mode, corner)][index]} ps in the session that wrote it")
     for corner in corners:
         if corner not in wrapper:
             fail(f"no timing of the wrapper at {corner}")
@@ -566,30 +570,36 @@ def write_notes(views, logs, top, corners, modes, report):
     lines += [
         "",
         "The timer (OpenSTA) read the netlist with the kit's Liberty at each corner, each SPEF and each",
-        f"mode's SDC. Every driver with loads was annotated, and check_setup was clean in mode {main_mode}:",
+        "mode's SDC. Every driver with loads was annotated, and check_setup was clean in every mode, so the",
+        "count of untimed endpoints is zero in each (" +
+        ", ".join(f"{mode} {untimed[mode]}" for mode in modes) + "):",
         "",
     ]
     rows = [(mode, corner, f"{values[0]:+.1f}", f"{values[1]:+.1f}", f"{values[2]:+.1f}", f"{values[3]:+.1f}",
              f"{writer[(mode, corner)][0]:+.1f}", f"{writer[(mode, corner)][1]:+.1f}")
             for (mode, corner), values in sorted(netlist.items())]
-    lines += table(("Mode", "Corner", "Setup", "Hold", "Ports setup", "Ports hold", "Sign-off SDC setup",
-                    "Sign-off SDC hold"), rows)
+    lines += table(("Mode", "Corner", "Setup", "Hold", "Ports setup", "Ports hold", "Writer setup",
+                    "Writer hold"), rows)
     lines += [
         "",
-        "Slack is in ps. The last two columns are the sign-off SDC's figures in the session that wrote the",
-        f"hand-off SDC, which must agree within {SDC_TOLERANCE_PS:.0f} ps wherever the timer reaches every endpoint.",
+        "Slack is in ps. The last two columns are the same constraints in the session that wrote the",
+        f"hand-off SDC from the sign-off SDC, and the two must agree within {SDC_TOLERANCE_PS:.0f} ps.",
         "",
     ]
-    for mode in modes:
-        if untimed[mode]:
-            lines += [
-                f"In mode {mode}, {untimed[mode]} endpoints are untimed. scan_en holds every clock gate open, and",
-                "OpenSTA then passes only the falling clock edge through the kit's ICG cells, so the registers",
-                "behind them, and port delays that count from such a register, have no rising clock. The load",
-                "checks that each untimed endpoint has that cause. Sign-off timed these registers, so the mode's",
-                "figures here cover the rest and may differ from the sign-off SDC's.",
-                "",
-            ]
+    for mode in scan_en_free:
+        lines += [
+            f"The {mode} SDC leaves scan_en free, although scan shift holds it high. Held at 1, scan_en keeps",
+            "every clock gate open, and OpenSTA then passes only the falling clock edge through the kit's ICG",
+            "cells, so the registers behind the gates would go untimed. Left free, the gates stay clock gates",
+            "and every register is timed, the functional paths at the shift period too. The load fails on any",
+            "untimed endpoint. In the writing session the sign-off SDC of this mode, which holds scan_en at 1",
+            "and so times only the registers outside the gates, gave this slack in ps:",
+            "",
+        ]
+        lines += table(("Corner", "Setup", "Hold"),
+                       [(corner, f"{signoff[(mode, corner)][0]:+.1f}", f"{signoff[(mode, corner)][1]:+.1f}")
+                        for corner in corners])
+        lines += [""]
     lines += [
         f"The timer also read each Liberty file as the cell of a wrapper ({top}_wrapper, one instance",
         f"u_block), with an ideal clock at its pins, the {main_mode} SDC's clocks, margins, loads and",

@@ -62,68 +62,11 @@ proc check_setup_clean {} {
     }
 }
 
-# Whether a rising edge of a clock reaches a clock pin of these cells.
-proc rising_clock {cells} {
-    foreach cell $cells {
-        foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
-            if {[regexp {\(\S+ \^\) r -?[0-9]} [capture {} [list report_arrival -scene $::scene $pin]]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-# The registers and input ports that start the paths to a pin or an output port, found back through the logic.
-proc start_points {endpoint} {
-    set starts {}
-    set pending [list $endpoint]
-    set seen {}
-    while {[llength $pending]} {
-        set pending [lassign $pending object]
-        set net [get_nets -quiet -of_objects $object]
-        if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} continue
-        dict set seen [get_full_name $net] 1
-        lappend starts {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            if {[get_pins -quiet -of_objects $cell -filter "is_clock == 1"] ne ""} {
-                lappend starts $cell
-            } else {
-                lappend pending {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
-            }
-        }
-    }
-    return $starts
-}
-
-# An endpoint is untimed by the clock gates alone when its own register, or else every register and input port that
-# starts a path to it, has no rising clock. An input port has one when its delay counts from a register that has.
-proc gated_endpoint {endpoint} {
-    set cells [get_cells -quiet -of_objects $endpoint]
-    if {$cells ne "" && ![rising_clock $cells]} {
-        return 1
-    }
-    foreach start [start_points $endpoint] {
-        if {[get_full_name $start] in $::input_names} {
-            set rising [regexp {\(\S+ \^\) r -?[0-9]} [capture {} [list report_arrival -scene $::scene $start]]]
-        } else {
-            set rising [rising_clock $start]
-        }
-        if {$rising} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# In the shift mode scan_en holds every clock gate open, and OpenSTA then passes only the falling edge through the
-# kit's ICG cells, so the registers behind them have no rising clock and their checks are not made. Such endpoints
-# are counted. Any other finding of check_setup fails the load.
-proc check_setup_gated {} {
-    set ::input_names [lmap port [all_inputs] { get_full_name $port }]
+# Every endpoint must be timed in every mode, and any other finding of check_setup fails the load as well. The count
+# is printed first, so that the log keeps it.
+proc check_setup_timed {mode} {
     set report [capture {} {check_setup -verbose}]
-    set untimed 0
+    set untimed {}
     set section ""
     foreach line [split $report "\n"] {
         if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
@@ -131,17 +74,13 @@ proc check_setup_gated {} {
         } elseif {[regexp {^\S} $line]} {
             refuse "check_setup: $line"
         } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
-            set endpoint [get_pins -quiet $name]
-            if {$endpoint eq ""} {
-                set endpoint [get_ports $name]
-            }
-            if {![gated_endpoint $endpoint]} {
-                refuse "check_setup: $name is unconstrained, though a rising clock reaches it"
-            }
-            incr untimed
+            lappend untimed $name
         }
     }
-    return $untimed
+    puts "LOAD netlist $mode untimed endpoints [llength $untimed]"
+    if {[llength $untimed]} {
+        refuse "[llength $untimed] endpoints are untimed in mode $mode, among them [join [lrange $untimed 0 2] {, }]"
+    }
 }
 
 proc slack {value} {
@@ -181,8 +120,14 @@ set kit_warnings {1111 1140 1212}
 if {$step eq "netlist"} {
     set mode $::env(LOAD_MODE)
     set corners $::env(HANDOFF_CORNERS)
-    set sdc $views/${name}_$mode.sdc
-    check_standalone $sdc
+    # A top may add constraints of its own after the mode's SDC (LOAD_EXTRA_SDC).
+    set sdc_files [list $views/${name}_$mode.sdc]
+    if {[info exists ::env(LOAD_EXTRA_SDC)]} {
+        lappend sdc_files {*}$::env(LOAD_EXTRA_SDC)
+    }
+    foreach sdc $sdc_files {
+        check_standalone $sdc
+    }
 
     define_corners {*}$corners
     foreach corner $corners {
@@ -192,7 +137,9 @@ if {$step eq "netlist"} {
     }
     run {} [list read_verilog $views/$name.v]
     run {} [list link_design $name]
-    run {} [list read_sdc $sdc]
+    foreach sdc $sdc_files {
+        run {} [list read_sdc $sdc]
+    }
     if {[info commands at_mean_arrival] ne ""} {
         refuse "the sign-off helper was loaded"
     }
@@ -225,8 +172,7 @@ if {$step eq "netlist"} {
     }
     puts "LOAD netlist $mode unannotated drivers $unannotated, all without loads"
 
-    set scene [lindex $corners 0]
-    puts "LOAD netlist $mode endpoints without a rising clock [check_setup_gated]"
+    check_setup_timed $mode
     foreach corner $corners {
         puts "LOAD netlist $mode $corner setup [slack [worst_slack -max -corner $corner]]\
             hold [slack [worst_slack -min -corner $corner]]\
