@@ -14,7 +14,8 @@ synth:
 	  $(SYNTH_NETLIST),$(WC_LIB_FILES) $(DONT_USE_CELLS))
 
 floorplan: synth
-	$(call stage,2_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SCRIPTS),\
+	$(call stage,2_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_PLACES) \
+	  $(LAYOUT_SCRIPTS),\
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1,\
 	  $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def)
 
