@@ -35,6 +35,8 @@ export HOME_GAP = 19.44
 export COMPACTION_WIDTH = 20
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# Frozen at release 1.0: its pin places, written from its floorplan by scripts/pin_places.py.
+export PIN_PLACES = flow/pin_places.txt
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 

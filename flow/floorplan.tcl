@@ -129,26 +129,46 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # PINS
-# Pins stay clear of the edge stretches that a flush macro covers, where M4 has no way in.
-proc port_names {pattern} {
-    lmap port [get_ports $pattern] { get_full_name $port }
-}
-set home_gap_west [expr {$home_west_x + $bank_width}]
-set queue_top [expr {$queue_y + $queue_height}]
-set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$margin}]-[expr {$margin + 4}]
-set_io_pin_constraint -pin_names [port_names imp_*] -region left:[expr {$margin + 6}]-[expr {$margin + $core_height}]
-set_io_pin_constraint -pin_names [port_names home_*] -region bottom:[expr {$home_gap_west + 1}]-[expr {$home_east_x - 1}]
-set_io_pin_constraint -pin_names [port_names pair_*] -region right:[expr {$queue_top + 2}]-[expr {$margin + $core_height}]
-set_io_pin_constraint -pin_names [concat [port_names ahb_*] hclk hresetn scan_en scan_in\[7\] scan_out\[7\]] -region top:*
+# Once frozen, every signal pin goes back to its place in the table, so that the node's routes to each copy stay
+# valid. Without a table the pins are placed by side and band as below.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    set table [open $::env(PIN_PLACES)]
+    set placed 0
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $table
+    if {$placed != [llength [get_ports *]]} {
+        error "$::env(PIN_PLACES) places $placed pins, and the design has [llength [get_ports *]]"
+    }
+} else {
+    # Pins stay clear of the edge stretches that a flush macro covers, where M4 has no way in.
+    proc port_names {pattern} {
+        lmap port [get_ports $pattern] { get_full_name $port }
+    }
+    set home_gap_west [expr {$home_west_x + $bank_width}]
+    set queue_top [expr {$queue_y + $queue_height}]
+    set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$margin}]-[expr {$margin + 4}]
+    set_io_pin_constraint -pin_names [port_names imp_*] -region left:[expr {$margin + 6}]-[expr {$margin + $core_height}]
+    set_io_pin_constraint -pin_names [port_names home_*] \
+        -region bottom:[expr {$home_gap_west + 1}]-[expr {$home_east_x - 1}]
+    set_io_pin_constraint -pin_names [port_names pair_*] \
+        -region right:[expr {$queue_top + 2}]-[expr {$margin + $core_height}]
+    set_io_pin_constraint -pin_names [concat [port_names ahb_*] hclk hresetn scan_en scan_in\[7\] scan_out\[7\]] \
+        -region top:*
 
-# Chains 0 to 6 run in vertical bands of the clk flops from west to east, so their pins go above their bands.
-set compute_chains [expr {$::env(SCAN_CHAINS) - 1}]
-for {set chain 0} {$chain < $compute_chains} {incr chain} {
-    set band_middle [expr {$margin + ($chain + 0.5) * $core_width / $compute_chains}]
-    set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] \
-        -region top:[expr {$band_middle - 2}]-[expr {$band_middle + 2}]
+    # Chains 0 to 6 run in vertical bands of the clk flops from west to east, so their pins go above their bands.
+    set compute_chains [expr {$::env(SCAN_CHAINS) - 1}]
+    for {set chain 0} {$chain < $compute_chains} {incr chain} {
+        set band_middle [expr {$margin + ($chain + 0.5) * $core_width / $compute_chains}]
+        set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] \
+            -region top:[expr {$band_middle - 2}]-[expr {$band_middle + 2}]
+    }
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]

@@ -41,7 +41,7 @@ PIN_SIDES = [
 CORNER_PINS = ("clk", "rst_n")
 
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "CORE_UTILIZATION", "MACRO_HALO", "MIN_ROUTING_LAYER",
-            "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "SCAN_CHAINS"]
+            "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "PIN_PLACES", "SCAN_CHAINS"]
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
@@ -275,6 +275,35 @@ def check_frozen_outline(report, design, sites, settings):
     x0, y0, x1, y1 = design["die"]
     report.line("frozen_outline", not problems, f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, {(x1 - x0) * (y1 - y0):.1f} um2"
                 + (": " + "; ".join(problems) if problems else ", die and core as set"))
+
+
+def check_frozen_pins(report, design, setting):
+    # The pins are frozen: each signal pin must sit on its layer at the centre that the table gives, to the nanometre.
+    table = Path(setting) if Path(setting).is_absolute() else ROOT / setting
+    if not table.is_file():
+        raise InputError(f"no pin table {setting}")
+    wanted = {}
+    for line in table.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 6:
+            raise InputError(f"cannot read the pin table line '{line}'")
+        wanted[words[0]] = (words[1], float(words[2]), float(words[3]))
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    problems = [f"{name} is not in the table" for name in sorted(set(signals) - set(wanted))]
+    problems += [f"{name} is missing" for name in sorted(set(wanted) - set(signals))]
+    for name in sorted(set(signals) & set(wanted)):
+        layer, x, y = wanted[name]
+        location = signals[name]["location"]
+        if location is None or layer not in signals[name]["layers"] \
+                or abs(location[0] - x) > 0.0005 or abs(location[1] - y) > 0.0005:
+            found = "unplaced" if location is None else f"{location[0]:.3f} {location[1]:.3f}"
+            problems.append(f"{name} is at {found} on {' '.join(sorted(signals[name]['layers']))}, "
+                            f"the table {x:.3f} {y:.3f} on {layer}")
+    shown = problems[:5] + ([f"{len(problems) - 5} more"] if len(problems) > 5 else [])
+    report.line("frozen_pins", not problems, f"{len(signals)} signal pins against {setting}"
+                + (": " + "; ".join(shown) if shown else ", each on its layer and centre"))
 
 
 def check_utilization(report, start, macros, sites, setting):
@@ -666,6 +695,7 @@ def main():
 
         check_outline(report, design)
         check_frozen_outline(report, design, sites, settings)
+        check_frozen_pins(report, design, settings["PIN_PLACES"])
         check_utilization(report, start, macros, sites, settings["CORE_UTILIZATION"])
         found = find_macros(report, design, macros)
         check_keepouts(report, design, found, macros, sites, float(settings["MACRO_HALO"]))
