@@ -80,9 +80,10 @@ records:
 	cat $(RECORDS_DIR)/cell_origins.txt
 
 # PICTURE
+# The placed picture stays in the build folder, since cells show only at 0.25 um a pixel or finer, which is large.
 picture: place
-	@mkdir -p runs
-	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=runs/$(DESIGN_NAME)_placed.png PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(REPORTS_DIR)/$(DESIGN_NAME)_placed.png PICTURE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 routed-picture:
