@@ -7,11 +7,11 @@ gyor_ipu,core_area_um2,26537.9
 gyor_ipu,die_area_um2,28005.3
 gyor_ipu,excepted_endpoints,304
 gyor_ipu,exceptions,14
-gyor_ipu,hold_slack_ns,0.010197
+gyor_ipu,hold_slack_ns,0.01465
 gyor_ipu,max_delays_ns,7.067
 gyor_ipu,period_ns,0.909
-gyor_ipu,power_mw,54.6596
-gyor_ipu,setup_slack_ns,0.038934
+gyor_ipu,power_mw,54.4136
+gyor_ipu,setup_slack_ns,0.021206
 gyor_ipu,synth_cells,49314
 gyor_ipu,timed_endpoints,64610
-gyor_ipu,wire_length_um,448545
+gyor_ipu,wire_length_um,456336
