@@ -264,7 +264,8 @@ name the run of the flow or of sign-off that shows them closed.
        clocked each memory from the tree, with nothing in series, so the
        memory clock arrives as before.
      - sign-off clock slew and hold at FF, own clock insertion and skew
-       check, hold buffers on memory inputs in the cell origins of run 12
+       check, hold buffers on memory inputs in the cell origins of runs 14
+       to 16
    * - M2
      - A clock tree script that takes the memory clock pins themselves off
        the tree and hangs them on their taps bypasses the new gates and
@@ -275,8 +276,9 @@ name the run of the flow or of sign-off that shows them closed.
      - The tree script finds each memory's gate from its clock pin, stops if
        a memory clock pin has no gate, moves the gate's clock pin to the tap,
        and leaves the gates' nets out of the subtree build and the centroid.
-     - tree log of run 12 (one line per gate), sign-off equivalence and
-       netlist simulation on the final netlist
+     - tree log of runs 12 to 16 (one line per gate), sign-off equivalence
+       and netlist simulation on the final netlist, own check
+       ``memory_clocks``
 
 The memory clock review found these cases to hold:
 

@@ -8,12 +8,9 @@ ports, registers and protocols are specified in the interface note
 (*Gyor-IPU interface*). This note gives what the node top needs to place,
 connect, clock, time and power the macro.
 
-Unless a figure names another run, it comes from run 09, whose routed layout
-is the one in the final stage of the flow and whose whole sign-off run gave
-SIGNOFF PASS. Run 09 clocks the memories from the third stage of the tree
-and stitches the scan chains again leaf by leaf after the tree is built.
-Run 10, the release run from a clean checkout, rebuilt the same layout byte
-for byte and gave the same figures.
+Unless a figure names another run, it comes from run 16, the layout of
+release 1.1, whose whole sign-off run gave SIGNOFF PASS. The pins stand where
+release 1.0 placed them.
 
 Hand-off
 --------
@@ -114,32 +111,47 @@ or a missing section, and the stage fails with it.
        ``func`` port budgets plus the reference pin's arrival, port-path
        slack within 5 ps of the flat netlist's
 
-On run 09's routed database ``make handoff`` gave these figures in ps
+On run 16's routed database ``make handoff`` gave these figures in ps
 (estimates), as ``README.txt`` beside the views records them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Mode and corner
      - Mean ``clk`` arrival
      - Netlist setup, hold
      - Netlist port paths, setup, hold
      - Wrapper setup, hold
-   * - WC
-     - 234.7
-     - +33.3, +36.4
-     - +84.8, +47.7
-     - +84.3, +47.0
-   * - BC
-     - 161.1
-     - +249.6, +13.5
-     - +249.6, +15.0
-     - +249.5, +14.7
-   * - TC
-     - 186.4
-     - +194.9, +23.6
-     - +194.9, +25.4
-     - +194.6, +24.8
+   * - func, WC
+     - 257.3
+     - +19.7, +35.3
+     - +19.7, +54.0
+     - +19.4, +53.5
+   * - func, BC
+     - 176.5
+     - +222.5, +15.2
+     - +222.5, +17.5
+     - +222.2, +17.2
+   * - func, TC
+     - 204.3
+     - +154.3, +22.2
+     - +154.3, +29.3
+     - +154.0, +28.9
+   * - shift, WC
+     - 257.3
+     - +230.7, +35.3
+     - +230.7, +54.0
+     -
+   * - shift, BC
+     - 176.5
+     - +328.7, +15.2
+     - +328.7, +17.5
+     -
+   * - shift, TC
+     - 204.3
+     - +296.2, +22.2
+     - +296.2, +29.3
+     -
 
 The netlist figures come from the flow's own extraction in the hand-off SPEF,
 so they differ by a few picoseconds from the sign-off run's.
@@ -152,11 +164,16 @@ untimed. With ``scan_en`` free the gates stay clock gates, every register is
 timed, and the functional paths are timed at the 10 ns shift period as well.
 The load fails on any untimed endpoint, and the count is zero in both modes.
 
-Note that ``scan_en`` is then timed itself, from its ``clk`` budget of
-4,000 ps. The SE pins of the 80 ``hclk`` flops of chain 7 fall under the
-909 ps bound between the clocks and miss it by 3.9 ns at WC, and one SE pin
-next to the port buffer misses hold by 27.1 ps at BC. The other paths of the
-mode meet setup and hold at every corner.
+``scan_en`` is then timed itself. It reaches the scan flops of both clocks,
+so the hand-off SDC gives it the fabric inputs' budget against ``hclk`` as
+well as its budget against ``clk``, and holds each budget to its own clock's
+flops. Both budgets have a minimum delay of 0, so the node may change
+``scan_en`` at the clock edge. The ECO repairs hold on ``scan_en``'s paths
+to the ``clk`` flops when they miss it, as they did by 47.4 ps before the
+ECO of run 16, and the worst hold of the ``shift`` mode is then +15.2 ps at
+BC, the same as the functional mode's. The paths to the ``hclk`` flops are
+not repaired, and on an earlier layout (run 15) one held by only 1.3 ps. The
+sign-off run holds ``scan_en`` constant in both modes and does not time it.
 
 The memories' layout was not read, since their GDS cells are empty, and
 neither was any memory timing at SS or FF.
@@ -235,7 +252,9 @@ of its layer, on M4 at the west and east edges and on M5 at the north and
 south edges. The table groups them and gives the span of the pin centres
 along the edge from the southwest corner, that is y on the west and east
 edges and x on the north and south edges. We read them from the routed DEF
-of run 09.
+of run 09, and they are frozen there: the floorplan places every signal pin
+from a table written from release 1.0's floorplan (``flow/pin_places.txt``),
+and the floorplan check compares each layout with it.
 
 .. list-table::
    :header-rows: 1
@@ -316,20 +335,23 @@ Clocks
 
 ``clk`` enters on M4 at the west edge, 6.156 um above the southwest corner.
 A BUFx24 about 3 um inside the pin drives a trunk on M6 and M7, with double
-spacing, over 178 um to the root buffer at the centroid of all sinks
-(109.2, 77.8 um). The tree under it is built of BUFx12f, BUFx16f and BUFx24
+spacing, over 177 um to the root buffer at the centroid of all sinks
+(108.7, 77.4 um). The tree under it is built of BUFx12f, BUFx16f and BUFx24
 (SLVT), and every clock gate drives its own leaf cluster. ``hclk`` enters
 on M5 at the north edge, 41.196 um from the west corner.
 
-The memories join the tree after it is built. Each of their eight clock pins
-(the pair queue has a write and a read clock) gets a BUFx12f of its own
-beside the macro, hung on the branch of the nearest leaf at the third stage
-below the clock root, so the memories are clocked ahead of the flops. That
-is on purpose, because a memory clocked at the flops' depth needs three or
-four hold buffers on each of its inputs for its 50 ps hold time. The whole
-spread, memory clock pins included, stays within the skew below.
+Each of the memories' eight clock pins (the pair queue has a write and a
+read clock) is driven by a clock gate of its own beside the macro, an SLVT
+ICGx8DC enabled by the access, so a memory takes a clock edge only in a
+cycle in which it is read or written. ``scan_en`` opens these gates as it
+opens every other. The gates join the tree after it is built, hung on the
+branch of the nearest leaf at the third stage below the clock root, so the
+memories are clocked ahead of the flops. That is on purpose, because a
+memory clocked at the flops' depth needs three or four hold buffers on each
+of its inputs for its 50 ps hold time. The whole spread, memory clock pins
+included, stays within the skew below.
 
-.. list-table:: Compute clock of run 09, routed, with extracted wires
+.. list-table:: Compute clock of run 16, routed, with extracted wires
    :header-rows: 1
 
    * - Figure
@@ -337,28 +359,28 @@ spread, memory clock pins included, stays within the skew below.
      - FF
      - Limit
    * - insertion delay, ``clk`` pin to the latest sink
-     - 272.3 ps
-     - 188.1 ps
+     - 300.8 ps
+     - 211.3 ps
      - 350 ps
    * - skew over all 15,700 sinks, the memory clock pins included
-     - 71.5 ps
-     - 47.3 ps
+     - 73.7 ps
+     - 54.1 ps
      - 80 ps
    * - trunk, ``clk`` pin to the root buffer's input
-     - 52 ps
-     - 41 ps
+     - 53 ps
+     - 42 ps
      -
    * - memory clock pins
-     - 201 to 236 ps
-     - 141 to 164 ps
+     - 231 to 260 ps
+     - 161 to 190 ps
      -
    * - flop clock pins
-     - 235 to 272 ps
-     - 159 to 188 ps
+     - 266 to 306 ps
+     - 178 to 216 ps
      -
    * - ``hclk`` insertion delay and skew, over 80 sinks
-     - 82.6 ps, 6.8 ps
-     - 57.6 ps, 7.7 ps
+     - 89.8 ps, 0.8 ps
+     - 60.0 ps, 2.6 ps
      -
 
 The insertion delay and the skew come from the project's own clock check,
@@ -367,10 +389,10 @@ arrivals of the memories and flops come from an OpenSTA session of ours on
 the same files, rounded to whole picoseconds, since repeated sessions
 differed by up to 2 ps at FF. The skew is the spread of late arrivals at one
 corner. With the 5% OCV derates, from the earliest early arrival to the
-latest late one, the spread is 98.2 ps at SS and 65.2 ps at FF. The
-sign-off run's clocks check passed with a mean register latency of 237.5 ps
-at SS, a skew of 34.0 ps as that check measures it, and every one of the 688
-port registers of ``clk`` within 16.4 ps of the mean (the limit is 45.5 ps).
+latest late one, the spread is 107.3 ps at SS and 76.9 ps at FF. The
+sign-off run's clocks check passed with a mean register latency of 261.3 ps
+at SS, a skew of 35.3 ps as that check measures it, and every one of the 688
+port registers of ``clk`` within 19.2 ps of the mean (the limit is 45.5 ps).
 
 Resets
 ------
@@ -411,12 +433,12 @@ The specification gives each interface an external delay, which is the
 node's share of the cycle in each direction. Port delays count from the mean
 clock arrival at the block's registers, through the register nearest that
 mean (the reference pin), and not from the clock pin. In the sign-off run of
-run 09 that arrival is 237.5 ps at SS and 163.5 ps at FF for ``clk``, and
-71.6 ps and 47.7 ps for ``hclk``. The block's share is the period less 27 ps
+run 16 that arrival is 261.3 ps at SS and 179.7 ps at FF for ``clk``, and
+83.9 ps and 54.4 ps for ``hclk``. The block's share is the period less 27 ps
 of setup uncertainty and the external delay, and the worst path uses that
 share less its slack.
 
-.. list-table:: Port paths of run 09, func mode, setup at SS and hold at FF
+.. list-table:: Port paths of run 16, func mode, setup at SS and hold at FF
    :header-rows: 1
 
    * - Interface
@@ -428,47 +450,43 @@ share less its slack.
    * - import link (``clk``)
      - 410 ps
      - 472 ps
-     - +109.0, +259.8 ps
-     - 363, 212 ps
-     - +26.7, +80.5 ps
+     - +41.5, +281.7 ps
+     - 431, 190 ps
+     - +51.1, +61.2 ps
    * - home-atom load (``clk``)
      - 365 ps
      - 517 ps
-     - +103.6, +172.9 ps
-     - 413, 344 ps
-     - +28.2, +135.3 ps
+     - +48.1, +188.3 ps
+     - 469, 329 ps
+     - +37.2, +133.7 ps
    * - pair output (``clk``)
      - 455 ps
      - 427 ps
-     - +86.9, +183.6 ps
-     - 340, 243 ps
-     - +34.3, +68.7 ps
+     - +18.3, +215.2 ps
+     - 409, 212 ps
+     - +51.7, +59.1 ps
    * - AHB-Lite (``hclk``)
      - 1,250 ps
      - 1,223 ps
-     - +891.1, +1,027.0 ps
-     - 332, 196 ps
-     - +15.6, +60.8 ps
+     - +856.0, +1,019.0 ps
+     - 367, 204 ps
+     - +18.8, +60.4 ps
 
-The figures are the sign-off run's, from its timer and its own extraction,
-with one exception. That run reports only the worst path of each endpoint,
-so it names an input port only where the port's path is the worst into its
-register. For the home-atom inputs at SS it gives +189.0 ps, because the
-worst path into the ``home_ready`` register starts inside the block. The
-+103.6 ps in the table (``home_valid`` into that register) comes from an
-OpenSTA session of ours (OpenROAD 26Q2) on the routed DEF of run 09 with the
-sign-off run's parasitics and the ``func`` constraints. Our session agrees
-with the sign-off run on every other port path within 2 ps at SS and 5 ps at
-FF, which is the difference between the two reference registers. In both
-timers the inputs are driven by a BUFx4 (LVT) and the outputs loaded with
-10 fF.
+The figures come from an OpenSTA session of ours (OpenROAD 26Q2) on the
+routed DEF of run 16 with the sign-off run's parasitics and the ``func``
+constraints, which reports the worst path from each interface's inputs and to
+its outputs. Its reference register for ``clk`` differs from the sign-off
+run's, so its slacks differ from that run's by a few picoseconds: the
+sign-off run's worst setup path, +21.2 ps, is the same ``pair_credit`` path
+as the +18.3 ps here. In both timers the inputs are driven by a BUFx4 (LVT)
+and the outputs loaded with 10 fF.
 
 Hold is checked against an external delay of zero, counted from the same
 reference. The node's inputs may therefore change at that clock edge, and
 the outputs change no earlier than the hold slack after it. The reset pins
 close as well. In the sign-off run ``rst_n`` meets its 909 ps bound with
-354.2 ps to spare, and ``hresetn`` its 1,704 ps bound into the compute domain
-with 235.3 ps, and holds by 37.9 ps at FF.
+359.6 ps to spare, and ``hresetn`` its 1,704 ps bound into the compute domain
+with 231.4 ps, and holds by 31.8 ps at FF in our session.
 
 Power
 -----
@@ -519,35 +537,45 @@ Over the memories the core's M5 to M7 straps give way to straps of their own
 at a finer pitch (1.08 um on M5, 2.7 um on M6 and M7), joined to the core's
 M8.
 
-The sign-off run of run 09 measured the static drop at TT with ideal
+The sign-off run of run 16 measured the static drop at TT with ideal
 supplies on the 19 ``VDD`` and 20 ``VSS`` pin straps, and the activity of the
-workload run (``test=workload``). The memories' power comes from their
-typical Liberty view alone, 45.7 mW for the seven, which is more than the
-3 mW each that the requirement takes. The requirement allows 2% of the
-supply on each rail, 14 mV at 0.7 V, and that share covers the block and the
-node grid together, since their drops add. The node therefore gets what the
-block leaves.
+workload run (``test=workload``). The requirement allows 2% of the supply on
+each rail, 14 mV at 0.7 V, and that share covers the block and the node grid
+together, since their drops add. The node therefore gets what the block
+leaves.
 
-.. list-table:: Static IR drop and power of run 09, TT, estimates
+The power that the drop is computed from has two parts. The block's own is
+what the cells' and the memories' typical Liberty views draw on the workload,
+33.41 mW, of which the seven memories take 10.67 mW. The sign-off check adds
+3 mW for each memory on top of that, the figure that the requirement takes
+for an active SRAM macro, so it reports 54.41 mW. Each memory takes its clock
+only in a cycle in which it is accessed, so the home banks and the pair queue
+draw under 0.5 mW each on the workload and each shell bank 2.4 mW.
+
+.. list-table:: Static IR drop and power of run 16, TT, estimates
    :header-rows: 1
 
    * - Figure
      - Block
      - Left to the node
    * - drop on VDD
-     - 0.91% (6.38 mV)
-     - 1.09% (7.6 mV)
+     - 1.04% (7.27 mV)
+     - 0.96% (6.7 mV)
    * - drop on VSS
-     - 0.85% (5.96 mV)
-     - 1.15% (8.0 mV)
-   * - power on the workload
-     - 69.4 mW, 45.7 mW of it in the memories
+     - 1.01% (7.06 mV)
+     - 0.99% (6.9 mV)
+   * - power on the workload, the block's own
+     - 33.41 mW, 10.67 mW of it in the memories
+     -
+   * - power on the workload, with the 3 mW per memory that sign-off adds
+     - 54.41 mW
      -
 
-The worst point of both rails lies at a clock leaf buffer near the west edge,
-at (17.28, 79.1 um). On the workload twelve copies draw about 833 mW, or 1.19
-A at 0.7 V. The power and the drop rest on the memories' typical-only view, so
-both are estimates.
+The worst point of both rails lies at a clock buffer south of the shell
+banks, at (53.57, 39.69 um). On the workload twelve copies draw about 401 mW
+of their own, or 653 mW with the sign-off addition, 0.57 to 0.93 A at 0.7 V.
+The power and the drop rest on the memories' typical-only view, so both are
+estimates.
 
 Scan
 ----
@@ -557,7 +585,7 @@ The ``shift`` mode runs both clocks at 100 MHz on their own pins, with
 is held low in the ``func`` mode, where the scan inputs are ignored. Every
 flop is on one of eight chains, and no chain mixes clocks.
 
-.. list-table:: Chains of run 09
+.. list-table:: Chains of run 16
    :header-rows: 1
 
    * - Chain
@@ -567,37 +595,37 @@ flop is on one of eight chains, and no chain mixes clocks.
      - ``scan_out`` at x (um)
    * - 0
      - ``clk``
-     - 2,242
+     - 2,243
      - 14.988
      - 18.924
    * - 1
      - ``clk``
-     - 2,242
+     - 2,243
      - 44.652
      - 48.588
    * - 2
      - ``clk``
-     - 2,242
+     - 2,243
      - 74.220
      - 78.060
    * - 3
      - ``clk``
-     - 2,242
+     - 2,243
      - 103.884
      - 107.052
    * - 4
      - ``clk``
-     - 2,242
+     - 2,243
      - 133.548
      - 136.140
    * - 5
      - ``clk``
-     - 2,242
+     - 2,243
      - 163.116
      - 163.308
    * - 6
      - ``clk``
-     - 2,240
+     - 2,238
      - 192.876
      - 192.780
    * - 7
@@ -610,19 +638,23 @@ All pins are on the north edge, with ``scan_en`` at x = 80.268 um. Chains 0 to
 6 each take a band of the ``clk`` flops, in the order of their clock leaves
 from west to east, and have their pins above it. A chain inverts at every
 flop, since each flop's QN feeds the next flop's SI, so a flop holds its
-predecessor's bit inverted. Every chain has an even number of flops, so a bit
-leaves ``scan_out[k]`` as it entered ``scan_in[k]``. The project's scan shift
-simulation of run 09's netlist passed 200 bits through each chain with that
-polarity. A full load of the longest chains takes 2,242 cycles, 22.4 us at 100
-MHz.
+predecessor's bit inverted. Chains 0 to 5 have an odd number of flops, so a
+bit leaves ``scan_out[k]`` inverted from what entered ``scan_in[k]``, and
+chains 6 and 7 have an even number and pass it unchanged. The project's scan
+shift simulation of run 16's netlist passed 200 bits through each chain with
+that polarity, and saw every memory clock pin take every ``clk`` edge while
+shifting. A full load of the longest chains takes 2,243 cycles, 22.4 us at
+100 MHz.
 
 Known limits
 ------------
 
 - The memories have a typical Liberty view only, which stands in at SS and
-  FF with a 10% derate, and their power comes from that view alone. Every
-  timing figure through a memory, the power and the IR drop are therefore
-  estimates.
+  FF with a 10% derate. The block's own power figures take the memories'
+  power from that view, which charges the same clock energy on every edge,
+  selected or not, and the sign-off figures add 3 mW for each memory on top.
+  Every timing figure through a memory, the power and the IR drop are
+  therefore estimates.
 - The memories sit up to one M4 track below the row grid, so that their M4
   pins fall on the tracks (*Gyor-IPU specification*, section Floorplan). A
   node check that expects every macro on the row grid will flag the seven

@@ -1,18 +1,130 @@
-Gyor-IPU release 1.0
-====================
+Gyor-IPU releases
+=================
 
-Release 1.0 delivers ``gyor_ipu`` as a signed-off flat ASAP7 hard macro for
-the twelve import and pair units of each node: 12 array rows of four cells,
-four shell banks, two home banks and the pair queue, at 1.1 GHz on the
-compute clock and 400 MHz on the fabric clock. The release is tagged
-``v1.0``.
-The figures come from run 10, ``make signoff SIGNOFF_FLAGS=--release`` from
-a clean checkout of commit cf560a0 with an empty build folder, which gave
-SIGNOFF PASS under the release bars, with the project's own checks passing
-11 of 11. The commits after cf560a0 change documents only.
+``gyor_ipu`` is delivered as a signed-off flat ASAP7 hard macro for the
+twelve import and pair units of each node: 12 array rows of four cells, four
+shell banks, two home banks and the pair queue, at 1.1 GHz on the compute
+clock and 400 MHz on the fabric clock. A release is named by its commit,
+since a clone of the repository carries no tags. To build one, check out its
+commit in a fresh clone and run ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+   * - 1.1
+     - named here once its release run has passed
+     - run 17
+   * - 1.0
+     - ca75fb0
+     - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the block's power on the workload at TT from 48.4 to
+33.4 mW, with every target of release 1.0 still met, the same outline, pins
+and ports, and the same cycles at the ports in every bench run (10,916 on the
+workload, 43.95 tests per cycle). The figures come from run 16, whose whole
+sign-off run gave SIGNOFF PASS and recorded ``runs/signoff.csv``.
+
+What changed
+~~~~~~~~~~~~
+
+- Each memory is clocked through a clock gate of its own, enabled by its
+  access. The gate, a strong SLVT cell in the wrapper
+  ``ipu_memory_clock_gate``, takes the place of the buffer that clocked each
+  memory from the tree, at the third stage below the root. ``scan_en``
+  opens the gates in the shift mode.
+- The array's per-row cutoff copies and its hit alignment lines are clocked
+  only while their contents change, and in reset.
+- The stand-alone shift SDC of the hand-off leaves ``scan_en`` free, so that
+  a plain timer times every register (0 untimed endpoints, against 21,297),
+  and budgets ``scan_en`` against each clock for its own flops. The ECO
+  repairs hold on ``scan_en``'s paths when they miss it.
+- The signal pins are frozen where release 1.0 placed them: the floorplan
+  places them from a table, and the floorplan check compares each layout
+  with it.
+- Own checks added: ``memory_clocks`` and its must-fail case, the memory
+  clocks in the scan shift check, the frozen pins and their must-fail case,
+  and a must-fail case for the hand-off's untimed count.
+- Releases are named by commit, and the layout pictures are drawn at
+  0.5 um a pixel.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - the block's own power on the workload, TT
+     - 48.40 mW
+     - 33.41 mW
+   * - of it in the memories, and in the logic
+     - 24.69, 23.71 mW
+     - 10.67, 22.74 mW
+   * - power as the sign-off run reports it (goal at most 63.0 mW)
+     - 69.40 mW
+     - 54.41 mW
+   * - setup at SS, hold at FF
+     - +41.1, +12.7 ps
+     - +21.2, +14.7 ps
+   * - pointer loop, worst endpoint at SS
+     - +165.8 ps
+     - +110.8 ps
+   * - clock insertion and skew over every sink, SS
+     - 272.3, 71.5 ps
+     - 300.8, 73.7 ps
+   * - static IR drop
+     - 0.91%
+     - 1.04%
+   * - placed cells, hold buffers
+     - 55,569, 1,720
+     - 55,921, 2,122
+   * - SLVT share
+     - 9.1%
+     - 10.9%
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+Open or estimated in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands open in ``signoff/pending``.
+
+- The saving rests on the memories' typical view, which charges the same
+  clock energy on every edge, selected or not. On a real macro an edge
+  without an access costs less, so the saving in the memories would be
+  smaller. The logic's 0.97 mW does not depend on that view.
+- The inverted test enable of a memory's clock gate survives the sign-off
+  bench, which cannot see the memories' clock pins. The own check
+  ``memory_clocks`` catches it.
+- Setup slack fell from +41.1 to +21.2 ps, the pointer loop's from +165.8
+  to +110.8 ps, and the IR drop rose from 0.91% to 1.04%, and the hold
+  buffers from 1,720 to 2,122, 544 of them on memory inputs. Every target
+  holds.
+- The ECO repairs hold on ``scan_en``'s paths to the ``clk`` flops, which the
+  hand-off shift SDC times, but not on those to the ``hclk`` flops.
+- The other items of release 1.0 below still hold, apart from the untimed
+  registers of the shift mode.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ca75fb0. Its figures come from run 10, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit cf560a0 with an
+empty build folder, which gave SIGNOFF PASS under the release bars, with the
+project's own checks passing 11 of 11. The commits after cf560a0 change
+documents only.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views from the routed database that signed off,
 and loads each one as the node top would:
@@ -41,7 +153,7 @@ specification, the interface note, the integration notes, the design review
 and the run records. The RTL has been frozen since commit a8d09dd.
 
 Changes since the first sign-off
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The outline is frozen at 211.68 × 132.30 µm. The floorplan takes it from
   the settings, and the limits hold a die-area goal.
@@ -58,7 +170,7 @@ Changes since the first sign-off
   white-box check.
 
 What is open or estimated
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing stands open in ``signoff/pending``. These figures and views rest on
 models that are not sign-off quality:

@@ -240,6 +240,13 @@ while the last word of the previous group is still in stage 2. The sum limit
 ``rc + ceil(rc/2) + ceil(rc/4)`` is computed once from the CUTOFF register and
 held in a register.
 
+Each row holds its own copy of the cutoff and the sum limit, passed east from
+row to row, and a row's hit bits wait in a delay line to meet their word at
+the east end. The copies are clocked only from a change of CUTOFF until it
+has reached the last row (ROWS − 1 cycles later), and in reset. A delay line
+is clocked only while it holds a hit or takes one, and in reset. In both
+cases a free clock would load the value that the registers already hold.
+
 Compaction and pair output
 --------------------------
 
@@ -284,6 +291,17 @@ them only while sweeping, so their single port is never contended. The macros
 have a typical view only and are timed with a 10% derate, so every figure
 through them is an estimate. The project keeps its own behavioural models
 with the LEF's pins, because the shipped models OR their writes together.
+
+Each memory is clocked through a clock gate of its own in its wrapper
+(``ipu_memory_clock_gate``, an SLVT ICGx8DC cell), enabled by the access: the
+bank enable of a single-port bank, and the write and the read enable of the
+pair queue's two ports. The views charge the same energy on every clock edge,
+selected or not, so an idle memory would otherwise draw its full clock power.
+The enables come from registers through a few gates, and the gate's latch
+takes them while the clock is low, so every access gets its edge as before. A
+memory holds its read data without an edge, as it does on an edge with its
+enable low, so no cycle at the ports changes. ``scan_en`` opens the gates in
+the ``shift`` mode, and the memories are then clocked on every shift edge.
 
 Clocks and resets
 -----------------
@@ -339,7 +357,8 @@ Modes and scan
 --------------
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-100 MHz on their own pins, ``scan_en`` is high and enables every clock gate.
+100 MHz on their own pins, ``scan_en`` is high and enables every clock gate,
+the memories' gates included.
 Every flip-flop is on a chain. Chains 0 to 6 are on ``clk`` and chain 7 on
 ``hclk``, so no chain mixes clocks. The chains are first stitched by location
 after global placement, for a placement that sees them, and stitched again
@@ -439,15 +458,15 @@ The clock enters at the southwest corner. A trunk on M6 and M7 with
 double-width and double-spacing rules carries it to the balance point near
 the centroid of all sinks, about 170 µm away in Manhattan distance. The tree
 is built from there with strong buffers and a wire model of M5 and M6, and
-clock gates drive their leaf clusters directly. The SRAM clock pins join the
-tree once it is built, each through a buffer of its own that hangs on the
-branch of the nearest leaf at the third stage below the root. A memory's
-inputs need 50 ps of hold against about 40 ps from clock to output at the
-flops that launch them, so a memory clocked at the flops' depth needs three
-or four hold buffers on every input. Clocked from the third stage it runs
-ahead of its launching flops and needs about one, while every sink stays
-within the 80 ps skew limit. Clocked from the first stage it would need none,
-but it would lie 119 ps ahead of the latest flops at SS (run 09).
+clock gates drive their leaf clusters directly. The memories' clock gates
+join the tree once it is built, each beside its memory and hung on the branch
+of the nearest leaf at the third stage below the root. A memory's inputs
+need 50 ps of hold against about 40 ps from clock to output at the flops that
+launch them, so a memory clocked at the flops' depth needs three or four hold
+buffers on every input. Clocked from the third stage it runs ahead of its
+launching flops and needs about one, while every sink stays within the 80 ps
+skew limit. Clocked from the second stage it would need almost none, but it
+would lie 107 ps ahead of the latest flops at SS (run 16).
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh and the block's
 power pins, and feed M5 and M6 straps over the M1 rails. The strap pitch is
@@ -507,7 +526,10 @@ period. It takes twice its budget, since the compare and the pick map to
 complex gates in series and the redirect drives every select of the issue
 stage, and still leaves 198 ps. The worst endpoint of the loop is the word
 count of the issue stage, behind the same select, at +165.8 ps, and the pop
-of the visit planner's queue has +148.0 ps.
+of the visit planner's queue has +148.0 ps. On run 16, the layout of
+release 1.1, the path to ``read_addr`` has +174.6 ps and the word count
++110.8 ps, since that path now launches 24 ps after it captures and ends in
+a hold buffer, and the pop has +162.8 ps.
 
 The read paths fit one cycle too. From ``read_addr`` to the bank address
 pins, the word-or-next increment and select take 545 ps from the clock,
@@ -516,8 +538,8 @@ ahead of the flops, and leave +218.7 ps (budget about 200 ps of logic and
 wire). From the bank data pins to the key stage, the access of 240 ps (the
 0.22 ns of the typical view with its 10% derate), the rotation and the nibble
 compare take 586 ps from the memory clock and leave +303.3 ps (budget about
-400 ps). Both read paths rest on the memories' typical-only view and are
-estimates. The limit entry that a key needs is selected by the visit number
+400 ps). On run 16 they leave +176.7 ps and +227.6 ps. Both read paths rest
+on the memories' typical-only view and are estimates. The limit entry that a key needs is selected by the visit number
 one cycle earlier and registered, so it adds no delay to the loop.
 
 Clock insertion delay
@@ -527,11 +549,11 @@ The limit is 350 ps at SS with a skew of at most 80 ps. The trunk of about
 170 µm on double-width M6 and M7 with two repeaters is budgeted at 60 ps, and
 the tree, from its root buffer through three buffer levels and the clock gates
 to the leaves, at 260 ps. That leaves 30 ps of margin. On the routed layout
-of run 09, with extracted wires, the insertion delay is 272.3 ps at SS
-(188.1 ps at FF). The skew over every sink, the
-memory clock pins included, is 71.5 ps at SS (47.3 ps at FF). The memories,
-clocked from the third stage below the root, set its early end. Over the
-registers alone the sign-off run measures 34.0 ps.
+of run 16, with extracted wires, the insertion delay is 300.8 ps at SS
+(211.3 ps at FF). The skew over every sink, the memory clock pins included, is
+73.7 ps at SS (54.1 ps at FF). The memories' clock gates hang on the third
+stage below the root, and the memories set the early end. In run 16's tree a
+tap one stage nearer the root breaks the limit (107.3 ps).
 
 IR drop
 ~~~~~~~
@@ -540,17 +562,62 @@ The limit is 2% of the supply on each rail at the typical corner, 14 mV at
 0.7 V, measured from the block's M9 power pins. The node grid adds its own
 drop ahead of those pins, so the integration notes give the measured figure.
 
-Power is estimated at 1 to 2 mW per thousand cells in the array
+Power was first estimated at 1 to 2 mW per thousand cells in the array
 (35 to 70 mW), about 15 mW for the other 15,000 cells, and 3 mW for each of
 the seven macros (21 mW), so 70 to 105 mW in all, or 100 to 150 mA. We share
 the 14 mV as 3 mV for the M8 and M9 mesh, 5 mV for the M5 and M6 straps and
 6 mV for the M1 rails and their vias. These are estimates. The sign-off IR
-check at 2% decides. On the routed layout of run 09 it measures 69.4 mW on
-the workload and a worst drop of 6.4 mV (0.91%) on VDD and 0.85% on VSS,
-against 0.74% in run 06. The worst point moved to a clock leaf buffer near the
-west shell banks. The memories have their own M5 to M7 straps, and the M8 and
-M9 straps stand at a 10.8 um pitch, because the pair queue at the east edge
-drew its current through a single strap at first (run 06).
+check at 2% decides. On the routed layout of run 16 it measures a worst drop
+of 7.3 mV (1.04%) on VDD and 1.01% on VSS, at a clock buffer south of the
+shell banks, with 54.4 mW on the workload. Release 1.0 measured 0.91%. The
+memories have their own M5 to M7 straps, and the M8 and M9 straps stand at a
+10.8 um pitch, because the pair queue at the east edge drew its current
+through a single strap at first (run 06).
+
+Power
+~~~~~
+
+The block's own power on the workload at TT is held to at most 42.0 mW. The
+sign-off power check adds 3 mW for each of the seven memories on top of what
+their views draw, the figure that the IR drop requirement takes for an active
+memory, so it reports 21.0 mW more, against a goal of 63.0 mW.
+
+Each memory is clocked only in the cycles in which it is accessed (see
+Memories), and the array's cutoff copies and hit alignment lines are clocked
+only while their contents change. On the workload run of the testbench,
+broken down by ``scripts/power_breakdown.py`` from the sign-off run's
+instance power:
+
+.. list-table:: Workload power at TT, mW, estimates
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0 (run 11)
+     - Run 16
+   * - memories
+     - 24.69
+     - 10.67
+   * - registers
+     - 13.28
+     - 12.62
+   * - clock tree and clock gates
+     - 6.41
+     - 6.14
+   * - combinational logic
+     - 4.02
+     - 3.98
+   * - the block's own power
+     - 48.40
+     - 33.41
+   * - as the sign-off run reports it
+     - 69.40
+     - 54.41
+
+The memories save 14.02 mW and the logic 0.97 mW. The memories' share rests
+on their typical view, which charges 1.345 pJ on every clock edge whether the
+macro is selected or not. A real macro draws less on an edge without an
+access, so its saving from the gates would be smaller. The shell banks keep
+9.7 mW, because the sweep reads them on 77% of the cycles.
 
 Vt mix
 ~~~~~~
@@ -766,10 +833,22 @@ macro orientation and routing layers.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules (96.7%) and 17 of 20 in control logic (85%), in a run of ``signoff
-run --only design,bench,mutants,coverage`` on the sign-off testbench, which
-has no view of the shell-bank reads.
+The mutation check of the sign-off command catches 28 of 30 mutants over all
+modules (93.3%) and 17 of 20 in control logic (85%), in the whole sign-off
+run of run 16, on the sign-off testbench, which has no view of the
+shell-bank reads or of the memories' clock pins.
+
+The inverted test enable of a memory's clock gate survives that bench. With
+it the gate stays open in the functional mode, so the memory takes every
+clock edge again. Its outputs do not change, since the memory's own enable
+still selects it, and only the power rises. Our own white-box check
+``memory_clocks`` (``scripts/memory_clocks/run.py``) catches it. It runs the
+sign-off bench's 12 runs with a probe bound to every memory clock pin, and
+fails on a clock edge in a cycle without an access. It passes with 161,326
+memory clock edges in all, and its must-fail case
+``memory_clocks_bad_input`` applies this mutant as a patch
+(``tests/cases/memory_gate_open_mutant.patch``), after which all 12 runs
+fail.
 
 The lane clear of reads issued past a box's end (``issue_lanes`` in
 ``ipu_sweep``) survives that bench. Without the clear, a visit that ends by
@@ -868,5 +947,26 @@ Weaknesses found in the closure work of run 09:
   ahead of the flops on purpose.
 - A timer without the sign-off command's handling of clock gates, such as
   plain OpenSTA, passes no rising edge through a gate that ``scan_en`` holds
-  open, and leaves 21,297 registers untimed in the shift mode. The hand-off
-  load check and the path records say so, and the sign-off run times them.
+  open. The stand-alone shift SDC of the hand-off therefore leaves
+  ``scan_en`` free, and a plain timer times every register there. The path
+  records of the shift mode, which read the sign-off SDC, still leave the
+  registers behind the gates out.
+
+Weaknesses found in the power work of runs 12 to 16:
+
+- Every memory power figure, and so most of the saving, rests on the
+  memories' typical view, which charges the same energy on every clock edge.
+- Against release 1.0, run 16's setup slack fell from +41.1 to +21.2 ps and
+  its worst IR drop rose from 0.91% to 1.04%, with the placement that the
+  frozen pins and the new gates gave. Both stay within their limits.
+- The hand-off shift SDC times ``scan_en`` against each clock with the
+  ports' minimum delay of 0. The ECO repairs hold on its paths to the ``clk``
+  flops (run 16 missed by 47.4 ps before it), but not on those to the
+  ``hclk`` flops, since the flow times ``scan_en`` against ``clk`` only. On
+  run 15 one of those held by only 1.3 ps. The sign-off run holds
+  ``scan_en`` constant and does not time it.
+- The memory clock tap is chosen by its depth below the root, and the
+  arrival that a depth gives changes with the tree. Run 14's tree clocked the
+  memories near the flops from the third stage, and in run 16's the second
+  stage broke the skew limit. Run 16 takes the third, with 73.7 ps of skew at
+  SS against the 80 ps limit. The own clock check holds it on every layout.

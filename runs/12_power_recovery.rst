@@ -1,4 +1,4 @@
-Runs 12 to 15: power recovery on the workload
+Runs 12 to 16: power recovery on the workload
 =============================================
 
 Run 11 showed that the block's own 48.4 mW on the workload at TT went mostly
@@ -69,6 +69,14 @@ rests on the typical-only view and is an estimate.
      - 12.60
      - 6.46
      - 3.93
+   * - 16
+     - pins frozen at release 1.0's places, tap at the third stage
+     - 54.41
+     - 33.41
+     - 10.67
+     - 12.62
+     - 6.14
+     - 3.98
 
 Memory clock gates (run 12)
 ---------------------------
@@ -130,7 +138,7 @@ own clock check over every sink on the routed layout:
      - 1,558
      - 57,098
      - not measured
-   * - the second stage (run 15, kept)
+   * - the second stage (run 15)
      - 749
      - 56,288
      - 74.9 and 51.3 ps
@@ -139,10 +147,31 @@ own clock check over every sink on the routed layout:
      - 55,769
      - 116.8 and 83.2 ps, both over the limit
 
-The second stage is the earliest tap that keeps every sink within 80 ps. It
-saves 810 hold buffers, but only 0.04 mW, since the buffers sit on memory
-inputs that seldom switch. Run 15's tree also came out with 20 more leaf
-buffers than run 13's, which accounts for most of its 0.7 mW over run 13.
+In run 15's tree the second stage was the earliest tap that kept every sink
+within 80 ps. It saved 810 hold buffers, but only 0.04 mW, since the buffers
+sit on memory inputs that seldom switch. Run 15's tree also came out with 20
+more leaf buffers than run 13's, which accounts for most of its 0.7 mW over
+run 13.
+
+Pins (run 16)
+-------------
+
+Run 15 passed sign-off, but a comparison of its pins with release 1.0's
+showed that 299 of the 351 signal pins had moved along their edges (``hclk``
+from x = 41.196 to 27.084 um, ``scan_en`` from 80.268 to 17.868 um). The pin
+placer places them from the netlist, which the new gates had changed. The
+floorplan now places every signal pin from a table written from release
+1.0's floorplan (``flow/pin_places.txt``, by ``scripts/pin_places.py``), and
+the floorplan check's ``frozen_pins`` compares the layout with that table. It
+was seen failing on a table with ``hclk`` moved by 0.144 um.
+
+With the pins back, the placement and the tree changed again, and the tap at
+the second stage now clocked the memories 107.3 ps ahead of the latest flop
+at SS, over the limit, with 13 hold buffers on memory inputs. The third
+stage gives 73.7 ps at SS and 54.1 ps at FF, with 544 hold buffers on memory
+inputs and 55,921 placed cells, and run 16 keeps it. The arrival that a depth
+gives depends on the tree, so the tap is checked on every layout by the own
+clock check, and a tap chosen by arrival would be the next step.
 
 Scan enable hold
 ----------------
@@ -153,14 +182,65 @@ timed for the first time. On run 13's layout the scan input of
 by 25.4 ps at FF with the port's minimum delay of 0. The ECO now lifts the
 case value on ``scan_en``, repairs hold on those paths and lets their setup at
 1.1 GHz stand, which ``scan_en`` has no need of. On run 15 the worst
-``scan_en`` hold at FF is +33.1 ps before the ECO, so the ECO had nothing to
-do. The hand-off load found no untimed endpoint in either mode.
+``scan_en`` hold at FF was +33.1 ps before the ECO, so the ECO had nothing to
+do. On run 16 it was -47.4 ps, and the ECO round mended it: the hand-off's
+shift mode then holds by +15.2 ps at FF, as the functional mode does. The
+hand-off load found no untimed endpoint in either mode.
 
 What was not done
 -----------------
 
 - Threshold voltage: leakage is 1.0 mW of the block's own power, 0.9 mW of
   it in the memories' views, so a swap of logic cells to RVT could save
-  about 0.1 mW. SLVT is 8.0% of the cells.
+  about 0.1 mW. SLVT is 10.9% of the cells in run 16.
 - The array's stream and stage-1 registers (7.8 mW) load on every cycle of
   the sweep and change 12% of their bits. No gate saves anything there.
+
+Run 16
+------
+
+Run 16's whole sign-off run gave SIGNOFF PASS (28 checks) and wrote
+``runs/signoff.csv``. The own checks passed 14 of 14.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   figures: ... power_mw=54.414 ... setup_slack_ns=0.021206 hold_slack_ns=0.01465
+   SIGNOFF PASS gyor_ipu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 10)
+     - Run 16
+   * - setup at SS, hold at FF (sign-off)
+     - +41.1, +12.7 ps
+     - +21.2, +14.7 ps
+   * - pointer loop, worst endpoint at SS (path records)
+     - +165.8 ps
+     - +110.8 ps
+   * - insertion and skew over every sink, SS
+     - 272.3, 71.5 ps
+     - 300.8, 73.7 ps
+   * - static IR drop
+     - 0.91%
+     - 1.04%
+   * - placed cells, hold buffers
+     - 55,569, 1,720
+     - 55,921, 2,122
+   * - SLVT share
+     - 9.1%
+     - 10.9%
+
+The setup slack fell by 20 ps. The worst path is now the ``pair_credit``
+input into the output credit counter, and the next ones lie in the
+compaction and the array, so no single change caused it. The pointer loop
+lost 55 ps. Its worst path, from ``key_nibble_greater[4]`` to
+``issue_words_left[2]``, now launches 24 ps later than it captures, across
+two branches of the tree, and ends in a hold buffer of 44 ps that the
+endpoint's hold repair added. Every target still holds.

@@ -137,3 +137,75 @@ count is the router's.
      - 2 over adjusted capacity, free tracks
      - 0
      - 10,260
+   * - 11, power breakdown of release 1.0 (run 09's sign-off run)
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 12, memory clock gates
+     - GDS, power check
+     - +29.6
+     - 0
+     - +12.8
+     - not kept
+     - 0
+     - 10,292
+   * - 13, cutoff copies and hit lines gated
+     - sign-off, all but the record passed
+     - +29.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 4 over adjusted capacity, free tracks
+     - 0
+     - 10,322
+   * - 13, BUFx6f added to the tree's buffers
+     - GDS, power check
+     - +24.3
+     - 0
+     - +12.9
+     - 1 over adjusted capacity, free tracks
+     - 0
+     - 10,345
+   * - 14, hit lines open in reset, memory gates at the third stage
+     - GDS, power check
+     - +27.3
+     - 0
+     - +12.9
+     - 14 over adjusted capacity, free tracks
+     - 0
+     - 10,410
+   * - 14, memory gates at the first stage
+     - GDS, clock check (skew 116.8 ps, over the limit)
+     - +26.9
+     - 0
+     - +14.1
+     - 33 over adjusted capacity, free tracks
+     - 0
+     - 10,287
+   * - 15, memory gates at the second stage
+     - sign-off, SIGNOFF PASS, pins moved
+     - +38.9 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 7 over adjusted capacity, free tracks
+     - 0
+     - 10,333
+   * - 16, pins frozen, memory gates at the second stage
+     - GDS, clock check (skew 107.3 ps, over the limit)
+     - +30.9
+     - 0
+     - +14.9
+     - not kept
+     - 0
+     - 10,261
+   * - 16, pins frozen, memory gates at the third stage
+     - sign-off, SIGNOFF PASS
+     - +21.2 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 15 over adjusted capacity, free tracks
+     - 0
+     - 10,333

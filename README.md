@@ -13,47 +13,60 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS, release 1.0 (tag `v1.0`).** Run 10 ran
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-cf560a0 with an empty build folder. It rebuilt the layout and the hand-off
-views, the sign-off command passed every check under its release bars, and
-the project's own checks passed 11 of 11 (`runs/10_release.rst`). Later
-commits change documents only. Nothing stands open in `signoff/pending`. The
-RTL is frozen at commit a8d09dd, and a later RTL change needs a reason from
-a report, a review or a failing test.
+**Sign-off status: SIGNOFF PASS, release 1.1.** Run 16 gave SIGNOFF PASS
+on the layout of release 1.1, and the project's own checks passed 14 of 14.
+Nothing stands open in `signoff/pending`.
+
+Releases are named by commit, since a clone carries no tags:
+
+| Release | Commit | What it is |
+|---|---|---|
+| 1.1 | named here once its release run has passed | workload power at 33.4 mW, the memories clocked only when accessed |
+| 1.0 | ca75fb0 | the first signed-off release |
+
+To build a release, check out its commit in a fresh clone (`git checkout
+ca75fb0`, for example) and run `make signoff`. `doc/release.rst` gives what
+changed between them.
 
 ## Targets and results
 
-Figures come from run 10's sign-off run and own checks, and the path
-records of `make records` on its parasitics. Run 09 gave the same figures.
-Power, IR drop and every timing figure through the SRAM macros rest on the
-macros' typical-only views and are estimates.
+Figures come from run 16's sign-off run and own checks, and from the path
+records of `make records` on its parasitics. Power, IR drop and every timing
+figure through the SRAM macros rest on the macros' typical-only views and
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +41.1 ps worst slack | sign-off |
-| Pointer loop | one cycle, no timing exception | one cycle, +165.8 ps at SS, 29 of 29 loop endpoints timed `clk` to `clk` with no exception | own check `pointer_loop`, path report |
-| Hold | at FF with 8 ps uncertainty | +12.7 ps worst slack | sign-off |
+| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +21.2 ps worst slack | sign-off |
+| Pointer loop | one cycle, no timing exception | one cycle, +110.8 ps at SS, 29 of 29 loop endpoints timed `clk` to `clk` with no exception | own check `pointer_loop`, path report |
+| Hold | at FF with 8 ps uncertainty | +14.7 ps worst slack | sign-off |
 | Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off |
-| Scan shift mode | 100 MHz, full scan, every flop on a chain | met; 8 chains, 200 bits through each | sign-off, scan shift check |
+| Scan shift mode | 100 MHz, full scan, every flop on a chain | met; 8 chains, 200 bits through each, every memory clocked on every shift edge | sign-off, scan shift check |
 | Throughput | at least 24 of 32 tests per cycle | 43.95 tests per cycle, 91.6% of the 48 that 12 rows offer | bench `test=workload` |
-| Size | about 50,000 placed cells plus seven SRAM macros | 49,791 cells at synthesis and 55,569 placed, with seven macros; the layout adds timing repair, hold and clock buffers and restructures some synthesized gates | sign-off, cell origins |
-| Outline | 1.6:1, long side east-west, 53% at the start, frozen | die 211.68 x 132.30 um (28,005 um2, goal at most 28,006), 53.05% at the start of placement | sign-off goal, floorplan check |
-| Clock insertion and skew | 350 ps, 80 ps | 272.3 ps and 71.5 ps at SS, 188.1 ps and 47.3 ps at FF, over every sink with the memory clock pins | clock check |
-| Vt mix | SLVT at most 25% | 9.1% of placed cells | Vt-mix check |
-| Static IR drop | 2% per rail, shared with the node grid | 0.91% (6.4 mV) | sign-off |
-| Power on the workload | | 69.4 mW at TT, 45.7 mW of it in the macros | sign-off |
+| Size | about 50,000 placed cells plus seven SRAM macros | 49,314 cells at synthesis and 55,921 placed, with seven macros; the layout adds timing repair, hold and clock buffers and restructures some synthesized gates | sign-off, cell origins |
+| Outline | 1.6:1, long side east-west, 53% at the start, frozen | die 211.68 x 132.30 um (28,005 um2, goal at most 28,006), 53.02% at the start of placement | sign-off goal, floorplan check |
+| Clock insertion and skew | 350 ps, 80 ps | 300.8 ps and 73.7 ps at SS, 211.3 ps and 54.1 ps at FF, over every sink with the memory clock pins | clock check |
+| Vt mix | SLVT at most 25% | 10.9% of placed cells | Vt-mix check |
+| Static IR drop | 2% per rail, shared with the node grid | 1.04% (7.3 mV) | sign-off |
+| Power on the workload | the block's own at most 42.0 mW at TT | 33.41 mW; sign-off reports 54.41 mW (goal at most 63.0), since it adds 3 mW for each of the seven memories | sign-off, power breakdown |
 | Layers | signals M1 to M7, M8 and M9 power | met | sign-off routing, floorplan check |
-| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.5% branches, 29 of 30 and 17 of 20 mutants | sign-off |
+| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.6% branches, 28 of 30 and 17 of 20 mutants | sign-off |
 
-The layout adds 6,589 cells to synthesis's: timing repair (3,364), hold
-buffers (1,720), the clock tree (1,059) and port, tie and scan enable buffers
-(446). Timing repair also replaces 811 of the synthesized gates, so the
-placed count is 5,778 (11.6%) above synthesis's, as `runs/09_closure.rst`
-breaks it down. The surviving
-lane-clear mutant changes only the shell-bank reads, which the sign-off bench
-may not watch, and the own check `shell_reads` catches it. The design is one
-flat level, so flat timing across a hierarchy does not apply.
+Of the block's own 33.41 mW, the memories draw 10.67 mW and the logic
+22.74 mW, against 24.69 and 23.71 mW in release 1.0. Most of the saving is
+the memories' clock energy in cycles without an access, and it rests on
+their typical view, which charges every clock edge alike
+(`runs/12_power_recovery.rst`).
+
+The layout adds 7,217 cells to synthesis's: timing repair (3,467), hold
+buffers (2,122, of which 544 on memory inputs), the clock tree (1,169) and
+port, tie and scan enable buffers (459). Timing repair also replaces 610 of
+the synthesized gates, so the placed count is 6,607 (13.4%) above
+synthesis's. Two mutants survive the sign-off bench besides the three that
+the specification argues no port can show: the lane clear of shell reads and
+the inverted test enable of a memory's clock gate. The own checks
+`shell_reads` and `memory_clocks` catch them. The design is one flat level,
+so flat timing across a hierarchy does not apply.
 
 ## Hand-off views
 
@@ -81,7 +94,7 @@ The test command is `make ci`. It runs the model's unit tests, the sign-off
 command's lock, design, bench, mutation and coverage checks, the flow through
 global placement with its own checks and an equivalence proof of that netlist
 against the RTL, early sign-off on the placed design, and the project's own
-floorplan, Vt-mix, reset and shell-read checks. `.ci/run` installs what it
+floorplan, Vt-mix, reset, shell-read and memory-clock checks. `.ci/run` installs what it
 needs and calls it.
 
 | Command | What it does |
