@@ -9,8 +9,9 @@ ports, registers and protocols are specified in the interface note
 connect, clock, time and power the macro.
 
 Unless a figure names another run, it comes from run 16, the layout of
-release 1.1, whose whole sign-off run gave SIGNOFF PASS. The pins stand where
-release 1.0 placed them.
+release 1.1, whose whole sign-off run gave SIGNOFF PASS. Run 17, the release
+run from a clean checkout of commit 707deee, rebuilt the same layout byte for
+byte. The pins stand where release 1.0 placed them.
 
 Hand-off
 --------

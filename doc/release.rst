@@ -15,8 +15,8 @@ commit in a fresh clone and run ``make signoff``.
      - Commit
      - Release run
    * - 1.1
-     - named here once its release run has passed
-     - run 17
+     - 707deee
+     - run 17, from that commit; later commits change documents only
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
@@ -27,8 +27,12 @@ Release 1.1
 Release 1.1 lowers the block's power on the workload at TT from 48.4 to
 33.4 mW, with every target of release 1.0 still met, the same outline, pins
 and ports, and the same cycles at the ports in every bench run (10,916 on the
-workload, 43.95 tests per cycle). The figures come from run 16, whose whole
-sign-off run gave SIGNOFF PASS and recorded ``runs/signoff.csv``.
+workload, 43.95 tests per cycle). Release 1.1 is commit 707deee. The figures
+come from run 16, whose whole sign-off run gave SIGNOFF PASS and recorded
+``runs/signoff.csv``, and run 17, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of 707deee with an empty build folder. Run 17 rebuilt
+run 16's layout byte for byte and gave SIGNOFF PASS under the release bars
+(29 checks, the record among them), and the own checks passed 14 of 14.
 
 What changed
 ~~~~~~~~~~~~

@@ -209,3 +209,11 @@ count is the router's.
      - 15 over adjusted capacity, free tracks
      - 0
      - 10,333
+   * - 17, release 1.1, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +21.2 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 15 over adjusted capacity, free tracks
+     - 0
+     - 10,333

@@ -13,19 +13,23 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS, release 1.1.** Run 16 gave SIGNOFF PASS
-on the layout of release 1.1, and the project's own checks passed 14 of 14.
-Nothing stands open in `signoff/pending`.
+**Sign-off status: SIGNOFF PASS, release 1.1 (commit 707deee).** Run 17 ran
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 707deee with
+an empty build folder. It rebuilt the layout of run 16 byte for byte and the
+hand-off views, the sign-off command passed every check under its release
+bars, and the project's own checks passed 14 of 14 (`runs/17_release.rst`).
+Later commits change documents only. Nothing stands open in
+`signoff/pending`.
 
 Releases are named by commit, since a clone carries no tags:
 
 | Release | Commit | What it is |
 |---|---|---|
-| 1.1 | named here once its release run has passed | workload power at 33.4 mW, the memories clocked only when accessed |
+| 1.1 | 707deee | workload power at 33.4 mW, the memories clocked only when accessed |
 | 1.0 | ca75fb0 | the first signed-off release |
 
 To build a release, check out its commit in a fresh clone (`git checkout
-ca75fb0`, for example) and run `make signoff`. `doc/release.rst` gives what
+707deee`, for example) and run `make signoff`. `doc/release.rst` gives what
 changed between them.
 
 ## Targets and results
