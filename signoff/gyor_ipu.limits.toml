@@ -87,3 +87,8 @@ min = 75.0
 [[goal]]
 figure = "die_area_um2"
 max = 28006.0
+
+# POWER
+[[goal]]
+figure = "power_mw"
+max = 63.0
