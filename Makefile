@@ -1,10 +1,21 @@
 include flow/config.mk
 
-FLOW_DIR = build/flow
+# SPEED GRADES
+# Both grades come from one RTL and one flow. GRADE picks the design description, whose first clock gives the
+# compute period, the sign-off configuration and the build folders; 1100 is the product's own grade.
+GRADE ?= 1100
+GRADES = 1100 1200
+grade_suffix = $(if $(filter 1100,$(1)),,_$(1))
+SUFFIX = $(call grade_suffix,$(GRADE))
+LEVEL = $(DESIGN_NAME)$(SUFFIX)
+export DESIGN_JSON = design$(SUFFIX).json
+export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000))')
+
+FLOW_DIR = build/flow$(SUFFIX)
 export RESULTS_DIR = $(FLOW_DIR)
 export REPORTS_DIR = $(FLOW_DIR)/reports
 export LOG_DIR = $(FLOW_DIR)/logs
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 # STAGE STAMPS
@@ -12,7 +23,7 @@ CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 # Arguments: stage name, input files, command, output files, settings that the command reads.
 define stage
 	@mkdir -p $(FLOW_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	@stamp=$$( { cat $(2); echo "$(subst ",,$(3)) $(5)"; } | sha256sum | cut -d' ' -f1 ); \
+	@stamp=$$( { cat $(2); echo "$(subst ",,$(3)) $(5) $(CLK_PERIOD_PS)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$stamp" = "$$(cat $(FLOW_DIR)/$(1).stamp 2>/dev/null)" ] && ls $(4) >/dev/null 2>&1; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -26,7 +37,8 @@ endef
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-checks signoff own-checks records
+.PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-bench ci-grade ci-checks signoff \
+  signoff-grade signoff-command own-checks records
 
 flow: cts equivalence picture early
 
@@ -34,36 +46,67 @@ flow: cts equivalence picture early
 # Synthesis to the routed database, the final netlist and the GDS.
 layout: final
 
+# Each grade keeps its own build folders and sign-off output.
+OWN_CHECKS_DIR = build/own_checks$(SUFFIX)
+export CHECKS_DIR = build/checks$(SUFFIX)
+SIGNOFF_OUT = build/signoff/$(LEVEL)
+
 # CI
-# The function checks, the flow through global placement with its own checks and equivalence,
-# early sign-off on the placed design, and the own checks of the floorplan, Vt mix and reset.
-ci: model-test ci-signoff ci-flow early ci-checks
+# The function checks run once on the shared RTL, the bench again at the faster grade's period. Each grade then
+# runs the flow through global placement with its own checks and equivalence, early sign-off on the placed
+# design, and the own checks of the floorplan, Vt mix and reset; the two grades run side by side.
+ci: model-test ci-signoff
+	$(MAKE) GRADE=1200 ci-bench
+	$(MAKE) -j 2 $(addprefix ci-grade-,$(GRADES))
 
 model-test:
 	python3 -m pytest -q tests
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci$(SUFFIX)
+
+ci-bench:
+	signoff run signoff/$(LEVEL).toml --only bench --out build/signoff/ci$(SUFFIX)
+
+ci-grade-%:
+	$(MAKE) GRADE=$* ci-grade
+
+ci-grade: ci-flow early ci-checks
 
 ci-checks: place
-	python3 scripts/own_checks.py ci --logs build/own_checks/ci
+	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
 
 # SIGN-OFF
-# Every check of the sign-off command on the final layout, then the project's own checks.
+# Both grades are laid out and handed off side by side. The sign-off command then runs on each grade in turn,
+# and the project's own checks and records of the two grades run side by side again.
 # SIGNOFF_FLAGS = --release holds the run to the release bars.
-signoff: layout handoff
-	signoff run signoff/$(DESIGN_NAME).toml -D layout=$(FLOW_DIR) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-	$(MAKE) records routed-picture
+signoff:
+	$(MAKE) -j 2 $(addprefix views-,$(GRADES))
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-command &&) true
+	$(MAKE) -j 2 $(addprefix signoff-checks-,$(GRADES))
+
+views-%:
+	$(MAKE) GRADE=$* layout handoff
+
+signoff-checks-%:
+	$(MAKE) GRADE=$* own-checks records routed-picture
+
+# One grade alone, from its layout to its records.
+signoff-grade: layout handoff
+	$(MAKE) signoff-command
+	$(MAKE) own-checks records routed-picture
+
+signoff-command:
+	signoff run signoff/$(LEVEL).toml -D layout=$(FLOW_DIR) $(SIGNOFF_FLAGS)
 
 own-checks:
-	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py signoff --logs build/own_checks/signoff
+	LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) \
+	  python3 scripts/own_checks.py signoff --logs $(OWN_CHECKS_DIR)/signoff
 
 # RECORDS
 # The worst paths of each mode at SS and FF, the pointer loop with both shell read paths, and the placed cells by
 # origin, from the routed layout and the parasitics of the last whole sign-off run.
-SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
-RECORDS_DIR = build/records
+RECORDS_DIR = build/records$(SUFFIX)
 
 records:
 	@mkdir -p $(RECORDS_DIR)
@@ -87,10 +130,10 @@ picture: place
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 routed-picture:
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(DESIGN_NAME)_routed.png PICTURE_RESOLUTION=0.5 \
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/$(LEVEL)_routed.png PICTURE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
 # EARLY SIGN-OFF
 early: place
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_DIR)/3_place.def

@@ -18,10 +18,10 @@ set_load 10 [all_outputs]
 # CROSSINGS
 # The bridge moves toggles through two-flop synchronizers and holds its words stable until they are
 # acknowledged, so only the wire delay needs a bound.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Same crossing: hold between unrelated edges means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge, response and reset state go back through the same synchronizers.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Same crossing: hold between unrelated edges means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+# The speed grade's period comes from its sign-off configuration or the flow's settings, in ps.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # Scan shift is off, so the scan muxes and clock gate test pins stay on their functional inputs.
@@ -41,7 +43,7 @@ set_input_delay -clock clk -max 455 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n enters the reset synchronizers only, so its paths get a bound (the port budget and half a period on chip)
 # in place of a clocked check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Same reset input: its release is resynchronized, so it has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -60,6 +62,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # hresetn also reaches the compute half of the bridge through a synchronizer. Its bound there is the port budget
 # and half a clk period.
-set_max_delay 1704 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {1250 + $clk_period / 2}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # Same crossing: hold between unrelated edges means nothing.
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]

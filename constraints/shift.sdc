@@ -3,6 +3,7 @@ source /opt/signoff/sdc.tcl
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
+set clk_period $::env(CLK_PERIOD_PS)
 
 # Scan shift: every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
@@ -23,7 +24,7 @@ set_input_delay -clock clk -max 4000 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n enters the reset synchronizers only, so its paths get a bound (the port budget and half a functional clk
 # period on chip) in place of a clocked check.
-set_max_delay 4454 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {4000 + $clk_period / 2}] -ignore_clock_latency -from [get_ports rst_n]
 # Same reset input: its release is resynchronized, so it has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -37,6 +38,6 @@ set_output_delay {*}$fabric -max 4000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
 # hresetn also reaches the compute half of the bridge through a synchronizer, bounded like rst_n.
-set_max_delay 4454 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {4000 + $clk_period / 2}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # Same crossing: hold between unrelated edges means nothing.
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]

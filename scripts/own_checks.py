@@ -9,6 +9,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW = os.environ.get("LAYOUT_DIR", "build/flow")
 FINAL = f"{FLOW}/final"
+HANDOFF = os.environ.get("HANDOFF_DIR", "build/handoff")
+REPORTS = os.environ.get("OWN_CHECKS_DIR", "build/own_checks")
 
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
@@ -46,14 +48,14 @@ CHECKS = [
     ("scan_shift", ["signoff"], ["python3", "scripts/scan_shift/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
     ("pointer_loop", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/path_report.tcl"], True,
      {"PATH_MODE": "func", "PATH_CORNER": "WC", "PATH_DEF": f"{FINAL}/gyor_ipu.def", "PATH_SPEF": f"{FINAL}/gyor_ipu.spef",
-      "PATH_REPORT": "build/own_checks/pointer_loop.txt"}),
+      "PATH_REPORT": f"{REPORTS}/pointer_loop.txt"}),
     ("pointer_loop_bad_input", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/path_report.tcl"],
      "loop endpoints timed clk to clk",
      {"PATH_MODE": "func", "PATH_CORNER": "WC", "PATH_DEF": f"{FINAL}/gyor_ipu.def", "PATH_SPEF": f"{FINAL}/gyor_ipu.spef",
-      "PATH_SDC": "tests/cases/loop_multicycle.sdc", "PATH_REPORT": "build/own_checks/pointer_loop_bad_input.txt"}),
+      "PATH_SDC": "tests/cases/loop_multicycle.sdc", "PATH_REPORT": f"{REPORTS}/pointer_loop_bad_input.txt"}),
     ("handoff_untimed_bad_input", ["signoff"], ["sta", "-no_init", "-no_splash", "-exit", "scripts/handoff_load.tcl"],
      "endpoints are untimed in mode shift",
-     {"HANDOFF_DIR": "build/handoff", "LOAD_STEP": "netlist", "LOAD_MODE": "shift",
+     {"HANDOFF_DIR": HANDOFF, "LOAD_STEP": "netlist", "LOAD_MODE": "shift",
       "LOAD_EXTRA_SDC": "tests/cases/shift_scan_en_held.sdc"}),
     ("clock_ss", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
      {"CLOCK_CORNER": "WC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def", "CLOCK_SPEF": f"{FINAL}/gyor_ipu.spef"}),
@@ -76,7 +78,7 @@ def pending_keys():
 def main():
     parser = argparse.ArgumentParser(description="Run the project's own checks of one group.")
     parser.add_argument("group", choices=["ci", "signoff"])
-    parser.add_argument("--logs", default="build/own_checks")
+    parser.add_argument("--logs", default=REPORTS)
     args = parser.parse_args()
 
     logs = ROOT / args.logs

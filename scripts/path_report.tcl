@@ -153,6 +153,7 @@ foreach file [glob constraints/*.sdc] {
 # with no path delay or multicycle in its required time.
 set endpoints 0
 set plain 0
+set period [format %.1f [setting CLK_PERIOD_PS]]
 set key_outputs [get_pins -of_objects $key_stage -filter "direction == output"]
 foreach pin [get_pins -of_objects $issue_stage -filter "direction == input"] {
     # Scan inputs join the chain, not the loop.
@@ -161,7 +162,7 @@ foreach pin [get_pins -of_objects $issue_stage -filter "direction == input"] {
     incr endpoints
     set text [capture { report_checks -path_delay max -format full -digits 1 -from $key_stage -to $pin }]
     set edges [regexp -all -line {^\s*([0-9.]+)\s+[0-9.]+\s+clock clk \(rise edge\)} $text]
-    if {[regexp {Path Group: clk} $text] && $edges == 2 && [regexp -line {^\s*909\.0\s+909\.0\s+clock clk \(rise edge\)} $text]
+    if {[regexp {Path Group: clk} $text] && $edges == 2 && [regexp -line "^\\s*$period\\s+$period\\s+clock clk \\(rise edge\\)" $text]
         && ![regexp -nocase {max_delay|min_delay|multicycle|path delay|false} $text]} {
         incr plain
     } else {

@@ -65,7 +65,7 @@ def main():
     args = parser.parse_args()
 
     target = "patched" if args.patch else "rtl"
-    work = Path(args.work or ROOT / "build/checks/memory_clocks" / target).resolve()
+    work = Path(args.work or ROOT / os.environ.get("CHECKS_DIR", "build/checks") / "memory_clocks" / target).resolve()
     work.mkdir(parents=True, exist_ok=True)
     if not args.simulator:
         print(f"memory_clocks: FAIL {target}: no simulator given (--simulator or $SIMULATOR)")
@@ -74,7 +74,7 @@ def main():
     # BENCH AND RTL
     # The runs and the clock period are those of the sign-off bench, which adds the first clock's period last.
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
         bench = design["bench"]
         period = design["clocks"][0]["period_ns"]
         runs = bench["plusargs"]

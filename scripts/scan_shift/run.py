@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shutil
 import subprocess
@@ -107,7 +108,7 @@ def trace(loads, outputs, chain):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/flow/3_1_global_place.v", help="stitched netlist")
-    parser.add_argument("--work", default=str(ROOT / "build/checks/scan_shift"))
+    parser.add_argument("--work", default=str(ROOT / os.environ.get("CHECKS_DIR", "build/checks") / "scan_shift"))
     parser.add_argument("--timeout", type=int, default=1500, help="seconds")
     args = parser.parse_args()
 

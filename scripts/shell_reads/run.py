@@ -63,7 +63,7 @@ def main():
     args = parser.parse_args()
 
     target = "patched" if args.patch else "rtl"
-    work = Path(args.work or ROOT / "build/checks/shell_reads" / target).resolve()
+    work = Path(args.work or ROOT / os.environ.get("CHECKS_DIR", "build/checks") / "shell_reads" / target).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     if not args.simulator:
@@ -73,7 +73,7 @@ def main():
     # BENCH AND RTL
     # The runs and the clock period are those of the sign-off bench, which adds the first clock's period last.
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
         bench = design["bench"]
         if PROBE in bench["files"]:
             raise ValueError(f"{PROBE} is listed in the sign-off bench")

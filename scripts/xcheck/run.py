@@ -38,7 +38,7 @@ def main():
     args = parser.parse_args()
 
     target = "netlist" if args.netlist else "rtl"
-    work = Path(args.work or ROOT / "build/checks/xcheck" / target).resolve()
+    work = Path(args.work or ROOT / os.environ.get("CHECKS_DIR", "build/checks") / "xcheck" / target).resolve()
     work.mkdir(parents=True, exist_ok=True)
     log_path = work / "sim.log"
 
