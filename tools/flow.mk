@@ -71,7 +71,7 @@ final: eco
 # mode's SDC in a session that reads the routed database, its SPEF and the sign-off SDC. The views are then loaded
 # once as the node top would: LEF and GDS in KLayout, the netlist with SPEF and SDC, and the macro's Liberty in a
 # wrapper, both in OpenSTA.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = build/handoff$(SUFFIX)
 export HANDOFF_CORNERS = WC BC TC
 HANDOFF_MODES = $(notdir $(basename $(SDC_FILE) $(SHIFT_SDC_FILE)))
 HANDOFF_LOAD = $(LOG_DIR)/8_handoff_load
