@@ -77,13 +77,14 @@ ci-checks: place
 	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
 
 # SIGN-OFF
-# Both grades are laid out and handed off side by side. The sign-off command then runs on each grade in turn,
-# and the project's own checks and records of the two grades run side by side again.
-# SIGNOFF_FLAGS = --release holds the run to the release bars.
+# Both grades are laid out and handed off side by side. The sign-off command then runs on each grade in turn, the
+# project's own checks and records of the two grades run side by side again, and the two LEF abstracts must give
+# the node top one slot. SIGNOFF_FLAGS = --release holds the run to the release bars.
 signoff:
 	$(MAKE) -j 2 $(addprefix views-,$(GRADES))
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-command &&) true
 	$(MAKE) -j 2 $(addprefix signoff-checks-,$(GRADES))
+	python3 scripts/own_checks.py grades --logs build/own_checks/grades
 
 views-%:
 	$(MAKE) GRADE=$* layout handoff

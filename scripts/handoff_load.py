@@ -519,6 +519,9 @@ def write_notes(views, logs, top, corners, modes, report):
         "were then loaded once as the node top would load them. This file is written by",
         "scripts/handoff_load.py from the logs of that load.",
         "",
+        f"They are the speed grade whose compute clock (clk) has a period of {os.environ['CLK_PERIOD_PS']} ps. Both",
+        "grades have the same outline, pins and supply pins, so either fits the same slot.",
+        "",
         f"Every timing figure below is an estimate. The memories "
         f"({os.environ['GDS_ALLOW_EMPTY'].replace('|', ', ')})",
         "have a typical view only, which stands in at WC, BC and TC with a 10% derate, and their GDS cells",

@@ -57,6 +57,10 @@ CHECKS = [
      "endpoints are untimed in mode shift",
      {"HANDOFF_DIR": HANDOFF, "LOAD_STEP": "netlist", "LOAD_MODE": "shift",
       "LOAD_EXTRA_SDC": "tests/cases/shift_scan_en_held.sdc"}),
+    ("slot_equal", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
+                                "build/handoff_1200/gyor_ipu.lef"], True),
+    ("slot_equal_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot.lef",
+                                          "tests/cases/slot_moved_pin.lef"], "pin pair_valid moved"),
     ("clock_ss", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
      {"CLOCK_CORNER": "WC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def", "CLOCK_SPEF": f"{FINAL}/gyor_ipu.spef"}),
     ("clock_ff", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
@@ -77,7 +81,7 @@ def pending_keys():
 
 def main():
     parser = argparse.ArgumentParser(description="Run the project's own checks of one group.")
-    parser.add_argument("group", choices=["ci", "signoff"])
+    parser.add_argument("group", choices=["ci", "signoff", "grades"])
     parser.add_argument("--logs", default=REPORTS)
     args = parser.parse_args()
 

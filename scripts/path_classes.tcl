@@ -24,16 +24,22 @@ foreach library [setting WC_LIB_FILES] {
     read_liberty $library
 }
 read_def $design
-read_sdc constraints/$mode.sdc
-# Before the tree is built, clocks stay ideal.
-if {[info exists ::env(CLASS_PROPAGATED)] && $::env(CLASS_PROPAGATED)} {
-    set_propagated_clock [all_clocks]
-}
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
     read_spef $::env(CLASS_SPEF)
 } else {
     source [file join [setting PLATFORM_DIR] setRC.tcl]
     estimate_parasitics -placement
+}
+
+# Before the tree is built, clocks stay ideal. Once it is, port budgets count from the clock's mean arrival.
+if {[info exists ::env(CLASS_PROPAGATED)] && $::env(CLASS_PROPAGATED)} {
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc constraints/$mode.sdc
 }
 
 # CLASSES
