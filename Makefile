@@ -52,12 +52,11 @@ export CHECKS_DIR = build/checks$(SUFFIX)
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 
 # CI
-# The function checks run once on the shared RTL, the bench again at the faster grade's period. Each grade then
-# runs the flow through global placement with its own checks and equivalence, early sign-off on the placed
-# design, and the own checks of the floorplan, Vt mix and reset; the two grades run side by side.
-ci: model-test ci-signoff
-	$(MAKE) GRADE=1200 ci-bench
-	$(MAKE) -j 2 $(addprefix ci-grade-,$(GRADES))
+# The function checks run once on the shared RTL, the bench again at the faster grade's period. Each grade runs the
+# flow through global placement with its own checks and equivalence, early sign-off on the placed design, and the
+# own checks of the floorplan, Vt mix and reset. All of these run side by side.
+ci: model-test
+	$(MAKE) -j 4 ci-signoff ci-bench-1200 $(addprefix ci-grade-,$(GRADES))
 
 model-test:
 	python3 -m pytest -q tests
@@ -65,8 +64,11 @@ model-test:
 ci-signoff:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci$(SUFFIX)
 
+ci-bench-%:
+	$(MAKE) GRADE=$* ci-bench
+
 ci-bench:
-	signoff run signoff/$(LEVEL).toml --only bench --out build/signoff/ci$(SUFFIX)
+	signoff run signoff/$(LEVEL).toml --only bench --out build/signoff/ci_bench$(SUFFIX)
 
 ci-grade-%:
 	$(MAKE) GRADE=$* ci-grade
