@@ -217,3 +217,11 @@ count is the router's.
      - 15 over adjusted capacity, free tracks
      - 0
      - 10,333
+   * - 18, release 1.1's RTL and flow at 0.833 ns (grade gyor_ipu_1200)
+     - GDS, sign-off slack, clocks and electrical checks
+     - +7.8 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 16 over adjusted capacity, free tracks
+     - 0
+     - 10,415
