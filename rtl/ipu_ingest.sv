@@ -51,13 +51,17 @@ module ipu_ingest
   logic beat_in;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
+  logic link_beat;
   logic [2:0] occupancy;
+  logic [2:0] occupancy_on_beat;
+  logic [2:0] occupancy_no_beat;
   logic last_taken;
   logic take;
   logic [3:0][BEAT_BITS-1:0] buffer;
   logic [BEAT_BITS-1:0] head;
 
-  assign beat_in = ~rst & ((|imp_valid) | imp_last);
+  assign link_beat = (|imp_valid) | imp_last;
+  assign beat_in = ~rst & link_beat;
 
   for (genvar k = 0; k < 4; k++) begin : g_buffer
     logic entry_clk;
@@ -80,6 +84,10 @@ module ipu_ingest
   assign head = buffer[read_pointer];
   assign take = occupancy != 3'd0 && phase == PHASE_LOAD && !step_start && !last_taken;
 
+  // The link's beat only selects between two counts formed from registers.
+  assign occupancy_on_beat = take ? occupancy : occupancy + 3'd1;
+  assign occupancy_no_beat = take ? occupancy - 3'd1 : occupancy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -93,7 +101,7 @@ module ipu_ingest
       if (take) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      occupancy <= occupancy + {2'd0, beat_in} - {2'd0, take};
+      occupancy <= link_beat ? occupancy_on_beat : occupancy_no_beat;
       if (step_start) begin
         last_taken <= 1'b0;
       end else if (take && head[BEAT_BITS-3]) begin
