@@ -25,6 +25,8 @@ module ipu_pair_out
   logic [QUEUE_ADDR_BITS-1:0] read_address;
   logic [QUEUE_ADDR_BITS:0]   count;
   logic [7:0]                 credits;
+  (* keep *) logic [7:0]      credits_on_credit;
+  (* keep *) logic [7:0]      credits_no_credit;
   logic                       read;
   logic                       read_pending;
   logic [RECORD_BITS-1:0]     read_data;
@@ -63,13 +65,16 @@ module ipu_pair_out
   end
 
   // OUTPUT CREDITS
+  // Both next values are formed from registers and kept as nets, so the credit input only drives the
+  // last select. Synthesis would otherwise fold the input into the count logic.
+  assign credits_on_credit = (read || (credits == 8'd255)) ? credits : credits + 1'b1;
+  assign credits_no_credit = read ? credits - 1'b1 : credits;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= '0;
-    end else if (pair_credit && !read && (credits != 8'd255)) begin
-      credits <= credits + 1'b1;
-    end else if (read && !pair_credit) begin
-      credits <= credits - 1'b1;
+    end else begin
+      credits <= pair_credit ? credits_on_credit : credits_no_credit;
     end
   end
 
