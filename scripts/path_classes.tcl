@@ -27,7 +27,9 @@ read_def $design
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
     read_spef $::env(CLASS_SPEF)
 } else {
+    # Clock wires as the tree's stage estimates them.
     source [file join [setting PLATFORM_DIR] setRC.tcl]
+    set_wire_rc -clock -layers {M5 M6}
     estimate_parasitics -placement
 }
 
