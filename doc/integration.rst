@@ -345,9 +345,9 @@ Each of the memories' eight clock pins (the pair queue has a write and a
 read clock) is driven by a clock gate of its own beside the macro, an SLVT
 ICGx8DC enabled by the access, so a memory takes a clock edge only in a
 cycle in which it is read or written. ``scan_en`` opens these gates as it
-opens every other. The gates join the tree after it is built, hung on the
-branch of the nearest leaf at the third stage below the clock root, so the
-memories are clocked ahead of the flops. That is on purpose, because a
+opens every other. The gates join the tree after it is built, each hung on
+the net of its nearest leaf's branch that clocks it nearest 60 ps ahead of the
+latest flop at SS, so the memories are clocked ahead of the flops. That is on purpose, because a
 memory clocked at the flops' depth needs three or four hold buffers on each
 of its inputs for its 50 ps hold time. The whole spread, memory clock pins
 included, stays within the skew below.

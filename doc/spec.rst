@@ -470,14 +470,19 @@ double-width and double-spacing rules carries it to the balance point near
 the centroid of all sinks, about 170 µm away in Manhattan distance. The tree
 is built from there with strong buffers and a wire model of M5 and M6, and
 clock gates drive their leaf clusters directly. The memories' clock gates
-join the tree once it is built, each beside its memory and hung on the branch
-of the nearest leaf at the third stage below the root. A memory's inputs
-need 50 ps of hold against about 40 ps from clock to output at the flops that
-launch them, so a memory clocked at the flops' depth needs three or four hold
-buffers on every input. Clocked from the third stage it runs ahead of its
-launching flops and needs about one, while every sink stays within the 80 ps
-skew limit. Clocked from the second stage it would need almost none, but it
-would lie 107 ps ahead of the latest flops at SS (run 16).
+join the tree once it is built, each beside its memory and hung on a net of
+the branch of its nearest leaf. A memory's inputs need 50 ps of hold against
+about 40 ps from clock to output at the flops that launch them, so a memory
+clocked at the flops' depth needs three or four hold buffers on every input,
+and each stage nearer the root saves about one. The tap is chosen by arrival.
+Every net of the branch is tried at SS on estimated wires, and the gate takes
+the one that clocks the memory nearest 60 ps ahead of the latest flop. No
+memory may run more than 70 ps ahead of it, which leaves 10 ps of the 80 ps
+skew limit for the change to extracted wires, and a memory that the later
+taps leave too early moves one stage down its branch. At 0.833 ns the read
+paths from the memories' data pins keep about 190 ps and the paths into their
+address pins about 90 ps with the memories about 40 ps ahead (the 1.2 GHz
+grade before this change), so the lead is spent on hold.
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh and the block's
 power pins, and feed M5 and M6 straps over the M1 rails. The strap pitch is
@@ -976,8 +981,6 @@ Weaknesses found in the power work of runs 12 to 16:
   ``hclk`` flops, since the flow times ``scan_en`` against ``clk`` only. On
   run 15 one of those held by only 1.3 ps. The sign-off run holds
   ``scan_en`` constant and does not time it.
-- The memory clock tap is chosen by its depth below the root, and the
-  arrival that a depth gives changes with the tree. Run 14's tree clocked the
-  memories near the flops from the third stage, and in run 16's the second
-  stage broke the skew limit. Run 16 takes the third, with 73.7 ps of skew at
-  SS against the 80 ps limit. The own clock check holds it on every layout.
+- The memory clock tap is chosen by arrival on estimated wires, and the
+  routed skew came out up to 5 ps above the tree stage's estimate. The own
+  clock check holds it on every layout.

@@ -52,7 +52,12 @@ export REPORT_CORNERS = WC
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 60
-export CTS_MEMORY_TAP_DEPTH = 3
+# The memories are clocked ahead of the latest flop, within the specification's skew limit less a margin for the
+# change from estimated to extracted wires. At 0.833 ns the read paths from their data pins keep about 190 ps and
+# the paths into their address pins about 90 ps, so the lead is spent on hold at their inputs.
+export CTS_MEMORY_LEAD = 60
+export CTS_SKEW_LIMIT = 80
+export CTS_SKEW_MARGIN = 10
 export CLOCK_ROUTING_LAYERS = M6-M7
 export CTS_ROOT_PULL = 0
 export CTS_TRUNK_REPEATERS = 0

@@ -151,11 +151,12 @@ if {[llength $root_loads] == 1 && [string match BUF* [[[[lindex $root_loads 0] g
 }
 
 # MEMORY CLOCK GATES JOIN THE TREE
-# A memory clock pin loads as much as fifty flops, so its clock gate stands beside it and drives it alone. The gate
-# hangs on the branch of the nearest leaf, at most CTS_MEMORY_TAP_DEPTH stages below the root. On the net above the
-# leaf a memory sits at the depth of the flops, and its 50 ps hold time costs three or four hold buffers on each
-# input. Each stage nearer the root clocks it about 20 ps earlier at FF and saves one, but every sink must stay within
-# the 80 ps skew limit at SS, where the stages near the root are the slowest.
+# A memory clock pin loads as much as fifty flops, so its clock gate stands beside it and drives it alone. A memory
+# clocked at the depth of the flops needs three or four hold buffers on each input for its 50 ps hold time, and each
+# stage nearer the root clocks it about 20 ps earlier at FF and saves one, while its read paths gain as much and its
+# address and data paths lose it. Each gate is tried on every net of the branch down to its nearest leaf, timed at SS
+# on estimated wires, and takes the tap that puts the memory clock pin nearest CTS_MEMORY_LEAD ahead of the latest
+# flop. No tap may clock it more than the skew limit less CTS_SKEW_MARGIN ahead of that flop.
 proc nearest_leaf {iterm leaves} {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -170,6 +171,30 @@ proc nearest_leaf {iterm leaves} {
     }
     return $best
 }
+# The timer's own capture runs its body in a scope of its own, so procs redirect the report instead.
+proc late_arrival {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 3 [get_pins $pin]
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at $pin in $corner" }
+    return $late
+}
+set_propagated_clock [all_clocks]
+set ps_per_unit [expr {[sta::unit_scale time] / 1e-12}]
+
+# A gate on a net high in the tree loads it with a long wire and delays every flop below, so the latest flop is
+# timed again with each tap tried.
+set flop_clocks [all_registers -clock clk -clock_pins]
+proc latest_flop {} {
+    set latest -1e30
+    foreach pin $::flop_clocks {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return [expr {$latest * $::ps_per_unit}]
+}
+estimate_parasitics -placement
+puts [format "memory clock: latest flop at %.1f ps at SS before the taps" [latest_flop]]
+
 # Only leaves of the ungated tree under the root qualify, because the memories are clocked by clk itself.
 set leaves {}
 set parent [dict create]
@@ -192,16 +217,9 @@ while {[llength $pending]} {
     }
     if {$leaf} { lappend leaves $driver }
 }
+set memory_taps {}
 foreach iterm $memory_clocks {
     set gate [$iterm getInst]
-    set leaf [nearest_leaf $iterm $leaves]
-    set path [list [[$leaf findITerm Y] getNet]]
-    while {[dict exists $parent [lindex $path 0]]} {
-        set path [linsert $path 0 [dict get $parent [lindex $path 0]]]
-    }
-    set tap [lindex $path [expr {min($::env(CTS_MEMORY_TAP_DEPTH), [llength $path] - 2)}]]
-    puts "memory clock: [$gate getName] from [$tap getName]"
-    $iterm connect $tap
     foreach found [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[[[$found getInst] getMaster] isBlock]} { set memory_pin $found }
     }
@@ -210,6 +228,62 @@ foreach iterm $memory_clocks {
     set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
     $gate setLocation [expr {$x + $side * 3 * $dbu}] $y
     $gate setPlacementStatus PLACED
+    set pin_name "[[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]"
+
+    set leaf [nearest_leaf $iterm $leaves]
+    set path [list [[$leaf findITerm Y] getNet]]
+    while {[dict exists $parent [lindex $path 0]]} {
+        set path [linsert $path 0 [dict get $parent [lindex $path 0]]]
+    }
+    set best ""
+    foreach tap $path {
+        $iterm connect $tap
+        estimate_parasitics -placement
+        set arrival [late_arrival $pin_name WC]
+        set latest [latest_flop]
+        $iterm disconnect
+        set allowed [expr {$arrival >= $latest - $::env(CTS_SKEW_LIMIT) + $::env(CTS_SKEW_MARGIN)}]
+        set distance [expr {abs($arrival - ($latest - $::env(CTS_MEMORY_LEAD)))}]
+        # The nearest allowed tap wins, and without one the latest.
+        if {$best eq "" || ($allowed && (!$best_allowed || $distance < $best_distance)) ||
+            (!$allowed && !$best_allowed && $arrival > $best_arrival)} {
+            set best $tap
+            set best_allowed $allowed
+            set best_distance $distance
+            set best_arrival $arrival
+            set best_latest $latest
+        }
+    }
+    if {!$best_allowed} {
+        puts [format "memory clock: no tap of %s within the skew limit, the latest taken" [$gate getName]]
+    }
+    $iterm connect $best
+    lappend memory_taps [list $gate $best $pin_name $path]
+    puts [format "memory clock: %s from %s, stage %d of %d, pin at %.1f ps at SS, latest flop at %.1f ps" \
+        [$gate getName] [$best getName] [lsearch $path $best] [expr {[llength $path] - 1}] $best_arrival $best_latest]
+}
+
+# The taps taken later can delay the latest flop past what an earlier one allowed, so any memory that ends up too
+# early moves one stage down its branch until every one is within the limit.
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set earliest_allowed [expr {[latest_flop] - $::env(CTS_SKEW_LIMIT) + $::env(CTS_SKEW_MARGIN)}]
+    set moved 0
+    set index 0
+    foreach entry $memory_taps {
+        lassign $entry gate tap pin_name path
+        set stage [lsearch $path $tap]
+        if {[late_arrival $pin_name WC] < $earliest_allowed && $stage < [llength $path] - 1} {
+            set tap [lindex $path $stage+1]
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $tap
+            lset memory_taps $index [list $gate $tap $pin_name $path]
+            puts "memory clock: [$gate getName] moved down to [$tap getName]"
+            incr moved
+        }
+        incr index
+    }
+    if {!$moved} break
 }
 global_connect
 detailed_placement
@@ -256,7 +330,7 @@ source [file join [file dirname [info script]] report.tcl]
 
 # INSERTION DELAY AND SKEW
 # Each flop's clock arrival is taken midway between its early and late arrival, as port budgets count it. Clock
-# gates and memories are left out: a gate's own pin is early by design, and the memories hang on leaves.
+# gates are left out, since a gate's own pin is early by design. The memories follow with their late arrivals.
 set clock_report [open $::env(REPORTS_DIR)/4_cts_clocks.txt w]
 foreach clock {clk hclk} {
     set pins {}
@@ -267,10 +341,12 @@ foreach clock {clk hclk} {
     }
     foreach corner [split $::env(REPORT_CORNERS)] {
         set arrivals {}
+        set late_arrivals {}
         foreach pin $pins {
             with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
             if {[regexp "\\($clock \\^\\) r (\[0-9.]+):(\[0-9.]+)" $text -> early late]} {
                 lappend arrivals [expr {($early + $late) / 2}]
+                lappend late_arrivals $late
             }
         }
         set arrivals [lsort -real $arrivals]
@@ -278,6 +354,20 @@ foreach clock {clk hclk} {
         set high [lindex $arrivals end]
         puts $clock_report [format "%s %s flops %d insertion_ps min %.1f max %.1f skew_ps %.1f" \
             $clock $corner [llength $arrivals] $low $high [expr {$high - $low}]]
+        if {$clock ne "clk"} continue
+
+        # Late arrivals over every sink, the memory clock pins included, as the skew limit counts them
+        foreach entry $memory_taps {
+            lassign $entry gate tap pin_name path
+            set pin_late [late_arrival $pin_name $corner]
+            lappend late_arrivals $pin_late
+            puts $clock_report [format "memory %s %s tap %s tap_ps %.1f pin_ps %.1f" $pin_name $corner [$tap getName] \
+                [late_arrival [$gate getName]/CLK $corner] $pin_late]
+        }
+        set late_arrivals [lsort -real $late_arrivals]
+        puts $clock_report [format "clk %s all_sinks %d late_ps min %.1f max %.1f skew_ps %.1f" $corner \
+            [llength $late_arrivals] [lindex $late_arrivals 0] [lindex $late_arrivals end] \
+            [expr {[lindex $late_arrivals end] - [lindex $late_arrivals 0]}]]
     }
 }
 foreach corner [split $::env(REPORT_CORNERS)] {
