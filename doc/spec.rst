@@ -976,11 +976,11 @@ Weaknesses found in the power work of runs 12 to 16:
   its worst IR drop rose from 0.91% to 1.04%, with the placement that the
   frozen pins and the new gates gave. Both stay within their limits.
 - The hand-off shift SDC times ``scan_en`` against each clock with the
-  ports' minimum delay of 0. The ECO repairs hold on its paths to the ``clk``
-  flops (run 16 missed by 47.4 ps before it), but not on those to the
-  ``hclk`` flops, since the flow times ``scan_en`` against ``clk`` only. On
-  run 15 one of those held by only 1.3 ps. The sign-off run holds
-  ``scan_en`` constant and does not time it.
+  ports' minimum delay of 0. The ECO now times it the same way, against
+  ``clk`` for the ``clk`` flops and ``hclk`` for the ``hclk`` flops, and
+  repairs hold on both to its 5 ps margin (on run 15 a path to an ``hclk``
+  flop had held by only 1.3 ps). The sign-off run holds ``scan_en`` constant
+  and does not time it.
 - The memory clock tap is chosen by arrival on estimated wires, and the
   routed skew came out up to 5 ps above the tree stage's estimate. The own
   clock check holds it on every layout.

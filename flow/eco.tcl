@@ -17,23 +17,35 @@ foreach corner $::env(CORNERS) {
 }
 set setup_before [worst_slack -max -corner WC]
 set hold_before [worst_slack -min -corner BC]
+# SCAN ENABLE
 # The case analysis on scan_en hides the slews of its buffer tree, which sign-off still checks. It also hides the
-# hold checks from scan_en, which hold in the shift mode when the case is lifted there.
-proc scan_enable_hold {} {
-    set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -corner BC]
+# hold checks from scan_en, which hold in the shift mode when the case is lifted there. The functional SDC budgets
+# scan_en against clk only, and hold between the clocks is false, so its paths to the hclk flops would go unchecked.
+# The shift hand-off budgets it against hclk as well, so this session does too, with each budget kept to its own
+# clock's flops.
+set fabric [at_mean_arrival hclk]
+set_input_delay {*}$fabric -max 1250 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+proc scan_enable_hold {clock} {
+    set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay min -corner BC]
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
 }
 unset_case_analysis [get_ports scan_en]
 set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set scan_hold_before [scan_enable_hold]
+set scan_hold_before [dict create clk [scan_enable_hold clk] hclk [scan_enable_hold hclk]]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, scan_en hold %.1f ps, %d slew and load violations" \
-    $setup_before $hold_before $scan_hold_before $limits_before]
+puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, scan_en hold %.1f ps toward clk and %.1f ps\
+    toward hclk, %d slew and load violations" $setup_before $hold_before [dict get $scan_hold_before clk] \
+    [dict get $scan_hold_before hclk] $limits_before]
+set scan_hold_short [expr {min([dict get $scan_hold_before clk], [dict get $scan_hold_before hclk]) < \
+    $::env(ECO_HOLD_MARGIN)}]
 
 # REPAIR ROUND
 # Only cells that the repair adds or resizes move: the others are locked while the new ones are legalized. Nets
 # whose pins changed are routed again, and the rest of the routing stays.
-if {$setup_before < 0 || $hold_before < 0 || $scan_hold_before < 0 || $limits_before > 0} {
+if {$setup_before < 0 || $hold_before < 0 || $scan_hold_short || $limits_before > 0} {
     remove_fillers
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -47,7 +59,7 @@ if {$setup_before < 0 || $hold_before < 0 || $scan_hold_before < 0 || $limits_be
     # scan_en changes between shift and capture at the tester's 10 ns, so its paths have no setup check at 1.1 GHz,
     # which they could not meet through its buffer tree. Their setup misses here are let stand.
     unset_case_analysis [get_ports scan_en]
-    if {[scan_enable_hold] < 0} {
+    if {min([scan_enable_hold clk], [scan_enable_hold hclk]) < $::env(ECO_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -hold_missed_only
     }
     set_case_analysis 0 [get_ports scan_en]
@@ -87,4 +99,9 @@ source [file join [file dirname [info script]] report.tcl]
 unset_case_analysis [get_ports scan_en]
 set report [open $::env(REPORTS_DIR)/6_eco.txt a]
 puts $report "slew_violations [sta::max_slew_violation_count]\ncapacitance_violations [sta::max_capacitance_violation_count]"
+foreach clock {clk hclk} {
+    puts $report [format "scan_en_hold_%s_BC_ps %.1f" $clock [scan_enable_hold $clock]]
+}
 close $report
+puts [format "eco: after, scan_en hold %.1f ps toward clk and %.1f ps toward hclk" [scan_enable_hold clk] \
+    [scan_enable_hold hclk]]
