@@ -547,6 +547,16 @@ release 1.1, the path to ``read_addr`` has +174.6 ps and the word count
 +110.8 ps, since that path now launches 24 ps after it captures and ends in
 a hold buffer, and the pop has +162.8 ps.
 
+The loop's registers outside clock gates (72 of them) are now clocked from
+one leaf buffer of their own, hung from the net of the tree that brings them
+nearest their former mean arrival, so launch and capture share the whole
+tree. At the 1.2 GHz grade the worst loop path then launches 2 ps after it
+captures, against 46 ps before, and its slack rose from +85.2 to +104.3 ps.
+Hold buffers still stand at the issue stage's inputs (20 on loop paths,
+against 7 before). They mend the short paths from the visit planner's queue
+head, whose registers sit behind a clock gate and are clocked about 30 ps
+ahead of the loop's leaf at FF.
+
 The read paths fit one cycle too. From ``read_addr`` to the bank address
 pins, the word-or-next increment and select take 545 ps from the clock,
 against the memories' 50 ps setup and a memory clock that runs about 80 ps

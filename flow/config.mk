@@ -58,6 +58,10 @@ export CTS_MAX_SKEW = 60
 export CTS_MEMORY_LEAD = 60
 export CTS_SKEW_LIMIT = 80
 export CTS_SKEW_MARGIN = 10
+# The pointer loop, from the key stage to the issue stage and the visit planner, is clocked from one leaf.
+export CTS_LOOP_KEY_STAGE = u_sweep.key_nibble_* u_sweep.key_valid* u_sweep.key_lanes* u_sweep.key_visit* \
+  u_sweep.key_by_keys* u_sweep.kill_*
+export CTS_LOOP_ENDS = u_sweep.issue_* u_sweep.u_issue_info_gate.* u_sweep.u_planner.*
 export CLOCK_ROUTING_LAYERS = M6-M7
 export CTS_ROOT_PULL = 0
 export CTS_TRUNK_REPEATERS = 0

@@ -150,6 +150,150 @@ if {[llength $root_loads] == 1 && [string match BUF* [[[[lindex $root_loads 0] g
     odb::dbNet_destroy $below
 }
 
+# POINTER LOOP LEAF
+# The pointer loop runs from the key stage to the issue stage and the visit planner. Its registers were spread over
+# leaves of two branches, so that the derates between launch and capture cost setup and brought hold buffers into
+# the loop. They are moved onto one leaf buffer of their own, so that launch and capture share the whole tree.
+# That buffer drives the loop's whole spread and is slower than a leaf, so it hangs from the net above that leaf
+# which brings the loop nearest its mean arrival before the move. Registers behind clock gates stay where they are.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ps_per_unit [expr {[sta::unit_scale time] / 1e-12}]
+proc tree_nets {root_net} {
+    set nets {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+set ungated_nets [tree_nets $root_net]
+proc loop_cells {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set matched [get_cells -quiet $pattern]
+        if {![llength $matched]} { error "no cell matches $pattern" }
+        lappend found {*}[lmap cell $matched { [ord::get_db_block] findInst [get_full_name $cell] }]
+    }
+    return [lsort -unique $found]
+}
+set key_stage [loop_cells $::env(CTS_LOOP_KEY_STAGE)]
+set loop_ends [loop_cells $::env(CTS_LOOP_ENDS)]
+
+# Registers that the key stage reaches through logic alone
+set reached {}
+set pending {}
+set seen [dict create]
+foreach inst $key_stage {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        # The scan chain is no part of the loop.
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            lappend reached $inst
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+}
+set loop_registers {}
+set gated 0
+set candidates $key_stage
+foreach inst $reached {
+    if {$inst in $loop_ends} { lappend candidates $inst }
+}
+foreach inst [lsort -unique $candidates] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] in $ungated_nets} {
+        lappend loop_registers $inst
+    } else {
+        incr gated
+    }
+}
+if {![llength $loop_registers]} { error "no register of the pointer loop found on the tree" }
+
+set count_on [dict create]
+set sum_x 0.0
+set sum_y 0.0
+set loop_target 0.0
+foreach inst $loop_registers {
+    dict incr count_on [[$inst findITerm CLK] getNet]
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    set loop_target [expr {$loop_target + [get_property $clock_pin arrival_max_rise] * $ps_per_unit}]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set home_leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $count_on] 0]
+set home_parent [[[$home_leaf getFirstOutput] getInst] findITerm A]
+set home_parent [$home_parent getNet]
+set loop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]] \
+    clkbuf_pointer_loop]
+set loop_net [odb::dbNet_create $block clknet_pointer_loop]
+$loop_net setSigType CLOCK
+[$loop_buffer findITerm A] connect $home_parent
+[$loop_buffer findITerm Y] connect $loop_net
+$loop_buffer setLocation [expr {round($sum_x / [llength $loop_registers])}] \
+    [expr {round($sum_y / [llength $loop_registers])}]
+$loop_buffer setPlacementStatus PLACED
+set emptied 0
+foreach inst $loop_registers {
+    set clock_pin [$inst findITerm CLK]
+    set old_leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $loop_net
+    # A leaf left with no load goes with its buffer.
+    if {[llength [$old_leaf getITerms]] == 1} {
+        set driver [[$old_leaf getFirstOutput] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_leaf
+        incr emptied
+    }
+}
+set loop_target [expr {$loop_target / [llength $loop_registers]}]
+set loop_pin [sta::db_to_sta_pin [[lindex $loop_registers 0] findITerm CLK]]
+set candidates [list $home_parent]
+while {[lindex $candidates end] ne $root_net} {
+    lappend candidates [[[[[lindex $candidates end] getFirstOutput] getInst] findITerm A] getNet]
+}
+set best ""
+foreach net $candidates {
+    [$loop_buffer findITerm A] disconnect
+    [$loop_buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [expr {[get_property $loop_pin arrival_max_rise] * $ps_per_unit}]
+    if {$best eq "" || abs($arrival - $loop_target) < abs($best_arrival - $loop_target)} {
+        set best $net
+        set best_arrival $arrival
+    }
+}
+[$loop_buffer findITerm A] disconnect
+[$loop_buffer findITerm A] connect $best
+puts [format "pointer loop: %d registers from %d leaves moved to %s under %s, %d behind clock gates left, %d leaves\
+    emptied, at %.1f ps at SS against %.1f ps before" [llength $loop_registers] [dict size $count_on] \
+    [$loop_net getName] [$best getName] $gated $emptied $best_arrival $loop_target]
+
 # MEMORY CLOCK GATES JOIN THE TREE
 # A memory clock pin loads as much as fifty flops, so its clock gate stands beside it and drives it alone. A memory
 # clocked at the depth of the flops needs three or four hold buffers on each input for its 50 ps hold time, and each
@@ -179,9 +323,6 @@ proc late_arrival {pin corner} {
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at $pin in $corner" }
     return $late
 }
-set_propagated_clock [all_clocks]
-set ps_per_unit [expr {[sta::unit_scale time] / 1e-12}]
-
 # A gate on a net high in the tree loads it with a long wire and delays every flop below, so the latest flop is
 # timed again with each tap tried.
 set flop_clocks [all_registers -clock clk -clock_pins]

@@ -103,9 +103,24 @@ set loop_ends [find_timing_paths -path_delay max -from $key_stage -to $issue_sta
     -endpoint_path_count 1]
 if {[llength $loop_ends] != 1} { fail "no timed path from the key stage to the issue stage" }
 set loop_slack [get_property [lindex $loop_ends 0] slack]
-puts $report "\npointer loop, worst path from the key stage to the issue stage"
-puts $report [capture { report_checks -path_delay max -format full_clock_expanded \
+set loop_start [get_full_name [get_property [lindex $loop_ends 0] startpoint]]
+set loop_text [capture { report_checks -path_delay max -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 -from $key_stage -to $issue_stage }]
+puts $report "\npointer loop, worst path from the key stage to the issue stage"
+puts $report $loop_text
+
+# Launch and capture clock arrivals of that path: the clock pin ahead of the start point, and the last pin of the
+# capture clock path less one period
+set points {}
+foreach line [split $loop_text "\n"] {
+    if {[regexp {([-0-9.]+) [\^v] (\S+) \(} $line -> time pin]} { lappend points [list $time $pin] }
+}
+set start_index [lsearch -exact -index 1 $points $loop_start]
+if {$start_index < 1} { fail "no launch clock pin ahead of $loop_start in the loop path" }
+set launch_arrival [lindex $points $start_index-1 0]
+set capture_arrival [expr {[lindex $points end 0] - [setting CLK_PERIOD_PS]}]
+set pessimism 0.0
+regexp -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $loop_text -> pessimism
 
 # The address register itself, read_addr in the specification, is one of the issue stage's registers.
 set address [cells {u_sweep.issue_slot*}]
@@ -171,7 +186,60 @@ foreach pin [get_pins -of_objects $issue_stage -filter "direction == input"] {
 }
 puts $report "\nloop endpoints reached from the key stage: $endpoints, timed clk to clk over one period: $plain"
 puts $report "loop start points: [llength $key_outputs] register outputs of [llength $key_stage] key-stage cells"
+
+# HOLD BUFFERS IN THE LOOP
+# A hold buffer lies in the loop when it is reached from a key-stage register through logic alone and reaches an
+# issue-stage or planner register the same way. Hold repair names its buffers hold followed by a number.
+proc logic_cone {insts direction} {
+    set pending {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+            if {[$iterm isOutputSignal] == ($direction eq "forward") && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    set cone [dict create]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] != ($direction eq "backward")} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} continue
+            dict set cone [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+                if {[$other isOutputSignal] == ($direction eq "forward")} { lappend pending [$other getNet] }
+            }
+        }
+    }
+    return [dict keys $cone]
+}
+set odb_cells {}
+foreach cell [concat $issue_stage $planner] {
+    lappend odb_cells [sta::sta_to_db_inst $cell]
+}
+set after_key [logic_cone [lmap cell $key_stage { sta::sta_to_db_inst $cell }] forward]
+set before_ends [dict create]
+foreach name [logic_cone $odb_cells backward] {
+    dict set before_ends $name 1
+}
+set loop_holds {}
+foreach name $after_key {
+    if {[regexp {^hold[0-9]+$} $name] && [dict exists $before_ends $name]} { lappend loop_holds $name }
+}
+puts $report [format "loop clock arrivals on the worst path: launch %.1f ps, capture %.1f ps, reconvergence\
+    credit %.1f ps" $launch_arrival $capture_arrival $pessimism]
+puts $report "hold buffers on loop paths: [llength $loop_holds] [lsort $loop_holds]"
 close $report
 if {$endpoints == 0 || $plain != $endpoints} { fail "$plain of $endpoints loop endpoints timed clk to clk" }
 if {$loop_slack < 0} { fail "the pointer loop misses one cycle by [format %.1f [expr {-$loop_slack}]] ps" }
-puts "path_report: PASS $mode $corner, [llength $worst] setup paths, loop slack [format %.1f $loop_slack] ps"
+puts [format "path_report: PASS %s %s, %d setup paths, loop slack %.1f ps, launch %.1f ps, capture %.1f ps,\
+    %d hold buffers in the loop" $mode $corner [llength $worst] $loop_slack $launch_arrival $capture_arrival \
+    [llength $loop_holds]]
