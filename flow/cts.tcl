@@ -294,6 +294,91 @@ puts [format "pointer loop: %d registers from %d leaves moved to %s under %s, %d
     emptied, at %.1f ps at SS against %.1f ps before" [llength $loop_registers] [dict size $count_on] \
     [$loop_net getName] [$best getName] $gated $emptied $best_arrival $loop_target]
 
+# GATED LOOP SOURCES
+# Registers behind clock gates launch into the loop's registers too, the visit planner's queue head among them. Hung
+# where the tree builder put them, they are clocked ahead of the loop's leaf at FF, and hold repair then buffers the
+# issue stage's inputs. Each such gate moves to the net of the loop buffer's branch that clocks its registers nearest
+# after the loop's registers at FF. A gate left on another branch drifts from the loop once the wires are extracted,
+# and the choice is made at FF because the gate's delay does not scale with the buffers' from SS to FF.
+set pending {}
+foreach inst $loop_registers {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] in {CLK SI SE}} continue
+        lappend pending [$iterm getNet]
+    }
+}
+set seen [dict create]
+set gate_sources [dict create]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {![string match SDF* [$master getName]]} continue
+            if {$clock_net in $ungated_nets || $clock_net eq $loop_net} continue
+            set driver [[$clock_net getFirstOutput] getInst]
+            while {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+            }
+            dict lappend gate_sources $driver [$inst getName]
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isOutputSignal] || [$input getNet] eq "NULL" || [$input getSigType] in {POWER GROUND}} continue
+            lappend pending [$input getNet]
+        }
+    }
+}
+
+proc mean_arrival {names corner} {
+    set sum 0.0
+    foreach name $names {
+        sta::redirect_string_begin
+        report_arrival -scene $corner -digits 3 [get_pins $name/CLK]
+        set text [sta::redirect_string_end]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at $name" }
+        set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    return [expr {$sum / [llength $names]}]
+}
+set loop_names [lmap inst $loop_registers { $inst getName }]
+set taps [concat [lreverse $candidates] [list $loop_net]]
+dict for {gate names} $gate_sources {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[lindex $names 0] launches into the loop from a clock that no gate drives"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set old_tap [$clock_pin getNet]
+    set before [expr {[mean_arrival $names BC] - [mean_arrival $loop_names BC]}]
+    set best_tap ""
+    foreach tap $taps {
+        $clock_pin disconnect
+        $clock_pin connect $tap
+        estimate_parasitics -placement
+        set offset [expr {[mean_arrival $names BC] - [mean_arrival $loop_names BC]}]
+        # The nearest tap that does not clock them ahead of the loop wins, and without one the latest.
+        if {$best_tap eq "" || ($offset >= 0 && ($best_offset < 0 || $offset < $best_offset)) ||
+            ($offset < 0 && $best_offset < 0 && $offset > $best_offset)} {
+            set best_tap $tap
+            set best_offset $offset
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_tap
+    estimate_parasitics -placement
+    puts [format "pointer loop: %s with %d registers into the loop moved from %s to %s, %+.1f ps from the loop at FF\
+        against %+.1f ps before, %+.1f ps at SS" [$gate getName] [llength $names] [$old_tap getName] \
+        [$best_tap getName] $best_offset $before [expr {[mean_arrival $names WC] - [mean_arrival $loop_names WC]}]]
+}
+
 # MEMORY CLOCK GATES JOIN THE TREE
 # A memory clock pin loads as much as fifty flops, so its clock gate stands beside it and drives it alone. A memory
 # clocked at the depth of the flops needs three or four hold buffers on each input for its 50 ps hold time, and each
