@@ -344,17 +344,6 @@ module ipu_visit_planner
     end
   end
 
-  // TIE ORDER PER BOX
-  // The node IDs only change by configuration writes, which are refused during a timestep, so the
-  // compare is registered for every box and the item stage only selects its bit.
-  logic [BOXES-1:0] box_tie_ours;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BOXES; b++) begin
-      box_tie_ours[b] <= (node_id < box_node[b]);
-    end
-  end
-
   // STAGE 1: ITEM
   logic [BOX_BITS-1:0] p1_box;
   logic                p1_group_end;
@@ -417,7 +406,7 @@ module ipu_visit_planner
       for (int r = 0; r < ROWS; r++) begin
         p2_row_offset[r] <= box_offset[p1_box];
       end
-      p2_tie_ours <= box_tie_ours[p1_box];
+      p2_tie_ours <= (node_id < box_node[p1_box]);
       p2_box <= p1_box;
       p2_group_end <= p1_group_end;
       p2_empty <= p1_empty;
