@@ -131,12 +131,25 @@ module ipu_ingest
     end
   end
 
-  // HEAD OF THE BUFFER
+  // FRAME CONVERSION
+  // Adding 2048 times the offset changes only the top two bits of each coordinate
   logic [BOX_BITS-1:0] head_box;
+  logic [5:0] head_offset;
   logic [1:0][RECORD_BITS-1:0] head_records;
+  logic [1:0][RECORD_BITS-1:0] converted;
 
   assign head_box = head[2*RECORD_BITS +: BOX_BITS];
+  assign head_offset = box_offset[head_box];
   assign head_records = head[2*RECORD_BITS-1:0];
+
+  for (genvar r = 0; r < 2; r++) begin : g_convert
+    always_comb begin
+      converted[r] = head_records[r];
+      converted[r][X_LSB+11 +: 2] = head_records[r][X_LSB+11 +: 2] + head_offset[1:0];
+      converted[r][Y_LSB+11 +: 2] = head_records[r][Y_LSB+11 +: 2] + head_offset[3:2];
+      converted[r][Z_LSB+11 +: 2] = head_records[r][Z_LSB+11 +: 2] + head_offset[5:4];
+    end
+  end
 
   // STAGE 1
   logic stage_valid;
@@ -173,24 +186,7 @@ module ipu_ingest
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_records <= head_records;
-  end
-
-  // FRAME CONVERSION
-  // Adding 2048 times the offset changes only the top two bits of each coordinate. The offset is
-  // looked up by the registered box, which keeps the buffer's read select off the table.
-  logic [5:0] stage_offset;
-  logic [1:0][RECORD_BITS-1:0] converted;
-
-  assign stage_offset = box_offset[stage_box];
-
-  for (genvar r = 0; r < 2; r++) begin : g_convert
-    always_comb begin
-      converted[r] = stage_records[r];
-      converted[r][X_LSB+11 +: 2] = stage_records[r][X_LSB+11 +: 2] + stage_offset[1:0];
-      converted[r][Y_LSB+11 +: 2] = stage_records[r][Y_LSB+11 +: 2] + stage_offset[3:2];
-      converted[r][Z_LSB+11 +: 2] = stage_records[r][Z_LSB+11 +: 2] + stage_offset[5:4];
-    end
+    stage_records <= converted;
   end
 
   // STAGE 2 DECISION
@@ -241,8 +237,8 @@ module ipu_ingest
   assign write_b = accept & both & ~full & (slot_pointer[SLOT_BITS-1:0] != '1);
   assign overflow = accept & (full | (both & (slot_pointer[SLOT_BITS-1:0] == '1)));
 
-  assign record_a = stage_record_valid[0] ? converted[0] : converted[1];
-  assign record_b = converted[1];
+  assign record_a = stage_record_valid[0] ? stage_records[0] : stage_records[1];
+  assign record_b = stage_records[1];
   assign key_a = record_a[KEY_LSB +: KEY_BITS];
   assign key_b = record_b[KEY_LSB +: KEY_BITS];
 
