@@ -28,6 +28,7 @@ module ipu_compact
 
   localparam int LANES = 4;
   localparam int HITS = LANES * ROWS;
+  localparam int ROW_BITS = 4;
   localparam int ENTRY_BITS = 1 + BOX_BITS + HOME_INDEX_BITS + LANES * INDEX_BITS + HITS;
 
   logic                              any_hit;
@@ -46,26 +47,18 @@ module ipu_compact
   logic [LANES-1:0][INDEX_BITS-1:0]  work_index;
 
   logic [HITS-1:0]                   hits;
-  logic [HITS-1:0]                   seen_one;
-  logic [HITS-1:0]                   seen_two;
-  logic [HITS-1:0]                   below_one;
-  logic [HITS-1:0]                   below_two;
   logic [HITS-1:0]                   first;
+  logic [HITS-1:0]                   after_first;
   logic [HITS-1:0]                   second;
   logic [HITS-1:0]                   remaining;
   logic                              has_first;
   logic                              has_second;
   logic                              extract;
   logic                              load;
-  logic [LANES-1:0]                  first_lane;
-  logic [ROWS-1:0]                   first_row;
-  logic [LANES-1:0]                  second_lane;
-  logic [ROWS-1:0]                   second_row;
-  logic [ROWS-1:0][HOME_INDEX_BITS-1:0] row_home_index;
-  logic [INDEX_BITS-1:0]             first_index;
-  logic [HOME_INDEX_BITS-1:0]        first_home_index;
-  logic [INDEX_BITS-1:0]             second_index;
-  logic [HOME_INDEX_BITS-1:0]        second_home_index;
+  logic [1:0]                        first_lane;
+  logic [ROW_BITS-1:0]               first_row;
+  logic [1:0]                        second_lane;
+  logic [ROW_BITS-1:0]               second_row;
   logic [PAIR_BITS-1:0]              first_pair;
   logic [PAIR_BITS-1:0]              second_pair;
 
@@ -110,30 +103,14 @@ module ipu_compact
   end
 
   // PAIR EXTRACTION
-  // The two earliest hits in lane-major order are taken per cycle. A prefix tree marks, at every bit,
-  // whether one or two hits lie at or below it, so both picks come from the hit vector at once.
+  // The two earliest hits in lane-major order are taken per cycle.
   assign hits = work_valid ? work_hits : '0;
-
-  always_comb begin
-    seen_one = hits;
-    seen_two = '0;
-    for (int level = 0; (1 << level) < HITS; level++) begin
-      for (int bit_index = 0; bit_index < HITS; bit_index++) begin
-        if (((bit_index >> level) & 1) == 1) begin
-          seen_two[bit_index] = seen_two[bit_index] | seen_two[((bit_index >> level) << level) - 1] | (seen_one[bit_index] & seen_one[((bit_index >> level) << level) - 1]);
-          seen_one[bit_index] = seen_one[bit_index] | seen_one[((bit_index >> level) << level) - 1];
-        end
-      end
-    end
-  end
-
-  assign below_one = {seen_one[HITS-2:0], 1'b0};
-  assign below_two = {seen_two[HITS-2:0], 1'b0};
-  assign first = hits & ~below_one;
-  assign second = hits & below_one & ~below_two;
-  assign remaining = hits & below_two;
-  assign has_first = seen_one[HITS-1];
-  assign has_second = seen_two[HITS-1];
+  assign first = hits & (~hits + 1'b1);
+  assign after_first = hits & ~first;
+  assign second = after_first & (~after_first + 1'b1);
+  assign remaining = after_first & ~second;
+  assign has_first = |first;
+  assign has_second = |second;
 
   // The next entry is loaded only into an empty work register. The bubble keeps the
   // zero test of the remaining hits off the load select, which fans out to every hit bit.
@@ -141,44 +118,25 @@ module ipu_compact
   assign load = !work_valid;
   assign pop = load && !fifo_empty;
 
-  // The home index of every row is formed from the work register, and each pick selects one of them
-  // and one lane's shell index with its one-hot lane and row.
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      row_home_index[row] = work_base + HOME_INDEX_BITS'(row);
-    end
-  end
-
   always_comb begin
     first_lane = '0;
     first_row = '0;
     second_lane = '0;
     second_row = '0;
     for (int bit_index = 0; bit_index < HITS; bit_index++) begin
-      first_lane[bit_index / ROWS] |= first[bit_index];
-      first_row[bit_index % ROWS] |= first[bit_index];
-      second_lane[bit_index / ROWS] |= second[bit_index];
-      second_row[bit_index % ROWS] |= second[bit_index];
+      if (first[bit_index]) begin
+        first_lane |= 2'(bit_index / ROWS);
+        first_row |= ROW_BITS'(bit_index % ROWS);
+      end
+      if (second[bit_index]) begin
+        second_lane |= 2'(bit_index / ROWS);
+        second_row |= ROW_BITS'(bit_index % ROWS);
+      end
     end
   end
 
-  always_comb begin
-    first_index = '0;
-    second_index = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      first_index |= work_index[lane] & {INDEX_BITS{first_lane[lane]}};
-      second_index |= work_index[lane] & {INDEX_BITS{second_lane[lane]}};
-    end
-    first_home_index = '0;
-    second_home_index = '0;
-    for (int row = 0; row < ROWS; row++) begin
-      first_home_index |= row_home_index[row] & {HOME_INDEX_BITS{first_row[row]}};
-      second_home_index |= row_home_index[row] & {HOME_INDEX_BITS{second_row[row]}};
-    end
-  end
-
-  assign first_pair = {work_box & {BOX_BITS{has_first}}, first_index, first_home_index, has_first};
-  assign second_pair = {work_box & {BOX_BITS{has_second}}, second_index, second_home_index, has_second};
+  assign first_pair = has_first ? {work_box, work_index[first_lane], work_base + HOME_INDEX_BITS'(first_row), 1'b1} : '0;
+  assign second_pair = has_second ? {work_box, work_index[second_lane], work_base + HOME_INDEX_BITS'(second_row), 1'b1} : '0;
 
   ipu_clock_gate u_work_gate (
     .clk         (clk),
