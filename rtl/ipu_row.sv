@@ -89,8 +89,7 @@ module ipu_row
     logic unused_marker_ahead;
 
     assign unused_marker_ahead = marker_ahead;
-    // The sweep only raises the marker with a valid word, so the marker alone selects.
-    assign swap = in_group_marker;
+    assign swap = in_valid && in_group_marker;
     assign home_atom = swap ? preload_atom_q : home_atom_q;
     assign home_present = swap ? preload_present_q : home_present_q;
   end
