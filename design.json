@@ -10,7 +10,6 @@
     "rtl/ipu_cell.sv",
     "rtl/ipu_clock_gate.sv",
     "rtl/ipu_compact.sv",
-    "rtl/ipu_distance_add.sv",
     "rtl/ipu_hit_fifo.sv",
     "rtl/ipu_home_store.sv",
     "rtl/ipu_ingest.sv",

@@ -51,8 +51,8 @@ module ipu_row
   logic                          home_present_q;
   logic [HOME_BITS-1:0]          home_atom;
   logic                          home_present;
-  logic [AXES-1:0][COORD_BITS-1:0] axis_part;
-  logic [AXES-1:0]               axis_one;
+  logic [AXES-1:0][COORD_BITS:0] shifted;
+  logic [AXES-1:0][COORD_BITS-1:0] axis_distance;
   logic [DIST_BITS-1:0]          distance;
   logic [DIST_BITS-1:0]          distance_q;
   logic                          present_q;
@@ -114,18 +114,20 @@ module ipu_row
   end
 
   // DISTANCE FROM THE HOME ATOM TO THE SOURCE BOX
-  ipu_box_distance u_box_distance (
-    .atom      (home_atom),
-    .offset    (in_offset),
-    .axis_part (axis_part),
-    .axis_one  (axis_one)
-  );
+  always_comb begin
+    for (int axis = 0; axis < AXES; axis++) begin
+      shifted[axis] = {home_atom[axis*COORD_BITS+COORD_BITS-1], home_atom[axis*COORD_BITS +: COORD_BITS]} - {in_offset[2*axis+1], in_offset[2*axis +: 2], 11'd0};
+      if (shifted[axis][COORD_BITS]) begin
+        axis_distance[axis] = COORD_BITS'(-shifted[axis]);
+      end else if (shifted[axis][COORD_BITS-1:11] != '0) begin
+        axis_distance[axis] = COORD_BITS'(shifted[axis] - 14'd2047);
+      end else begin
+        axis_distance[axis] = '0;
+      end
+    end
+  end
 
-  ipu_distance_add u_distance_add (
-    .axis_part (axis_part),
-    .axis_one  (axis_one),
-    .distance  (distance)
-  );
+  assign distance = {2'b00, axis_distance[0]} + {2'b00, axis_distance[1]} + {2'b00, axis_distance[2]};
 
   // STREAM AND STAGE 1 REGISTERS
   ipu_clock_gate u_stage_gate (

@@ -420,8 +420,9 @@ module ipu_visit_planner
   // The z one is added here, and the two others enter the next stage's sum as carries.
   logic [ROWS-1:0][2:0][COORD_BITS-1:0] row_part;
   logic [ROWS-1:0][2:0]                 row_one;
-  logic [ROWS-1:0][2:0][COORD_BITS-1:0] p3_part;
-  logic [ROWS-1:0][2:0]                 p3_one;
+  logic [ROWS-1:0][1:0][COORD_BITS-1:0] p3_part;
+  logic [ROWS-1:0][COORD_BITS-1:0]      p3_z;
+  logic [ROWS-1:0][1:0]                 p3_one;
   logic                           p3_valid;
   logic [SLOT_BITS-1:0]           p3_base;
   logic [8:0]                     p3_words;
@@ -468,8 +469,9 @@ module ipu_visit_planner
   always_ff @(posedge clk) begin
     if (plan_move) begin
       for (int r = 0; r < ROWS; r++) begin
-        p3_part[r] <= plan_present[r] ? row_part[r] : '0;
-        p3_one[r] <= plan_present[r] ? row_one[r] : '0;
+        p3_part[r] <= plan_present[r] ? row_part[r][1:0] : '0;
+        p3_z[r] <= plan_present[r] ? row_part[r][2] + COORD_BITS'(row_one[r][2]) : '0;
+        p3_one[r] <= plan_present[r] ? row_one[r][1:0] : '0;
       end
       p3_base <= p2_base;
       p3_words <= p2_count[COUNT_BITS-1:2] + 9'(p2_count[1:0] != 2'd0);
@@ -489,7 +491,6 @@ module ipu_visit_planner
   end
 
   // STAGE 4: DISTANCES
-  logic [ROWS-1:0][DIST_BITS-1:0]       row_distance;
   logic [ROWS-1:0][DIST_BITS-1:0]       p4_distance;
   logic                                 p4_valid;
   logic [SLOT_BITS-1:0]                 p4_base;
@@ -507,14 +508,6 @@ module ipu_visit_planner
   logic [6:0]                           p4_group;
   logic [3:0]                           p4_atoms;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_distance_add
-    ipu_distance_add u_distance_add (
-      .axis_part (p3_part[r]),
-      .axis_one  (p3_one[r]),
-      .distance  (row_distance[r])
-    );
-  end
-
   always_ff @(posedge clk) begin
     if (rst || step_start) begin
       p4_valid <= 1'b0;
@@ -526,7 +519,7 @@ module ipu_visit_planner
   always_ff @(posedge clk) begin
     if (plan_move) begin
       for (int r = 0; r < ROWS; r++) begin
-        p4_distance[r] <= row_distance[r];
+        p4_distance[r] <= DIST_BITS'(p3_part[r][0]) + DIST_BITS'(p3_part[r][1]) + DIST_BITS'(p3_z[r]) + DIST_BITS'(p3_one[r][0]) + DIST_BITS'(p3_one[r][1]);
       end
       p4_base <= p3_base;
       p4_words <= p3_words;
