@@ -6,7 +6,6 @@
     "rtl/ipu_ahb_slave.sv",
     "rtl/ipu_array.sv",
     "rtl/ipu_box_distance.sv",
-    "rtl/ipu_carry_select_add.sv",
     "rtl/ipu_cell.sv",
     "rtl/ipu_clock_gate.sv",
     "rtl/ipu_compact.sv",

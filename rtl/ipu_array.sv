@@ -35,7 +35,7 @@ module ipu_array
   localparam int LANES = 4;
 
   logic [ROWS-1:0][CUTOFF_BITS-1:0]    cutoff_q;
-  logic [ROWS-1:0][CUTOFF_BITS+1:0]    sum_complement_q;  // 2^14 - 1 - sum limit
+  logic [ROWS-1:0][CUTOFF_BITS:0]      sum_limit_q;
   logic [ROWS:0]                       valid;
   logic [ROWS:0][3:0][RECORD_BITS-1:0] atom;
   logic [ROWS:0][BOX_BITS-1:0]         box;
@@ -87,13 +87,13 @@ module ipu_array
   always_ff @(posedge limit_clk) begin
     if (rst) begin
       cutoff_q <= '0;
-      sum_complement_q <= '1;
+      sum_limit_q <= '0;
     end else begin
       cutoff_q[0] <= cutoff;
-      sum_complement_q[0] <= ~({2'b00, cutoff} + (({2'b00, cutoff} + 14'd1) >> 1) + (({2'b00, cutoff} + 14'd3) >> 2));
+      sum_limit_q[0] <= {1'b0, cutoff} + (({1'b0, cutoff} + 13'd1) >> 1) + (({1'b0, cutoff} + 13'd3) >> 2);
       for (int row = 1; row < ROWS; row++) begin
         cutoff_q[row] <= cutoff_q[row-1];
-        sum_complement_q[row] <= sum_complement_q[row-1];
+        sum_limit_q[row] <= sum_limit_q[row-1];
       end
     end
   end
@@ -124,7 +124,7 @@ module ipu_array
       .rst              (rst),
       .scan_en          (scan_en),
       .cutoff           (cutoff_q[row]),
-      .sum_complement   (sum_complement_q[row]),
+      .sum_limit        (sum_limit_q[row]),
       .in_valid         (valid[row]),
       .in_lane_valid    (lane_valid[row]),
       .in_atom          (atom[row]),

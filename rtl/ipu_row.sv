@@ -8,7 +8,7 @@ module ipu_row
   input  logic                             rst,
   input  logic                             scan_en,
   input  logic [CUTOFF_BITS-1:0]           cutoff,
-  input  logic [CUTOFF_BITS+1:0]           sum_complement,
+  input  logic [CUTOFF_BITS:0]             sum_limit,
 
   input  logic                             in_valid,
   input  logic [3:0]                       in_lane_valid,
@@ -164,19 +164,19 @@ module ipu_row
   // hold the same word as the stage-1 registers and do not depend on the home atom.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ipu_cell u_cell (
-      .clk            (clk),
-      .stage_clk      (stage_clk),
-      .rst            (rst),
-      .home_atom      (home_atom),
-      .stream_atom    (in_atom[lane][HOME_BITS-1:0]),
-      .cutoff         (cutoff),
-      .sum_complement (sum_complement),
-      .lane_valid     (out_lane_valid[lane]),
-      .key            (out_atom[lane][KEY_LSB +: KEY_BITS]),
-      .tie_ours       (out_tie_ours),
-      .distance       (distance_q),
-      .present        (present_q),
-      .hit            (hit[lane])
+      .clk         (clk),
+      .stage_clk   (stage_clk),
+      .rst         (rst),
+      .home_atom   (home_atom),
+      .stream_atom (in_atom[lane][HOME_BITS-1:0]),
+      .cutoff      (cutoff),
+      .sum_limit   (sum_limit),
+      .lane_valid  (out_lane_valid[lane]),
+      .key         (out_atom[lane][KEY_LSB +: KEY_BITS]),
+      .tie_ours    (out_tie_ours),
+      .distance    (distance_q),
+      .present     (present_q),
+      .hit         (hit[lane])
     );
   end
 
