@@ -49,12 +49,11 @@ Registers are reached over AHB-Lite on the north edge.
      - home load port, two home banks, preload of the next group
      - 1,500
    * - Sweep controller
-     - ``ipu_sweep``, ``ipu_visit_planner``, ``ipu_box_distance``,
-       ``ipu_distance_add``
+     - ``ipu_sweep``, ``ipu_visit_planner``, ``ipu_box_distance``
      - visit planning, pointer loop, squash, hit credits
      - 3,000
    * - Comparator array
-     - ``ipu_array``, ``ipu_row``, ``ipu_cell``, ``ipu_carry_select_add``
+     - ``ipu_array``, ``ipu_row``, ``ipu_cell``
      - ROWS rows of four cells, stream registers, hit vectors
      - 35,000
    * - Compaction
@@ -239,17 +238,7 @@ Each cell tests one streamed atom against its row's home atom in two stages.
 Because stage 2 reads no home-atom register, a row can swap its home atom
 while the last word of the previous group is still in stage 2. The sum limit
 ``rc + ceil(rc/2) + ceil(rc/4)`` is computed once from the CUTOFF register and
-held in a register, as its complement.
-
-Both stages are built for 0.833 ns (``ipu_carry_select_add``,
-``ipu_distance_add``). With both coordinates biased to unsigned, the home
-coordinate plus the complemented streamed one is the difference less one,
-and its carry says which is greater. Stage 1 therefore keeps each absolute
-difference as a part and a one to be added, with no negation. Stage 2 adds
-the three parts, the three ones and the complement of the sum limit in two
-carry-save rows, so that a single carry decides the sum test. ``d(h, b)`` is
-added the same way, from the parts and ones of its three axes, in the rows
-and in the visit planner.
+held in a register.
 
 Each row holds its own copy of the cutoff and the sum limit, passed east from
 row to row, and a row's hit bits wait in a delay line to meet their word at
