@@ -28,7 +28,8 @@ register.
      - 1
      -
      - west, southwest corner
-     - compute clock, 1.1 GHz (100 MHz in scan shift)
+     - compute clock, 1.1 GHz, or 1.2 GHz in the faster grade (100 MHz in
+       scan shift)
    * - ``rst_n``
      - in
      - 1

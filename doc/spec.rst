@@ -10,7 +10,8 @@ the registers are given in the interface note (*Gyor-IPU interface*), and the
 signals between the units in *Unit interfaces*. This note covers how the
 design meets them, its floorplan, its budgets and how it is verified.
 
-The block is one flat ASAP7 hard macro closed at 1.1 GHz. We keep one level
+The block is one flat ASAP7 hard macro closed at 1.1 GHz, and at 1.2 GHz in
+a second speed grade. We keep one level
 because the array and the sweep controller exchange the streamed atoms in
 every cycle, and a partition boundary between them would put the broadcast
 and the pointer loop across a port budget.
@@ -313,14 +314,19 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 0.909 ns (1.1 GHz), 10 ns in shift
+     - 0.909 ns (1.1 GHz), 0.833 ns (1.2 GHz) in the faster grade, 10 ns in
+       shift
      - everything except the AHB-Lite slave
    * - ``hclk``
      - 2.5 ns (400 MHz), 10 ns in shift
      - AHB-Lite slave and its half of the bridge
 
 The compute clock is the link's 35.2 Gb/s lane rate divided by 32, so four
-lanes fill the import path without a rate-matching FIFO. The clocks are
+lanes fill the import path without a rate-matching FIFO. Nodes whose lanes
+run at 38.4 Gb/s take the faster grade, ``gyor_ipu_1200``, clocked at that
+rate divided by 32. Both grades are built from the same RTL and flow, with
+the period as the flow's only difference (``GRADE``), and fit the same slot:
+the same outline, pins, supply pins, ports and behaviour at the ports. The clocks are
 asynchronous. Every register of the block lives in the compute domain. The
 slave holds a transfer stable and toggles a request, the compute half
 performs it and toggles an acknowledge, and each toggle crosses through a
@@ -873,7 +879,7 @@ the shell-bank reads change. No port shows them, and the sign-off bench may
 not reach inside the design to watch them.
 
 Our own white-box check ``shell_reads`` (``scripts/shell_reads/run.py``)
-catches it. It runs the sign-off bench's 12 runs at 0.909 ns with a probe
+catches it. It runs the sign-off bench's 12 runs at the grade's period with a probe
 (``tb/gyor_ipu_bank_probe.sv``) bound into the bank macro, whose pins the RTL
 and the netlists share. Every read of a timestep must follow the model's
 visits: the counted reads from the box's first slot in steps of four, then at
@@ -926,20 +932,22 @@ three or more consecutive ``clk`` edges. We call the first two E1 and E2.
   compute half's ``ready_level`` was still high when the ``hclk`` half
   sampled it at the last edge of its reset. Either reset clears
   ``ready_level`` at the third ``clk`` edge after its pin falls (two
-  synchronizer flip-flops and the register), 2.7 ns later at 1.1 GHz, or
-  3.6 ns if a synchronizer takes one more edge. The last reset edge of the
+  synchronizer flip-flops and the register), 2.7 ns later at 1.1 GHz
+  (2.5 ns at 1.2 GHz), or 3.6 ns (3.3 ns) if a synchronizer takes one more
+  edge. The last reset edge of the
   ``hclk`` half comes at least 5 ns after the pin falls, because ``hresetn``
   is low for at least two ``hclk`` cycles and released on an ``hclk`` edge,
   and ``rst_n`` reaches that half through two ``hclk`` flip-flops of its own.
   ``ready_level`` rises again at the eleventh ``clk`` edge after the later
-  reset is released, at least 9.1 ns later, while the ``hclk`` half leaves its
+  reset is released, at least 9.1 ns later (8.3 ns at 1.2 GHz), while the ``hclk`` half leaves its
   reset within two ``hclk`` edges (5 ns) of that release. So ``ready_seen``
   is always low where it matters. The mutant differs only with a compute
   clock below about 600 MHz (800 MHz with the extra synchronizer edge), where
   the clear comes after the shortest fabric reset, above about 2.2 GHz, where
   ready returns before the ``hclk`` half leaves its reset, or with ``clk``
-  stopped during a fabric reset. The interface note fixes ``clk`` at 1.1 GHz
-  and requires it to run through a fabric reset, so no bench run tests it.
+  stopped during a fabric reset. The interface note fixes ``clk`` at 1.1 GHz,
+  or 1.2 GHz in the faster grade, both inside that range, and requires it to
+  run through a fabric reset, so no bench run tests it.
 
 Two behaviours rest on reasoning rather than on a run that could fail them.
 The bridge's protection against repeating an old write after a fabric reset
