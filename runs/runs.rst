@@ -225,3 +225,19 @@ count is the router's.
      - 16 over adjusted capacity, free tracks
      - 0
      - 10,415
+   * - 19, 1.2 GHz, shorter arithmetic and the tree's new rules
+     - sign-off, record not yet written; floorplan check failed (54.45% at the start)
+     - +28.6 (sign-off)
+     - 0
+     - +14.3 (sign-off)
+     - free tracks
+     - 0
+     - 10,769
+   * - 19, 1.1 GHz, the same design
+     - sign-off, SIGNOFF PASS; floorplan check failed (54.45% at the start)
+     - +39.8 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - free tracks
+     - 0
+     - 10,697
