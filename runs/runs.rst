@@ -230,7 +230,7 @@ count is the router's.
      - +28.6 (sign-off)
      - 0
      - +14.3 (sign-off)
-     - free tracks
+     - not recorded
      - 0
      - 10,769
    * - 19, 1.1 GHz, the same design
@@ -238,6 +238,6 @@ count is the router's.
      - +39.8 (sign-off)
      - 0
      - +13.2 (sign-off)
-     - free tracks
+     - not recorded
      - 0
      - 10,697
