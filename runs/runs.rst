@@ -241,3 +241,19 @@ count is the router's.
      - not recorded
      - 0
      - 10,697
+   * - 20, 1.1 GHz, release 1.2's design
+     - sign-off, SIGNOFF PASS, record written
+     - +31.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 24 over adjusted capacity, free tracks
+     - 0
+     - 10,392
+   * - 20, 1.2 GHz, the same design
+     - sign-off, SIGNOFF PASS, record written
+     - +30.5 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 1 over adjusted capacity, free tracks
+     - 0
+     - 10,410
