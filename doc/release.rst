@@ -4,7 +4,8 @@ Gyor-IPU releases
 ``gyor_ipu`` is delivered as a signed-off flat ASAP7 hard macro for the
 twelve import and pair units of each node: 12 array rows of four cells, four
 shell banks, two home banks and the pair queue, at 1.1 GHz on the compute
-clock and 400 MHz on the fabric clock. A release is named by its commit,
+clock and 400 MHz on the fabric clock. From release 1.2 on it comes in a
+second speed grade, ``gyor_ipu_1200``, at 1.2 GHz in the same slot. A release is named by its commit,
 since a clone of the repository carries no tags. To build one, check out its
 commit in a fresh clone and run ``make signoff``.
 
@@ -14,12 +15,141 @@ commit in a fresh clone and run ``make signoff``.
    * - Release
      - Commit
      - Release run
+   * - 1.2
+     - this commit
+     - run 20, whose layouts this commit rebuilds
    * - 1.1
      - 707deee
      - run 17, from that commit; later commits change documents only
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.2 GHz speed grade, ``gyor_ipu_1200`` (0.833 ns), for
+nodes whose link lanes run at 38.4 Gb/s, beside the 1.1 GHz grade
+``gyor_ipu``, which stays the product that the requirements describe. Both
+grades are built from one RTL and one flow, with the grade as a variable of
+the flow, and both fit the same slot: the outline, the pin places, the ports
+and their cycles, and the M9 supply pins are equal. Release 1.2 is this
+commit. Its figures come from run 20, whose sign-off runs gave SIGNOFF PASS
+for both levels and recorded both levels' rows of ``runs/signoff.csv``.
+
+What changed
+~~~~~~~~~~~~
+
+- The limits of the new level ``gyor_ipu_1200`` equal those of
+  ``gyor_ipu`` apart from the ``clk`` period of 0.833 ns, and both carry the
+  power goal of at most 63.0 mW. The flow takes the period from the grade's
+  design description, and the constraints, the hand-off SDC and the reset
+  bounds follow it. ``make signoff`` builds, signs off and checks both grades,
+  each in its own build folder, and ``GRADE=1200`` selects the faster one.
+- The pair output's credit count and the ingest's occupancy are formed for
+  both values of their late input (``pair_credit`` and ``imp_last``), which
+  then only selects one. The cycles at the ports do not change. At 0.833 ns
+  with release 1.1's RTL these two port paths set setup at +7.8 and
+  +14.4 ps (run 18).
+- The pointer loop's registers are clocked from one leaf buffer of their
+  own, and the clock gates whose registers launch into the loop hang on that
+  buffer's branch. No hold buffer stands on a loop path at either grade, where
+  release 1.1's worst loop path ended in one.
+- Each memory's clock gate takes the tap of the tree whose arrival is nearest
+  60 ps ahead of the latest flop, in place of a fixed depth below the root.
+- The ECO times ``scan_en`` toward ``hclk`` as well as ``clk``, as the
+  hand-off shift SDC does, and repairs its hold toward both.
+- Own checks added: ``slot_equal``, which compares the two grades' LEF
+  abstracts (the outline, every pin's shapes, layer, direction and use, and
+  the supply pins), with its must-fail case ``slot_equal_bad_input``.
+- CI runs the bench at both periods, and the flow through global placement,
+  the equivalence proof and the early sign-off run for each grade.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.1 (run 16) against release 1.2 (run 20)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - 1.2, ``gyor_ipu``
+     - 1.2, ``gyor_ipu_1200``
+   * - ``clk`` period
+     - 909 ps
+     - 909 ps
+     - 833 ps
+   * - setup at SS, hold at FF
+     - +21.2, +14.7 ps
+     - +31.9, +13.5 ps
+     - +30.5, +14.1 ps
+   * - pointer loop, worst endpoint at SS
+     - +110.8 ps
+     - +161.3 ps
+     - +157.5 ps
+   * - clock insertion and skew over every sink, SS
+     - 300.8, 73.7 ps
+     - 300.4, 70.3 ps
+     - 298.0, 58.1 ps
+   * - the block's own power on the workload, TT
+     - 33.41 mW
+     - 33.33 mW
+     - 36.81 mW
+   * - power as the sign-off run reports it (goal at most 63.0 mW)
+     - 54.41 mW
+     - 54.33 mW
+     - 57.81 mW
+   * - static IR drop
+     - 1.04%
+     - 1.19%
+     - 1.50%
+   * - cells at synthesis, placed
+     - 49,314, 55,921
+     - 49,221, 56,683
+     - 50,572, 57,341
+   * - SLVT share
+     - 10.9%
+     - 8.3%
+     - 10.2%
+   * - tests per cycle on the workload
+     - 43.95
+     - 43.95
+     - 43.95
+   * - mutants caught, all and control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+Open or estimated in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands open in ``signoff/pending``.
+
+- The memories' typical-only views still stand in at every corner, so every
+  timing figure through a memory, the power and the IR drop of both grades
+  are estimates.
+- On estimated wires the tree stage reads the insertion as 342.8 ps to the
+  latest flop and 369.6 ps late over every sink at 1.1 GHz (339.9 and
+  366.0 ps at 1.2 GHz), above the 350 ps limit, against 300.4 and 298.0 ps
+  once routed and extracted. The own clock check on the routed layout
+  decides, so the flow cannot judge that limit before routing.
+- The memory clock tap is chosen by arrival on estimated wires. The own
+  clock check on the routed wires holds each layout to the limits.
+- The 1.2 GHz grade draws 3.48 mW more of its own than the 1.1 GHz grade
+  (10%), and its IR drop is 1.50% against 1.19%. Both stay within their
+  limits.
+- At 1.1 GHz, global routing leaves 24 tracks of overflow on 21 gcell edges
+  after repair (15 in release 1.1), which detailed routing clears.
+- Shorter adders in the array and the visit planner, and a faster
+  compaction, raised the placed utilization of the frozen outline above its
+  53% band (54.45% at the start), so the release keeps release 1.1's
+  arithmetic. The 1.2 GHz grade's worst setup path now lies in a cell of the
+  array (+30.5 ps).
+- The mutant survivors and the other items of release 1.1 and 1.0 still
+  hold, apart from the memory clock tap and the ``scan_en`` hold toward
+  ``hclk``, which this release closes.
+- The locked limit on cells (100,000) is twice the requirement's "about
+  50,000 placed cells". Both grades meet both.
 
 Release 1.1
 -----------

@@ -489,7 +489,8 @@ Budgets
 Pointer loop
 ~~~~~~~~~~~~
 
-The cycle at SS is 909 ps less 27 ps of setup uncertainty, 882 ps. The loop
+The cycle at SS is 909 ps less 27 ps of setup uncertainty, 882 ps (806 ps in
+the 1.2 GHz grade). The loop
 was budgeted as follows, with a 5% derate on every figure. The measured
 column is the worst path from the key stage to ``read_addr`` (``issue_slot``)
 on the routed layout of run 09, timed at SS with the sign-off run's
@@ -537,20 +538,39 @@ period. It takes twice its budget, since the compare and the pick map to
 complex gates in series and the redirect drives every select of the issue
 stage, and still leaves 198 ps. The worst endpoint of the loop is the word
 count of the issue stage, behind the same select, at +165.8 ps, and the pop
-of the visit planner's queue has +148.0 ps. On run 16, the layout of
-release 1.1, the path to ``read_addr`` has +174.6 ps and the word count
-+110.8 ps, since that path now launches 24 ps after it captures and ends in
-a hold buffer, and the pop has +162.8 ps.
+of the visit planner's queue has +148.0 ps.
 
 The loop's registers outside clock gates (72 of them) are now clocked from
 one leaf buffer of their own, hung from the net of the tree that brings them
 nearest their former mean arrival, so launch and capture share the whole
-tree. At the 1.2 GHz grade the worst loop path then launches 2 ps after it
-captures, against 46 ps before, and its slack rose from +85.2 to +104.3 ps.
-Hold buffers still stand at the issue stage's inputs (20 on loop paths,
-against 7 before). They mend the short paths from the visit planner's queue
-head, whose registers sit behind a clock gate and are clocked about 30 ps
-ahead of the loop's leaf at FF.
+tree. The clock gates of the visit planner's queue head and of the issue
+fields, whose registers launch into the loop's registers, hang on that
+buffer's branch at the net that clocks their registers just after the loop's
+at FF. Hold repair then puts no buffer on any loop path. In release 1.1 the
+queue head ran about 30 ps ahead of the loop at FF, and the word count's path
+ended in a hold buffer.
+
+.. list-table:: Pointer loop at SS on the routed layouts of run 20 (own check ``pointer_loop``)
+   :header-rows: 1
+
+   * - Path
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - worst endpoint of the issue stage (word count)
+     - +161.3 ps
+     - +157.5 ps
+   * - key stage to ``read_addr``
+     - +193.6 ps
+     - +179.2 ps
+   * - pop of the visit planner's queue
+     - +162.3 ps
+     - +132.8 ps
+   * - hold buffers on loop paths
+     - 0
+     - 0
+   * - loop endpoints timed ``clk`` to ``clk`` over one period
+     - 29 of 29
+     - 29 of 29
 
 The read paths fit one cycle too. From ``read_addr`` to the bank address
 pins, the word-or-next increment and select take 545 ps from the clock,
@@ -559,7 +579,8 @@ ahead of the flops, and leave +218.7 ps (budget about 200 ps of logic and
 wire). From the bank data pins to the key stage, the access of 240 ps (the
 0.22 ns of the typical view with its 10% derate), the rotation and the nibble
 compare take 586 ps from the memory clock and leave +303.3 ps (budget about
-400 ps). On run 16 they leave +176.7 ps and +227.6 ps. Both read paths rest
+400 ps). On run 20 they leave +178.7 ps and +274.1 ps at 1.1 GHz, and
++126.3 ps and +170.6 ps at 1.2 GHz. Both read paths rest
 on the memories' typical-only view and are estimates. The limit entry that a key needs is selected by the visit number
 one cycle earlier and registered, so it adds no delay to the loop.
 
@@ -569,12 +590,16 @@ Clock insertion delay
 The limit is 350 ps at SS with a skew of at most 80 ps. The trunk of about
 170 µm on double-width M6 and M7 with two repeaters is budgeted at 60 ps, and
 the tree, from its root buffer through three buffer levels and the clock gates
-to the leaves, at 260 ps. That leaves 30 ps of margin. On the routed layout
-of run 16, with extracted wires, the insertion delay is 300.8 ps at SS
-(211.3 ps at FF). The skew over every sink, the memory clock pins included, is
-73.7 ps at SS (54.1 ps at FF). The memories' clock gates hang on the third
-stage below the root, and the memories set the early end. In run 16's tree a
-tap one stage nearer the root breaks the limit (107.3 ps).
+to the leaves, at 260 ps. That leaves 30 ps of margin. On the routed layouts
+of run 20, with extracted wires, the insertion delay is 300.4 ps at SS
+(207.0 ps at FF) at 1.1 GHz and 298.0 ps (201.3 ps) at 1.2 GHz. The skew
+over every sink, the memory clock pins included, is 70.3 ps at SS (52.2 ps
+at FF) at 1.1 GHz and 58.1 ps (37.1 ps) at 1.2 GHz. Each memory's clock gate
+takes the tap of its nearest leaf's branch whose arrival at SS lies nearest
+60 ps ahead of the latest flop, and the memories set the early end. The
+tree stage reads these figures on estimated wires, 369.6 ps late over every
+sink at 1.1 GHz and 366.0 ps at 1.2 GHz, about 70 ps above the extracted
+ones, so only the own clock check on the routed layout decides the limit.
 
 IR drop
 ~~~~~~~
@@ -588,9 +613,10 @@ Power was first estimated at 1 to 2 mW per thousand cells in the array
 the seven macros (21 mW), so 70 to 105 mW in all, or 100 to 150 mA. We share
 the 14 mV as 3 mV for the M8 and M9 mesh, 5 mV for the M5 and M6 straps and
 6 mV for the M1 rails and their vias. These are estimates. The sign-off IR
-check at 2% decides. On the routed layout of run 16 it measures a worst drop
-of 7.3 mV (1.04%) on VDD and 1.01% on VSS, at a clock buffer south of the
-shell banks, with 54.4 mW on the workload. Release 1.0 measured 0.91%. The
+check at 2% decides. On the routed layouts of run 20 it measures a worst
+drop of 8.4 mV (1.19%) at 1.1 GHz, with 54.3 mW on the workload, and
+10.5 mV (1.50%) at 1.2 GHz, with 57.8 mW. Release 1.0 measured 0.91% and
+release 1.1 1.04%. The
 memories have their own M5 to M7 straps, and the M8 and M9 straps stand at a
 10.8 um pitch, because the pair queue at the east edge drew its current
 through a single strap at first (run 06).
@@ -614,27 +640,44 @@ instance power:
 
    * - Part
      - Release 1.0 (run 11)
-     - Run 16
+     - Release 1.1 (run 16)
+     - Run 20, 1.1 GHz
+     - Run 20, 1.2 GHz
    * - memories
      - 24.69
      - 10.67
+     - 10.67
+     - 11.64
    * - registers
      - 13.28
      - 12.62
+     - 12.63
+     - 13.86
    * - clock tree and clock gates
      - 6.41
      - 6.14
+     - 6.07
+     - 6.90
    * - combinational logic
      - 4.02
      - 3.98
+     - 3.97
+     - 4.41
    * - the block's own power
      - 48.40
      - 33.41
+     - 33.33
+     - 36.81
    * - as the sign-off run reports it
      - 69.40
      - 54.41
+     - 54.33
+     - 57.81
 
-The memories save 14.02 mW and the logic 0.97 mW. The memories' share rests
+The 1.2 GHz grade draws 10% more, since the same workload runs at a 9%
+higher clock on a netlist with 1,351 more cells at synthesis. Release 1.1 saved
+14.02 mW in the memories and 0.97 mW in the logic against release 1.0. The
+memories' share rests
 on their typical view, which charges 1.345 pJ on every clock edge whether the
 macro is selected or not. A real macro draws less on an edge without an
 access, so its saving from the gates would be smaller. The shell banks keep
@@ -856,7 +899,7 @@ Known weaknesses
 
 The mutation check of the sign-off command catches 28 of 30 mutants over all
 modules (93.3%) and 17 of 20 in control logic (85%), in the whole sign-off
-run of run 16, on the sign-off testbench, which has no view of the
+runs of both grades in run 20, on the sign-off testbench, which has no view of the
 shell-bank reads or of the memories' clock pins.
 
 The inverted test enable of a memory's clock gate survives that bench. With
@@ -991,3 +1034,26 @@ Weaknesses found in the power work of runs 12 to 16:
 - The memory clock tap is chosen by arrival on estimated wires, and the
   routed skew came out up to 5 ps above the tree stage's estimate. The own
   clock check holds it on every layout.
+
+Weaknesses found in the work on the 1.2 GHz grade (runs 18 to 20):
+
+- Shorter adders in the array's cells and the visit planner, and a faster
+  pick of the compaction's hits, gave the array's stage-1 paths
+  50 ps or more of slack at placement, but raised the utilization at the start of
+  placement to 54.45%, above the 53% that the frozen outline is sized for
+  (run 19). They were taken back, so the 1.2 GHz grade closes with the
+  arithmetic of release 1.1, and its worst setup path lies in a cell of the
+  array (+30.5 ps on run 20).
+- The tree stage's estimate of the insertion over every sink (369.6 ps at
+  1.1 GHz, 366.0 ps at 1.2 GHz) lies above the 350 ps limit, although the
+  routed and extracted figure is 300.4 and 298.0 ps. The flow therefore
+  cannot hold the limit before routing, and a change to the tree is judged
+  only after routing by the own clock check.
+- The clock gates of the visit planner's queue head and of the issue fields
+  are placed on the pointer loop's branch by their timing at FF on
+  estimated wires. A gate tried on its own branch looked 10 ps late there and
+  was 23 ps early once extracted, so the choice can turn with the wires. The
+  own check ``pointer_loop`` counts the hold buffers on loop paths on each
+  routed layout (0 at both grades on run 20).
+- At 1.1 GHz global routing leaves 24 tracks of overflow on 21 gcell edges
+  after repair (15 on run 16), which detailed routing clears.

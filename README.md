@@ -1,7 +1,8 @@
 # Gyor-IPU
 
 `gyor_ipu` is the import and pair unit of the molecular-dynamics node ASIC,
-delivered as one flat ASAP7 hard macro at 1.1 GHz. Twelve copies sit on each
+delivered as one flat ASAP7 hard macro at 1.1 GHz, and at 1.2 GHz in a faster
+speed grade. Twelve copies sit on each
 node, one for each slab of the home box. A unit takes the shell atoms that the
 neighbour nodes export over a 128-bit credit link, converts them to our box
 frame and stores them in four shell banks, holds 512 home atoms in two home
@@ -13,71 +14,81 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS, release 1.1 (commit 707deee).** Run 17 ran
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 707deee with
-an empty build folder. It rebuilt the layout of run 16 byte for byte and the
-hand-off views, the sign-off command passed every check under its release
-bars, and the project's own checks passed 14 of 14 (`runs/17_release.rst`).
-Later commits change documents only. Nothing stands open in
-`signoff/pending`.
+**Sign-off status: SIGNOFF PASS at both speed grades, release 1.2.** The
+block comes in two grades from one RTL and one flow: `gyor_ipu` at 1.1 GHz,
+the product that the requirements describe, and `gyor_ipu_1200` at 1.2 GHz
+(0.833 ns) for nodes whose link lanes run at 38.4 Gb/s. Both fit the same
+slot: the outline, the pin places, the ports and the M9 supply pins are equal,
+as the own check `slot_equal` finds by comparing the two LEF abstracts. Run 20
+(`make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for both levels and
+recorded their rows of `runs/signoff.csv`, and the project's own checks
+passed 14 of 14 at each grade and the two slot checks (`runs/20_both_grades.rst`). Nothing stands open in
+`signoff/pending`. The picture above is the 1.1 GHz grade's routed layout
+of run 20, and `runs/gyor_ipu_1200_routed.png` the 1.2 GHz grade's.
 
 Releases are named by commit, since a clone carries no tags:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.2 | this commit | the 1.2 GHz grade beside the 1.1 GHz grade, in the same slot |
 | 1.1 | 707deee | workload power at 33.4 mW, the memories clocked only when accessed |
 | 1.0 | ca75fb0 | the first signed-off release |
 
 To build a release, check out its commit in a fresh clone (`git checkout
-707deee`, for example) and run `make signoff`. `doc/release.rst` gives what
-changed between them.
+707deee`, for example) and run `make signoff`. From release 1.2 on this
+builds both grades, and `make GRADE=1200 ...` selects the faster grade for
+any single target. `doc/release.rst` gives what changed between releases.
 
 ## Targets and results
 
-Figures come from run 16's sign-off run and own checks, and from the path
-records of `make records` on its parasitics. Power, IR drop and every timing
-figure through the SRAM macros rest on the macros' typical-only views and
-are estimates.
+Figures come from run 20's sign-off runs and own checks, and from the path
+records of `make records` on their parasitics. Power, IR drop and every
+timing figure through the SRAM macros rest on the macros' typical-only views
+and are estimates. Where a limit names the compute period, the 1.2 GHz grade
+is held to 0.833 ns.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Compute clock, setup | 909 ps at SS with 5% OCV and 27 ps uncertainty | +21.2 ps worst slack | sign-off |
-| Pointer loop | one cycle, no timing exception | one cycle, +110.8 ps at SS, 29 of 29 loop endpoints timed `clk` to `clk` with no exception | own check `pointer_loop`, path report |
-| Hold | at FF with 8 ps uncertainty | +14.7 ps worst slack | sign-off |
-| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | sign-off |
-| Scan shift mode | 100 MHz, full scan, every flop on a chain | met; 8 chains, 200 bits through each, every memory clocked on every shift edge | sign-off, scan shift check |
-| Throughput | at least 24 of 32 tests per cycle | 43.95 tests per cycle, 91.6% of the 48 that 12 rows offer | bench `test=workload` |
-| Size | about 50,000 placed cells plus seven SRAM macros | 49,314 cells at synthesis and 55,921 placed, with seven macros; the layout adds timing repair, hold and clock buffers and restructures some synthesized gates | sign-off, cell origins |
-| Outline | 1.6:1, long side east-west, 53% at the start, frozen | die 211.68 x 132.30 um (28,005 um2, goal at most 28,006), 53.02% at the start of placement | sign-off goal, floorplan check |
-| Clock insertion and skew | 350 ps, 80 ps | 300.8 ps and 73.7 ps at SS, 211.3 ps and 54.1 ps at FF, over every sink with the memory clock pins | clock check |
-| Vt mix | SLVT at most 25% | 10.9% of placed cells | Vt-mix check |
-| Static IR drop | 2% per rail, shared with the node grid | 1.04% (7.3 mV) | sign-off |
-| Power on the workload | the block's own at most 42.0 mW at TT | 33.41 mW; sign-off reports 54.41 mW (goal at most 63.0), since it adds 3 mW for each of the seven memories | sign-off, power breakdown |
-| Layers | signals M1 to M7, M8 and M9 power | met | sign-off routing, floorplan check |
-| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.6% branches, 28 of 30 and 17 of 20 mutants | sign-off |
+| Target | Limit | 1.1 GHz, `gyor_ipu` | 1.2 GHz, `gyor_ipu_1200` | Source |
+|---|---|---|---|---|
+| Compute clock, setup | the period (909 or 833 ps) at SS with 5% OCV and 27 ps uncertainty | +31.9 ps worst slack | +30.5 ps worst slack | sign-off |
+| Pointer loop | one cycle, no timing exception | one cycle, +161.3 ps at SS, no hold buffer on a loop path | one cycle, +157.5 ps at SS, no hold buffer on a loop path | own check `pointer_loop`, path report |
+| Hold | at FF with 8 ps uncertainty | +13.5 ps worst slack | +14.1 ps worst slack | sign-off |
+| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | met, crossings bounded and listed | sign-off |
+| Scan shift mode | 100 MHz, full scan, every flop on a chain | met; 8 chains, every memory clocked on every shift edge | met; 8 chains, every memory clocked on every shift edge | sign-off, scan shift check |
+| Throughput | at least 24 of 32 tests per cycle | 43.95 tests per cycle (10,916 cycles on the workload) | 43.95 tests per cycle, 9% more tests per second | bench `test=workload` |
+| Size | about 50,000 placed cells plus seven SRAM macros | 49,221 cells at synthesis, 56,683 placed | 50,572 at synthesis, 57,341 placed | sign-off, cell origins |
+| Outline | 1.6:1, long side east-west, 53% at the start, frozen | 211.68 x 132.30 um, 53.01% at the start of placement | the same outline, 53.32% | sign-off goal, floorplan check |
+| Clock insertion and skew | 350 ps, 80 ps, over every sink with the memory clock pins | 300.4 and 70.3 ps at SS, 207.0 and 52.2 ps at FF | 298.0 and 58.1 ps at SS, 201.3 and 37.1 ps at FF | clock check |
+| Vt mix | SLVT at most 25% | 8.3% of placed cells | 10.2% | Vt-mix check |
+| Static IR drop | 2% per rail, shared with the node grid | 1.19% (8.4 mV) | 1.50% (10.5 mV) | sign-off |
+| Power on the workload | the block's own at most 42.0 mW at TT | 33.33 mW; sign-off reports 54.33 mW (goal at most 63.0) | 36.81 mW; sign-off reports 57.81 mW | sign-off, power breakdown |
+| Layers | signals M1 to M7, M8 and M9 power | met | met | sign-off routing, floorplan check |
+| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.6% branches, 28 of 30 and 17 of 20 mutants | the same RTL and bench | sign-off |
 
-Of the block's own 33.41 mW, the memories draw 10.67 mW and the logic
-22.74 mW, against 24.69 and 23.71 mW in release 1.0. Most of the saving is
-the memories' clock energy in cycles without an access, and it rests on
-their typical view, which charges every clock edge alike
-(`runs/12_power_recovery.rst`).
+The sign-off run reports power as the block's own plus 3 mW for each of the
+seven memories. The 1.2 GHz grade draws 10% more on the same workload,
+since it runs it at a 9% higher clock, with 1,351 more cells at synthesis
+and 658 more placed, and of its
+36.81 mW the memories draw 11.64 mW (10.67 mW at 1.1 GHz).
 
-The layout adds 7,217 cells to synthesis's: timing repair (3,467), hold
-buffers (2,122, of which 544 on memory inputs), the clock tree (1,169) and
-port, tie and scan enable buffers (459). Timing repair also replaces 610 of
-the synthesized gates, so the placed count is 6,607 (13.4%) above
-synthesis's. Two mutants survive the sign-off bench besides the three that
-the specification argues no port can show: the lane clear of shell reads and
-the inverted test enable of a memory's clock gate. The own checks
-`shell_reads` and `memory_clocks` catch them. The design is one flat level,
-so flat timing across a hierarchy does not apply.
+Against release 1.1, setup at 1.1 GHz rose from +21.2 to +31.9 ps, since the
+pair output's credit count and the ingest's occupancy are now formed for both
+values of their late input, and the pointer loop no longer runs through a hold
+buffer: its registers are clocked from one leaf, with the clock gates that feed
+them on the same branch. Two mutants survive the sign-off bench besides the
+three that the specification argues no port can show: the lane clear of
+shell reads and the inverted test enable of a memory's clock gate. The own
+checks `shell_reads` and `memory_clocks` catch them. The design is one flat
+level, so flat timing across a hierarchy does not apply.
 
 ## Hand-off views
 
 `make handoff` builds the views from the routed database into
-`build/handoff/`, and then loads each one as the node top would, in KLayout
-and OpenSTA with no part of the sign-off installation. `README.txt` beside the
-views says what was read and what was not.
+`build/handoff/` (`build/handoff_1200/` with `GRADE=1200`). Both grades'
+views carry the macro name `gyor_ipu` and the same file names, so the node
+top takes either grade for the same instance. The stage then loads each
+view as the node top would, in KLayout and OpenSTA with no part of the
+sign-off installation. `README.txt` beside the views says what was read and
+what was not.
 
 | View | File |
 |---|---|
@@ -95,10 +106,11 @@ copies. The release notes are in `doc/release.rst`.
 ## Using the repository
 
 The test command is `make ci`. It runs the model's unit tests, the sign-off
-command's lock, design, bench, mutation and coverage checks, the flow through
-global placement with its own checks and an equivalence proof of that netlist
-against the RTL, early sign-off on the placed design, and the project's own
-floorplan, Vt-mix, reset, shell-read and memory-clock checks. `.ci/run` installs what it
+command's lock, design, bench, mutation and coverage checks once on the
+shared RTL and the bench again at 0.833 ns, and for each grade the flow
+through global placement with its own checks and an equivalence proof of
+that netlist against the RTL, early sign-off on the placed design, and the
+project's own floorplan, Vt-mix, reset, shell-read and memory-clock checks. `.ci/run` installs what it
 needs and calls it.
 
 | Command | What it does |
@@ -107,11 +119,14 @@ needs and calls it.
 | `make flow` | synthesis, floorplan, placement, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
-| `make signoff` | every stage to GDS and the hand-off views, the whole sign-off run, the own checks, the path records and the routed picture; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | for both grades: every stage to GDS and the hand-off views, the whole sign-off run of each grade in turn, the own checks, the path records, the routed pictures and the slot check; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-grade GRADE=1200` | the same for one grade, without the slot check |
 | `make records` | the worst paths of each mode, the pointer loop and the cell origins, from the last sign-off run's parasitics |
 | `python3 tests/cases/make_cases.py` | regenerates the bench's vector files from the model |
 
-Each layout stage saves its database under `build/flow/` and runs again only
+`GRADE=1200` selects the 1.2 GHz grade for any target (1100 is the
+default). Each layout stage saves its database under `build/flow/`
+(`build/flow_1200/`) and runs again only
 when the content of its inputs changes. `build/` may be a link to a folder
 elsewhere.
 
