@@ -105,12 +105,12 @@ HANDOFF_COMMAND = rm -rf $(HANDOFF_DIR) $(HANDOFF_LOAD) && mkdir -p $(HANDOFF_DI
   $(call handoff_step,$(PYTHON_EXE) scripts/handoff_load.py wrapper $(HANDOFF_LOAD_ARGS) --out $(HANDOFF_LOAD),\
     $(HANDOFF_LOAD)/wrapper.log) && \
   for mode in $(HANDOFF_MODES); do \
-    $(call handoff_step,HANDOFF_DIR=$(HANDOFF_DIR) LOAD_STEP=netlist LOAD_MODE=$$mode \
+    $(call handoff_step,env -u CLK_PERIOD_PS HANDOFF_DIR=$(HANDOFF_DIR) LOAD_STEP=netlist LOAD_MODE=$$mode \
       sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_load.tcl,\
       $(HANDOFF_LOAD)/netlist_$$mode.log); \
   done && \
   for corner in $(HANDOFF_CORNERS); do \
-    $(call handoff_step,HANDOFF_DIR=$(HANDOFF_DIR) LOAD_STEP=wrapper LOAD_CORNER=$$corner \
+    $(call handoff_step,env -u CLK_PERIOD_PS HANDOFF_DIR=$(HANDOFF_DIR) LOAD_STEP=wrapper LOAD_CORNER=$$corner \
       LOAD_WRAPPER_DIR=$(HANDOFF_LOAD) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_load.tcl,\
       $(HANDOFF_LOAD)/wrapper_$$corner.log); \
   done && \
