@@ -41,8 +41,8 @@ set_output_delay {*}$compute -min 0 $compute_scan_out
 # rst_n is asynchronous, so its delay counts from the clock edge and not from the tree.
 set_input_delay -clock clk -max 455 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
-# rst_n enters the reset synchronizers only, so its paths get a bound (the port budget and half a period on chip)
-# in place of a clocked check.
+# rst_n enters the reset synchronizers only, so its paths get a bound of one period (the port budget of 455 ps and
+# the rest on chip, 454 ps at 1.1 GHz and 378 ps at 1.2 GHz) in place of a clocked check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Same reset input: its release is resynchronized, so it has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

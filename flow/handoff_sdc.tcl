@@ -28,7 +28,8 @@ foreach corner $corners {
 # RESOLVED TEXT
 # Each file is copied line by line with its comments. A common file is inlined, the helper's source line is
 # dropped, every variable that the helper filled is written out as the words it gave in this session, and a case
-# value of 1 on scan_en gives way to a note.
+# value of 1 on scan_en gives way to a note. The grade's settings that the SDC reads from the environment are written
+# out as their values, since the node top reads the file without them.
 proc resolve_file {path} {
     set source [open $path]
     set lines [split [string trimright [read $source] "\n"] "\n"]
@@ -36,6 +37,13 @@ proc resolve_file {path} {
     set text {}
     foreach line $lines {
         if {[regexp {^\s*source\s+/opt/signoff/} $line]} continue
+        foreach name [regexp -all -inline {\$::env\((\w+)\)} $line] {
+            if {[string match {$*} $name]} continue
+            if {![info exists ::env($name)]} {
+                error "handoff_sdc: $path reads $name from the environment, which this session does not set: $line"
+            }
+            set line [string map [list "\$::env($name)" $::env($name)] $line]
+        }
         if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]\s*$} $line]} {
             while {[llength $text] && [regexp {^\s*#} [lindex $text end]]} {
                 set text [lrange $text 0 end-1]
@@ -65,7 +73,7 @@ proc resolve_file {path} {
         dict for {variable words} $::resolved {
             set line [string map [list "{*}\$$variable" $words] $line]
         }
-        if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$} $line]} {
+        if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|::env\(} $line]} {
             error "handoff_sdc: $path has a line that the hand-off cannot resolve: $line"
         }
         lappend text $line
