@@ -2,24 +2,100 @@ Gyor-IPU integration notes
 ==========================
 
 ``gyor_ipu`` is a flat ASAP7 hard macro of 211.68 x 132.30 um that holds
-seven SRAM macros and 55,569 placed cells besides taps and fill. The node
-places twelve copies on its spine, one for each slab of the home box. The
-ports, registers and protocols are specified in the interface note
-(*Gyor-IPU interface*). This note gives what the node top needs to place,
-connect, clock, time and power the macro.
+seven SRAM macros and 56,683 placed cells besides taps and fill (57,341 in
+the 1.2 GHz grade). The node places twelve copies on its spine, one for each
+slab of the home box. The macro comes in two speed grades, built from one
+RTL and one flow: the 1.1 GHz grade (level ``gyor_ipu``, ``clk`` period
+909 ps) and the 1.2 GHz grade (level ``gyor_ipu_1200``, 833 ps) for nodes
+whose link lanes run at 38.4 Gb/s. The node can put either grade into the
+same slot. The ports, registers and protocols are specified in the
+interface note (*Gyor-IPU interface*). This note gives what the node top
+needs to place, connect, clock, time and power the macro.
 
-Unless a figure names another run, it comes from run 16, the layout of
-release 1.1, whose whole sign-off run gave SIGNOFF PASS. Run 17, the release
-run from a clean checkout of commit 707deee, rebuilt the same layout byte for
-byte. The pins stand where release 1.0 placed them.
+Unless a figure names another run, it comes from run 20, the layouts of
+release 1.2 for both grades, whose sign-off runs both gave SIGNOFF PASS. The
+pins stand where release 1.0 placed them.
+
+Speed grades
+------------
+
+The two grades have the same RTL, constraints, floorplan and flow settings.
+Only the ``clk`` period differs, so each grade's flow closes its own
+netlist, clock tree and repair, and the figures below differ with them.
+
+.. list-table:: Run 20, by grade
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, ``gyor_ipu``
+     - 1.2 GHz, ``gyor_ipu_1200``
+   * - ``clk`` period in ``func``
+     - 909 ps
+     - 833 ps
+   * - worst setup at SS, hold at FF (sign-off)
+     - +31.9, +13.5 ps
+     - +30.5, +14.1 ps
+   * - ``clk`` insertion delay and skew at SS, every sink (own clock check)
+     - 300.4, 70.3 ps
+     - 298.0, 58.1 ps
+   * - worst port path, setup at SS and hold at FF (sign-off)
+     - +52.7, +16.7 ps
+     - +39.5, +14.1 ps
+   * - workload power at TT, the block's own and as sign-off reports it
+     - 33.33, 54.33 mW
+     - 36.81, 57.81 mW
+   * - static IR drop, worst rail (VDD)
+     - 1.19% (8.36 mV)
+     - 1.50% (10.47 mV)
+   * - cells at synthesis, placed without taps and fill
+     - 49,221, 56,683
+     - 50,572, 57,341
+   * - SLVT share of placed cells
+     - 8.3%
+     - 10.2%
+
+These are equal in both grades:
+
+- the outline, 211.68 x 132.30 um, and the obstructions on M1 to M8
+- the 351 signal pins, each on the same layer and at the same place
+  (``flow/pin_places.txt``)
+- the ports and their behaviour, cycle for cycle, since the RTL is the same.
+  The bench's workload takes 10,916 cycles at both grades (43.95 tests per
+  cycle), so the 1.2 GHz grade does 9% more tests per second.
+- the ``VDD`` and ``VSS`` pins, 19 and 20 straps on M9
+- the scan chains, their lengths and their pins
+
+The own check ``slot_equal`` (``scripts/compare_lef.py``) holds the slot
+equal. It reads the two grades' abstracts, ``build/handoff/gyor_ipu.lef``
+and ``build/handoff_1200/gyor_ipu.lef``, and compares the macro's class,
+foreign name, origin and size, and for every pin its direction, use and each
+port shape with its layer and rectangle. The obstructions follow the routing
+inside, so they are counted and not compared. On run 20 it passed with the
+size 211.68 by 132.3 um in both and all 353 pins equal in place, layer,
+direction and use, among them the 2 supply pins with their 39 shapes. Each
+abstract has 8 obstruction rectangles, and the two LEF files of run 20 are
+in fact identical byte for byte. Its must-fail case ``slot_equal_bad_input``
+compares ``tests/cases/slot.lef`` with ``tests/cases/slot_moved_pin.lef``,
+in which ``pair_valid`` lies 0.432 um higher, and it failed with that one
+difference, as it must.
+
+Both grades name the macro, its GDS top cell, its netlist module and its
+Liberty cell ``gyor_ipu``, and the Liberty libraries ``gyor_ipu_WC``,
+``gyor_ipu_TC`` and ``gyor_ipu_BC``. A node therefore takes every view from
+one grade's folder and never mixes them.
 
 Hand-off
 --------
 
-``make handoff`` writes the views from the routed database of the final
-stage into ``build/handoff/``. ``FINAL_DIR`` and ``HANDOFF_DIR`` name other
-folders, for example a copy of that database, and the stage then keeps its
-stamp and logs beside the copy and runs none of the flow's stages.
+``make handoff`` writes the views of the 1.1 GHz grade from the routed
+database of the final stage into ``build/handoff/``, and
+``make handoff GRADE=1200`` those of the 1.2 GHz grade into
+``build/handoff_1200/``. ``make signoff`` writes both. ``FINAL_DIR`` and
+``HANDOFF_DIR`` name other folders, for example a copy of that database, and
+the stage then keeps its stamp and logs beside the copy and runs none of the
+flow's stages.
+
+Both folders hold the same file names:
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +116,8 @@ stamp and logs beside the copy and runs none of the flow's stages.
      - ``gyor_ipu_func.sdc``, ``gyor_ipu_shift.sdc``
    * - clock arrival at the registers, one file per mode
      - ``gyor_ipu_func_clocks.csv``, ``gyor_ipu_shift_clocks.csv``
-   * - notes, with what the load read and the timer's figures
+   * - notes, with the grade's period, what the load read and the timer's
+       figures
      - ``README.txt``
 
 The abstract has the 211.68 x 132.30 um outline and the 351 signal pins
@@ -60,19 +137,31 @@ The arcs start at the clock pins, so they include the insertion.
 
 - ``rst_n`` has setup arcs only, because its hold is a false path.
 - ``scan_en``, ``ahb_htrans[0]`` and ``ahb_hwdata[30:16]`` have no arc.
-- The model leaves out exceptions given with ``-to``. Its arcs from
-  ``hresetn`` to ``clk`` registers are plain setup and hold checks, where
-  the SDC bounds that crossing with ``set_max_delay``, so the model is
-  tighter there than sign-off.
+- The model leaves out exceptions given with ``-through`` or ``-to``. Its
+  arcs from ``hresetn`` to ``clk`` registers are plain setup and hold
+  checks, where the SDC bounds that crossing with ``set_max_delay``, so the
+  model is tighter there than sign-off.
 
-The SDC files stand alone and source nothing. Each one is written from a
-session that read the routed database, its SPEF and the sign-off SDC of the
-mode. The common constraints are inlined with their comments, the clocks
-are propagated, and every port delay counts from a named register clock
-pin (``-reference_pin``), the register nearest the mean clock arrival at
-WC, BC and TC. The clocks file gives that mean, and the early and late
-arrival at the reference pin, for each clock and corner. A top that times
-the macro by its Liberty adds these arrivals to its port delays.
+The SDC files source nothing. The common constraints are inlined with their
+comments, the clocks are propagated, and every port delay counts from a
+named register clock pin (``-reference_pin``), the register nearest the mean
+clock arrival at WC, BC and TC. Each file is written from a session that
+read the routed database, its SPEF and the sign-off SDC of the mode.
+
+The sign-off SDC reads the ``clk`` period from the environment
+(``CLK_PERIOD_PS``), so that one file serves both grades. The hand-off SDC
+writes it out as the grade's value, 909 ps in ``build/handoff/`` and 833 ps
+in ``build/handoff_1200/``, in the ``clk`` clock and the bounds of both clock
+crossings and of ``rst_n`` and ``hresetn``, and reads nothing from the
+environment.
+
+The clocks file gives the mean arrival, and the early and late arrival at
+the reference pin, for each clock and corner. A top that times the macro by
+its Liberty adds these arrivals to its port delays. The reference registers
+differ between the grades (``u_array.g_row[3].u_row.out_offset[3]`` and
+``u_ahb_slave.req_size[0]`` at 1.1 GHz, ``u_regs.g_entry[17].last_key[6]``
+and ``u_reg_bridge.u_ack_sync.stage[1]`` at 1.2 GHz), so the arrivals must be
+taken from the grade's own file.
 
 The memories have a typical Liberty only, which stands in at every corner
 with a 10% derate. Every timing figure of the views therefore rests on it
@@ -82,9 +171,11 @@ Loading the views
 -----------------
 
 ``make handoff`` then loads each view once as the node top would, with no
-sign-off helper in any session. A step fails on an error or a warning of its
-tool (the kit Liberty's own warnings aside), an unread file, a missing view
-or a missing section, and the stage fails with it.
+sign-off helper in any session and with ``CLK_PERIOD_PS`` unset in the
+timer's sessions, so that an SDC that still read the period would fail the
+load. A step fails on an error or a warning of its tool (the kit
+Liberty's own warnings aside), an unread file, a missing view or a missing
+section, and the stage fails with it.
 
 .. list-table::
    :header-rows: 1
@@ -112,46 +203,77 @@ or a missing section, and the stage fails with it.
        ``func`` port budgets plus the reference pin's arrival, port-path
        slack within 5 ps of the flat netlist's
 
-On run 16's routed database ``make handoff`` gave these figures in ps
-(estimates), as ``README.txt`` beside the views records them:
+On run 20's routed databases the load passed for both grades and gave these
+figures in ps (estimates), as ``README.txt`` beside each grade's views
+records them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and corner
+   * - Grade, mode and corner
      - Mean ``clk`` arrival
      - Netlist setup, hold
      - Netlist port paths, setup, hold
      - Wrapper setup, hold
-   * - func, WC
-     - 257.3
-     - +19.7, +35.3
-     - +19.7, +54.0
-     - +19.4, +53.5
-   * - func, BC
-     - 176.5
-     - +222.5, +15.2
-     - +222.5, +17.5
-     - +222.2, +17.2
-   * - func, TC
-     - 204.3
-     - +154.3, +22.2
-     - +154.3, +29.3
-     - +154.0, +28.9
-   * - shift, WC
-     - 257.3
-     - +230.7, +35.3
-     - +230.7, +54.0
+   * - 1.1 GHz, func, WC
+     - 247.2
+     - +25.6, +37.6
+     - +50.0, +51.9
+     - +49.8, +51.8
+   * - 1.1 GHz, func, BC
+     - 169.9
+     - +244.8, +14.6
+     - +244.8, +15.5
+     - +244.6, +15.3
+   * - 1.1 GHz, func, TC
+     - 196.5
+     - +177.7, +24.3
+     - +177.7, +28.5
+     - +177.4, +28.3
+   * - 1.1 GHz, shift, WC
+     - 247.2
+     - +233.0, +37.6
+     - +233.0, +38.6
      -
-   * - shift, BC
-     - 176.5
-     - +328.7, +15.2
-     - +328.7, +17.5
+   * - 1.1 GHz, shift, BC
+     - 169.9
+     - +331.5, +10.2
+     - +331.5, +10.2
      -
-   * - shift, TC
-     - 204.3
-     - +296.2, +22.2
-     - +296.2, +29.3
+   * - 1.1 GHz, shift, TC
+     - 196.5
+     - +298.8, +24.1
+     - +298.8, +24.1
+     -
+   * - 1.2 GHz, func, WC
+     - 246.6
+     - +24.4, +35.7
+     - +38.2, +43.7
+     - +37.2, +43.5
+   * - 1.2 GHz, func, BC
+     - 167.6
+     - +207.5, +14.6
+     - +207.5, +14.6
+     - +207.7, +14.2
+   * - 1.2 GHz, func, TC
+     - 195.1
+     - +153.6, +22.3
+     - +153.6, +23.3
+     - +153.0, +22.9
+   * - 1.2 GHz, shift, WC
+     - 246.6
+     - +222.3, +35.7
+     - +222.3, +43.7
+     -
+   * - 1.2 GHz, shift, BC
+     - 167.6
+     - +296.1, +7.6
+     - +296.1, +7.6
+     -
+   * - 1.2 GHz, shift, TC
+     - 195.1
+     - +272.2, +22.3
+     - +272.2, +23.3
      -
 
 The netlist figures come from the flow's own extraction in the hand-off SPEF,
@@ -163,18 +285,33 @@ OpenSTA then passes only the falling clock edge through the kit's ICG cells,
 so a plain OpenSTA session would leave every register behind a gate
 untimed. With ``scan_en`` free the gates stay clock gates, every register is
 timed, and the functional paths are timed at the 10 ns shift period as well.
-The load fails on any untimed endpoint, and the count is zero in both modes.
+The load fails on any untimed endpoint, and the count is zero in both modes
+at both grades.
 
 ``scan_en`` is then timed itself. It reaches the scan flops of both clocks,
 so the hand-off SDC gives it the fabric inputs' budget against ``hclk`` as
 well as its budget against ``clk``, and holds each budget to its own clock's
 flops. Both budgets have a minimum delay of 0, so the node may change
 ``scan_en`` at the clock edge. The ECO repairs hold on ``scan_en``'s paths
-to the ``clk`` flops when they miss it, as they did by 47.4 ps before the
-ECO of run 16, and the worst hold of the ``shift`` mode is then +15.2 ps at
-BC, the same as the functional mode's. The paths to the ``hclk`` flops are
-not repaired, and on an earlier layout (run 15) one held by only 1.3 ps. The
-sign-off run holds ``scan_en`` constant in both modes and does not time it.
+to the flops of either clock when they miss its margin. On run 20 the ECO's
+own timing found, before and after its repair:
+
+.. list-table:: ``scan_en`` hold in the ECO of run 20 (``6_eco.log``)
+   :header-rows: 1
+
+   * - Grade
+     - Toward ``clk``, before and after
+     - Toward ``hclk``, before and after
+   * - 1.1 GHz
+     - +26.0, +24.1 ps
+     - -0.9, +12.8 ps
+   * - 1.2 GHz
+     - -19.1, +9.8 ps
+     - +107.9, +107.4 ps
+
+The worst hold of the ``shift`` mode in the load is then +10.2 ps at
+1.1 GHz and +7.6 ps at 1.2 GHz, both at BC. The sign-off run holds
+``scan_en`` constant in both modes and does not time it.
 
 The memories' layout was not read, since their GDS cells are empty, and
 neither was any memory timing at SS or FF.
@@ -185,6 +322,7 @@ Placement
 The outline is 211.68 x 132.30 um (28,005.3 um2), with its long side
 east-west and its origin at the southwest corner. The core, where the cells
 and the memories sit, lies 2.16 um (eight rows) inside the die on every side.
+Everything in this section holds for both grades.
 
 Every copy must be placed in orientation N. The pins sit on fixed edges by
 interface, and ``clk`` must enter at the southwest corner, next to the spine
@@ -252,10 +390,11 @@ Each signal pin is a 0.084 x 0.024 um rectangle on the outline, on a track
 of its layer, on M4 at the west and east edges and on M5 at the north and
 south edges. The table groups them and gives the span of the pin centres
 along the edge from the southwest corner, that is y on the west and east
-edges and x on the north and south edges. We read them from the routed DEF
-of run 09, and they are frozen there: the floorplan places every signal pin
-from a table written from release 1.0's floorplan (``flow/pin_places.txt``),
-and the floorplan check compares each layout with it.
+edges and x on the north and south edges. The pins are frozen. The
+floorplan places every signal pin from a table written from release 1.0's
+floorplan (``flow/pin_places.txt``), and the floorplan check compares each
+layout with it. The figures below are read from the abstract of run 20,
+which is the same file in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -336,64 +475,89 @@ Clocks
 
 ``clk`` enters on M4 at the west edge, 6.156 um above the southwest corner.
 A BUFx24 about 3 um inside the pin drives a trunk on M6 and M7, with double
-spacing, over 177 um to the root buffer at the centroid of all sinks
-(108.7, 77.4 um). The tree under it is built of BUFx12f, BUFx16f and BUFx24
-(SLVT), and every clock gate drives its own leaf cluster. ``hclk`` enters
-on M5 at the north edge, 41.196 um from the west corner.
+spacing and no repeater, over about 178 um to the root buffer at the
+centroid of all sinks, (110.0, 77.5 um) at 1.1 GHz and (109.9, 77.8 um) at
+1.2 GHz. The tree under it is built of BUFx12f, BUFx16f and BUFx24 (SLVT),
+and every clock gate drives its own leaf cluster. The 72 registers of the
+pointer loop outside clock gates share one leaf buffer of their own
+(``clkbuf_pointer_loop``). ``hclk`` enters on M5 at the north edge,
+41.196 um from the west corner.
 
 Each of the memories' eight clock pins (the pair queue has a write and a
 read clock) is driven by a clock gate of its own beside the macro, an SLVT
 ICGx8DC enabled by the access, so a memory takes a clock edge only in a
 cycle in which it is read or written. ``scan_en`` opens these gates as it
 opens every other. The gates join the tree after it is built, each hung on
-the net of its nearest leaf's branch that clocks it nearest 60 ps ahead of the
-latest flop at SS, so the memories are clocked ahead of the flops. That is on purpose, because a
-memory clocked at the flops' depth needs three or four hold buffers on each
-of its inputs for its 50 ps hold time. The whole spread, memory clock pins
-included, stays within the skew below.
+the net of its nearest leaf's branch that clocks it nearest 60 ps ahead of
+the latest flop at SS, so the memories are clocked ahead of the flops. That
+is on purpose, because a memory clocked at the flops' depth needs three or
+four hold buffers on each of its inputs for its 50 ps hold time. The
+earliest sink of ``clk`` is the pair queue's write clock pin at both grades
+and both corners, and the whole spread, memory clock pins included, stays
+within the skew below.
 
-.. list-table:: Compute clock of run 16, routed, with extracted wires
+.. list-table:: Clocks of run 20, routed, with extracted wires
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
+     - 1.1 GHz, SS
+     - 1.1 GHz, FF
+     - 1.2 GHz, SS
+     - 1.2 GHz, FF
      - Limit
-   * - insertion delay, ``clk`` pin to the latest sink
-     - 300.8 ps
-     - 211.3 ps
+   * - ``clk`` insertion delay, pin to the latest sink
+     - 300.4 ps
+     - 207.0 ps
+     - 298.0 ps
+     - 201.3 ps
      - 350 ps
-   * - skew over all 15,700 sinks, the memory clock pins included
-     - 73.7 ps
-     - 54.1 ps
+   * - ``clk`` skew over all 15,704 sinks, the memory clock pins included
+     - 70.3 ps
+     - 52.2 ps
+     - 58.1 ps
+     - 37.1 ps
      - 80 ps
-   * - trunk, ``clk`` pin to the root buffer's input
-     - 53 ps
-     - 42 ps
+   * - the same spread with the 5% OCV derates
+     - 105.2 ps
+     - 74.8 ps
+     - 95.0 ps
+     - 61.5 ps
      -
-   * - memory clock pins
-     - 231 to 260 ps
-     - 161 to 190 ps
+   * - mean ``clk`` latency of the registers (sign-off)
+     - 250.1 ps
+     - 172.3 ps
+     - 248.5 ps
+     - 169.3 ps
      -
-   * - flop clock pins
-     - 266 to 306 ps
-     - 178 to 216 ps
-     -
+   * - ``clk`` port registers, largest distance from that mean (sign-off)
+     - 20.2 ps
+     - 19.2 ps
+     - 14.8 ps
+     - 15.7 ps
+     - 5% of the period
    * - ``hclk`` insertion delay and skew, over 80 sinks
-     - 89.8 ps, 0.8 ps
-     - 60.0 ps, 2.6 ps
+     - 77.9, 4.3 ps
+     - 54.1, 5.2 ps
+     - 81.8, 0.9 ps
+     - 56.9, 1.4 ps
      -
 
-The insertion delay and the skew come from the project's own clock check,
-run on the routed DEF with the flow's SPEF in OpenROAD. The trunk and the
-arrivals of the memories and flops come from an OpenSTA session of ours on
-the same files, rounded to whole picoseconds, since repeated sessions
-differed by up to 2 ps at FF. The skew is the spread of late arrivals at one
-corner. With the 5% OCV derates, from the earliest early arrival to the
-latest late one, the spread is 107.3 ps at SS and 76.9 ps at FF. The
-sign-off run's clocks check passed with a mean register latency of 261.3 ps
-at SS, a skew of 35.3 ps as that check measures it, and every one of the 688
-port registers of ``clk`` within 19.2 ps of the mean (the limit is 45.5 ps).
+The insertion delay, the skew and the derated spread come from the project's
+own clock check (``clock_ss`` and ``clock_ff``), run on each grade's routed
+DEF with the flow's SPEF in OpenROAD. The skew is the spread of late
+arrivals at one corner, and the derated spread runs from the earliest early
+arrival to the latest late one. The rows marked sign-off come from the
+sign-off run's clocks check, which passed at both grades. It measured the
+spread of the flop clock pins alone at SS as 51.0 ps at 1.1 GHz and 43.3 ps
+at 1.2 GHz, and held all 688 port registers of ``clk`` within 5% of the
+period of their mean (45.5 and 41.7 ps).
+
+On run 16 an OpenSTA session of ours gave the trunk, from the ``clk`` pin to
+the root buffer's input, as 53 ps at SS and 42 ps at FF. Run 20 did not
+measure it. The arrival ranges of the memory and flop clock pins that
+release 1.1's notes gave came from the same kind of session on run 16, whose
+tree tapped the memories at a fixed depth, and run 20 has no figure of that
+kind, so they are left out.
 
 Resets
 ------
@@ -405,11 +569,16 @@ sequence between them.
 - ``rst_n`` may fall at any time. It must stay low for at least four ``clk``
   cycles with ``clk`` running. The compute domain enters reset within three
   ``clk`` edges and leaves it three edges after ``rst_n`` rises, behind a
-  synchronizer. The pin has a 909 ps bound to the synchronizers, of which
-  455 ps lie outside the block, and no hold check.
+  synchronizer. The pin has no hold check and is bounded to the
+  synchronizers by a ``set_max_delay`` of one compute period, 909 ps or
+  833 ps. Of that bound 455 ps lie outside the block in both
+  grades, since the pin's input delay is absolute, so the block keeps
+  454 ps at 1.1 GHz and 378 ps at 1.2 GHz.
 - ``hresetn`` must be low for at least two ``hclk`` cycles and is released
   on an ``hclk`` edge, as AHB-Lite requires, because the slave's bus-facing
   registers take it directly as a timed input with the AHB-Lite budget.
+  Into the compute half of the bridge it is bounded by 1,250 ps plus half
+  the ``clk`` period, 1,704 ps or 1,666 ps.
 - ``clk`` must run through a fabric reset too, because the compute half of
   the bridge must see the reset to report ready again.
 - A compute reset clears the whole compute domain. While it lasts,
@@ -427,19 +596,43 @@ of each credit link hold back credits until 8 ``clk`` cycles after
 After that the block returns four import credits, one per cycle, and the
 pair output starts with none.
 
+.. list-table:: Reset bounds in the sign-off runs of run 20, ``func`` mode
+   :header-rows: 1
+
+   * - Path
+     - Bound
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``rst_n`` to the synchronizers, setup at SS
+     - one ``clk`` period (909, 833 ps)
+     - +354.3 ps
+     - +212.8 ps
+   * - ``hresetn`` into the compute domain, setup at SS
+     - 1,250 ps plus half the period (1,704, 1,666 ps)
+     - +233.5 ps
+     - +222.1 ps
+   * - ``hresetn`` to the ``hclk`` registers, hold at FF
+     - external delay of zero
+     - +38.5 ps
+     - +26.1 ps
+
 Port timing
 -----------
 
 The specification gives each interface an external delay, which is the
-node's share of the cycle in each direction. Port delays count from the mean
-clock arrival at the block's registers, through the register nearest that
-mean (the reference pin), and not from the clock pin. In the sign-off run of
-run 16 that arrival is 261.3 ps at SS and 179.7 ps at FF for ``clk``, and
-83.9 ps and 54.4 ps for ``hclk``. The block's share is the period less 27 ps
-of setup uncertainty and the external delay, and the worst path uses that
-share less its slack.
+node's share of the cycle in each direction. The external delays are
+absolute, so they are the same in both grades, and the block's share of the
+shorter 1.2 GHz cycle is 76 ps smaller on every ``clk`` interface. The
+block's share is the period less 27 ps of setup uncertainty and the external
+delay, and the worst path uses that share less its slack.
 
-.. list-table:: Port paths of run 16, func mode, setup at SS and hold at FF
+Port delays count from the mean clock arrival at the block's registers,
+through the register nearest that mean (the reference pin), and not from the
+clock pin. In the sign-off runs of run 20 that arrival is 250.1 ps at SS and
+172.3 ps at FF for ``clk`` and 69.4 ps and 46.6 ps for ``hclk`` at 1.1 GHz,
+and 248.5, 169.3, 75.8 and 52.7 ps at 1.2 GHz.
+
+.. list-table:: Port paths of run 20 at 1.1 GHz (909 ps), func mode, setup at SS and hold at FF
    :header-rows: 1
 
    * - Interface
@@ -451,43 +644,84 @@ share less its slack.
    * - import link (``clk``)
      - 410 ps
      - 472 ps
-     - +41.5, +281.7 ps
-     - 431, 190 ps
-     - +51.1, +61.2 ps
+     - +52.7, +263.0 ps
+     - 419, 209 ps
+     - +16.7, +81.7 ps
    * - home-atom load (``clk``)
      - 365 ps
      - 517 ps
-     - +48.1, +188.3 ps
-     - 469, 329 ps
-     - +37.2, +133.7 ps
+     - +153.7, +206.0 ps
+     - 363, 311 ps
+     - +17.7, +123.3 ps
    * - pair output (``clk``)
      - 455 ps
      - 427 ps
-     - +18.3, +215.2 ps
-     - 409, 212 ps
-     - +51.7, +59.1 ps
+     - +149.9, +169.0 ps
+     - 277, 258 ps
+     - +23.0, +74.0 ps
    * - AHB-Lite (``hclk``)
      - 1,250 ps
      - 1,223 ps
-     - +856.0, +1,019.0 ps
-     - 367, 204 ps
-     - +18.8, +60.4 ps
+     - +885.0, +1,015.5 ps
+     - 338, 208 ps
+     - +18.5, +59.8 ps
 
-The figures come from an OpenSTA session of ours (OpenROAD 26Q2) on the
-routed DEF of run 16 with the sign-off run's parasitics and the ``func``
-constraints, which reports the worst path from each interface's inputs and to
-its outputs. Its reference register for ``clk`` differs from the sign-off
-run's, so its slacks differ from that run's by a few picoseconds: the
-sign-off run's worst setup path, +21.2 ps, is the same ``pair_credit`` path
-as the +18.3 ps here. In both timers the inputs are driven by a BUFx4 (LVT)
-and the outputs loaded with 10 fF.
+.. list-table:: Port paths of run 20 at 1.2 GHz (833 ps), func mode, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Block's share
+     - Setup slack, in and out
+     - Used, in and out
+     - Hold slack, in and out
+   * - import link (``clk``)
+     - 410 ps
+     - 396 ps
+     - +39.5, +248.5 ps
+     - 356, 147 ps
+     - +19.4, +62.8 ps
+   * - home-atom load (``clk``)
+     - 365 ps
+     - 441 ps
+     - +128.0, +131.1 ps
+     - 313, 310 ps
+     - +25.8, +134.7 ps
+   * - pair output (``clk``)
+     - 455 ps
+     - 351 ps
+     - +63.7, +208.1 ps
+     - 287, 143 ps
+     - +23.0, +43.2 ps
+   * - AHB-Lite (``hclk``)
+     - 1,250 ps
+     - 1,223 ps
+     - +896.2, +1,050.1 ps
+     - 327, 173 ps
+     - +14.1, +53.6 ps
+
+The figures come from each grade's sign-off run, from the slack of every
+endpoint that its timer lists for the ``func`` mode at SS and FF
+(``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` in
+``build/signoff/<level>/``). An output's figure is that of its port. An
+input's figure is the worst endpoint whose worst path starts at one of the
+interface's inputs, so an input path that is not the worst at its endpoint
+does not show, and an input figure can read a little high. The worst input
+paths at SS are ``imp_last`` into the ingest's occupancy and buffer gates,
+``home_valid`` into ``home_ready``, ``pair_credit`` into the credit count
+and ``ahb_hsel`` into the slave's request registers, at both grades. The
+hand-off load of the same layouts, with the flow's extraction and its own
+reference registers, agrees within a few picoseconds: its worst port path
+sets up by +50.0 and +38.2 ps at WC and holds by +15.5 and +14.6 ps at BC.
+Release 1.1's table came from an OpenSTA session of ours on run 16 and is
+replaced. In both timers the inputs are driven by a BUFx4 (LVT) and the
+outputs loaded with 10 fF.
 
 Hold is checked against an external delay of zero, counted from the same
 reference. The node's inputs may therefore change at that clock edge, and
-the outputs change no earlier than the hold slack after it. The reset pins
-close as well. In the sign-off run ``rst_n`` meets its 909 ps bound with
-359.6 ps to spare, and ``hresetn`` its 1,704 ps bound into the compute domain
-with 231.4 ps, and holds by 31.8 ps at FF in our session.
+the outputs change no earlier than the hold slack after it. At 1.2 GHz the
+worst hold path of the whole block is an AHB-Lite input
+(``ahb_hwdata[0]``, +14.1 ps).
 
 Power
 -----
@@ -499,6 +733,7 @@ centres lie at x = 4.16 + 10.8 k um for ``VSS`` (k = 0 to 19) and at
 x = 7.36 + 10.8 k um for ``VDD`` (k = 0 to 18). The node grid lands its M9
 straps on them, one over each pin strap of the same net. The straps are not
 symmetric about the middle, which is one more reason not to mirror a copy.
+The mesh and the pins are the same in both grades.
 
 The mesh below the pins, all over the core:
 
@@ -538,55 +773,71 @@ Over the memories the core's M5 to M7 straps give way to straps of their own
 at a finer pitch (1.08 um on M5, 2.7 um on M6 and M7), joined to the core's
 M8.
 
-The sign-off run of run 16 measured the static drop at TT with ideal
-supplies on the 19 ``VDD`` and 20 ``VSS`` pin straps, and the activity of the
-workload run (``test=workload``). The requirement allows 2% of the supply on
-each rail, 14 mV at 0.7 V, and that share covers the block and the node grid
-together, since their drops add. The node therefore gets what the block
-leaves.
+The sign-off run of each grade measured the static drop at TT with ideal
+supplies on the 19 ``VDD`` and 20 ``VSS`` pin straps, and the activity of
+the workload run (``test=workload``) at the grade's period. The requirement
+allows 2% of the supply on each rail, 14 mV at 0.7 V, and that share covers
+the block and the node grid together, since their drops add. The node
+therefore gets what the block leaves. A node that may take either grade
+into the slot should budget its grid for the 1.2 GHz grade's drop.
 
 The power that the drop is computed from has two parts. The block's own is
-what the cells' and the memories' typical Liberty views draw on the workload,
-33.41 mW, of which the seven memories take 10.67 mW. The sign-off check adds
-3 mW for each memory on top of that, the figure that the requirement takes
-for an active SRAM macro, so it reports 54.41 mW. Each memory takes its clock
-only in a cycle in which it is accessed, so the home banks and the pair queue
-draw under 0.5 mW each on the workload and each shell bank 2.4 mW.
+what the cells' and the memories' typical Liberty views draw on the
+workload. The sign-off check adds 3 mW for each memory on top of that, the
+figure that the requirement takes for an active SRAM macro, 21.0 mW in all.
+Each memory takes its clock only in a cycle in which it is accessed, so the
+home banks and the pair queue draw about 0.5 mW or less each on the
+workload, and each shell bank 2.4 mW at 1.1 GHz and 2.7 mW at 1.2 GHz.
 
-.. list-table:: Static IR drop and power of run 16, TT, estimates
+.. list-table:: Static IR drop and power of run 20, TT, estimates
    :header-rows: 1
 
    * - Figure
-     - Block
-     - Left to the node
+     - 1.1 GHz, block
+     - 1.1 GHz, left to the node
+     - 1.2 GHz, block
+     - 1.2 GHz, left to the node
    * - drop on VDD
-     - 1.04% (7.27 mV)
-     - 0.96% (6.7 mV)
+     - 1.19% (8.36 mV)
+     - 0.81% (5.6 mV)
+     - 1.50% (10.47 mV)
+     - 0.50% (3.5 mV)
    * - drop on VSS
-     - 1.01% (7.06 mV)
-     - 0.99% (6.9 mV)
+     - 1.08% (7.56 mV)
+     - 0.92% (6.4 mV)
+     - 1.48% (10.4 mV)
+     - 0.52% (3.6 mV)
    * - power on the workload, the block's own
-     - 33.41 mW, 10.67 mW of it in the memories
+     - 33.33 mW, 10.67 mW of it in the memories
+     -
+     - 36.81 mW, 11.64 mW of it in the memories
      -
    * - power on the workload, with the 3 mW per memory that sign-off adds
-     - 54.41 mW
+     - 54.33 mW
+     -
+     - 57.81 mW
      -
 
-The worst point of both rails lies at a clock buffer south of the shell
-banks, at (53.57, 39.69 um). On the workload twelve copies draw about 401 mW
-of their own, or 653 mW with the sign-off addition, 0.57 to 0.93 A at 0.7 V.
-The power and the drop rest on the memories' typical-only view, so both are
-estimates.
+The drop and the sign-off power come from the sign-off runs' ``ir`` and
+``power`` checks, and the block's own power and its memories' share from
+``scripts/power_breakdown.py`` on the same runs' instance power. The worst
+point of both rails lies at the pointer loop's leaf clock buffer
+(``clkbuf_pointer_loop``), at x = 53.78 um and y = 74.8 to 75.6 um, in both
+grades. On the workload twelve copies draw about 400 mW of their own at
+1.1 GHz, or 652 mW with the sign-off addition, 0.57 to 0.93 A at 0.7 V, and
+442 mW or 694 mW, 0.63 to 0.99 A, at 1.2 GHz. The power and the drop rest
+on the memories' typical-only view, so both are estimates.
 
 Scan
 ----
 
 The ``shift`` mode runs both clocks at 100 MHz on their own pins, with
-``scan_en`` high. ``scan_en`` is active high, enables every clock gate, and
-is held low in the ``func`` mode, where the scan inputs are ignored. Every
-flop is on one of eight chains, and no chain mixes clocks.
+``scan_en`` high, in both grades. ``scan_en`` is active high, enables every
+clock gate, and is held low in the ``func`` mode, where the scan inputs are
+ignored. Every flop is on one of eight chains, and no chain mixes clocks.
+The chains have the same lengths and pins in both grades.
 
-.. list-table:: Chains of run 16
+.. list-table:: Chains of run 20, both grades
    :header-rows: 1
 
    * - Chain
@@ -642,10 +893,10 @@ flop, since each flop's QN feeds the next flop's SI, so a flop holds its
 predecessor's bit inverted. Chains 0 to 5 have an odd number of flops, so a
 bit leaves ``scan_out[k]`` inverted from what entered ``scan_in[k]``, and
 chains 6 and 7 have an even number and pass it unchanged. The project's scan
-shift simulation of run 16's netlist passed 200 bits through each chain with
-that polarity, and saw every memory clock pin take every ``clk`` edge while
-shifting. A full load of the longest chains takes 2,243 cycles, 22.4 us at
-100 MHz.
+shift simulation of run 20's netlist of each grade passed 200 bits through
+each chain with that polarity, and saw every memory clock pin take every
+``clk`` edge while shifting. A full load of the longest chains takes 2,243
+cycles, 22.4 us at 100 MHz.
 
 Known limits
 ------------
@@ -671,11 +922,12 @@ Known limits
   rests on ``hresetn`` staying low for at least two ``hclk`` cycles, which
   the testbench cannot violate in a meaningful way. The node must keep to
   that rule.
-- The interface note fixes ``clk`` at 1.1 GHz. One bench mutant (the hold
-  of ``release_pending`` in the bridge) survives because it differs only
-  with ``clk`` below about 600 MHz or above about 2.2 GHz, or with ``clk``
-  stopped during a fabric reset, and no bench run tests those. The node must
-  run ``clk`` at 1.1 GHz through both resets in the ``func`` mode.
+- The interface note fixes ``clk`` at 1.1 GHz, or 1.2 GHz in the faster
+  grade. One bench mutant (the hold of ``release_pending`` in the bridge)
+  survives because it differs only with ``clk`` below about 600 MHz or above
+  about 2.2 GHz, or with ``clk`` stopped during a fabric reset, and no bench
+  run tests those. The node must run ``clk`` at its grade's frequency
+  through both resets in the ``func`` mode.
 - An access that the compute domain completes as ``rst_n`` falls may end
   OKAY, although the reset then clears its effect. Software that resets the
   compute domain must not count on a write made just before.
