@@ -59,6 +59,9 @@ What changed
   60 ps ahead of the latest flop, in place of a fixed depth below the root.
 - The ECO times ``scan_en`` toward ``hclk`` as well as ``clk``, as the
   hand-off shift SDC does, and repairs its hold toward both.
+- The hand-off SDC carries the grade's period as a value, where the
+  sign-off SDC reads it from the environment, and the hand-off load reads
+  the views with that variable unset.
 - Own checks added: ``slot_equal``, which compares the two grades' LEF
   abstracts (the outline, every pin's shapes, layer, direction and use, and
   the supply pins), with its must-fail case ``slot_equal_bad_input``.

@@ -132,6 +132,28 @@ must:
 
 The obstructions are counted but not compared shape by shape.
 
+Found after the run
+-------------------
+
+The hand-off SDC of both grades still read the ``clk`` period from the
+environment (``$::env(CLK_PERIOD_PS)``), as the sign-off SDC does, so the
+files did not stand alone. The load had passed only because the flow's
+session sets the variable. A node top reading the 1.2 GHz views without it
+stopped at the clock, and with the 1.1 GHz value it would have timed them at
+909 ps. The hand-off now writes the grade's period into the file, and the
+load's timer sessions run with the variable unset. On run 20's old 1.2 GHz
+views the netlist load then failed as it must:
+
+.. code-block:: text
+
+   LOAD FAILED: read_sdc .../gyor_ipu_func.sdc: Error: gyor_ipu_func.sdc, 7 can't read "::env(CLK_PERIOD_PS)": no such variable
+
+The same change corrected the comment on the ``rst_n`` bound, so both
+grades' layouts were built again (``make -j 2 views-1100 views-1200``, 15
+minutes). Their routed DEFs equal run 20's byte for byte, the GDS files
+differ only in their date fields, and the views loaded with the period
+unset.
+
 Not run: the hand-off views were written and loaded for both grades but not
 read by a node top; the sign-off command's frozen and levels checks do not
 apply to a flat block without an ECO.
