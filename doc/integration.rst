@@ -13,8 +13,10 @@ interface note (*Gyor-IPU interface*). This note gives what the node top
 needs to place, connect, clock, time and power the macro.
 
 Unless a figure names another run, it comes from run 20, the layouts of
-release 1.2 for both grades, whose sign-off runs both gave SIGNOFF PASS. The
-pins stand where release 1.0 placed them.
+release 1.2 for both grades, whose sign-off runs both gave SIGNOFF PASS.
+Run 21, the release run from a clean checkout of commit c269941, rebuilt
+the same layouts byte for byte. The pins stand where release 1.0 placed
+them.
 
 Speed grades
 ------------

@@ -16,8 +16,8 @@ commit in a fresh clone and run ``make signoff``.
      - Commit
      - Release run
    * - 1.2
-     - this commit
-     - run 20, whose layouts this commit rebuilds
+     - c269941
+     - run 21, from that commit; later commits change documents only
    * - 1.1
      - 707deee
      - run 17, from that commit; later commits change documents only
@@ -33,9 +33,15 @@ nodes whose link lanes run at 38.4 Gb/s, beside the 1.1 GHz grade
 ``gyor_ipu``, which stays the product that the requirements describe. Both
 grades are built from one RTL and one flow, with the grade as a variable of
 the flow, and both fit the same slot: the outline, the pin places, the ports
-and their cycles, and the M9 supply pins are equal. Release 1.2 is this
-commit. Its figures come from run 20, whose sign-off runs gave SIGNOFF PASS
-for both levels and recorded both levels' rows of ``runs/signoff.csv``.
+and their cycles, and the M9 supply pins are equal. Release 1.2 is commit
+c269941. Its figures come from run 20, whose sign-off runs gave SIGNOFF PASS
+for both levels and recorded both levels' rows of ``runs/signoff.csv``, and
+run 21, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+c269941 with an empty build folder. Run 21 rebuilt run 20's routed layouts
+of both grades byte for byte and gave SIGNOFF PASS for ``gyor_ipu`` and for
+``gyor_ipu_1200`` under the release bars (29 checks each, the record among
+them), and the own checks passed 14 of 14 at each grade and both slot
+checks.
 
 What changed
 ~~~~~~~~~~~~

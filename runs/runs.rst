@@ -257,3 +257,19 @@ count is the router's.
      - 1 over adjusted capacity, free tracks
      - 0
      - 10,410
+   * - 21, release 1.2 at 1.1 GHz, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +31.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 24 over adjusted capacity, free tracks
+     - 0
+     - 10,392
+   * - 21, release 1.2 at 1.2 GHz, the same run
+     - sign-off, SIGNOFF PASS
+     - +30.5 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 1 over adjusted capacity, free tracks
+     - 0
+     - 10,410

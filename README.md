@@ -14,28 +14,33 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS at both speed grades, release 1.2.** The
-block comes in two grades from one RTL and one flow: `gyor_ipu` at 1.1 GHz,
-the product that the requirements describe, and `gyor_ipu_1200` at 1.2 GHz
-(0.833 ns) for nodes whose link lanes run at 38.4 Gb/s. Both fit the same
-slot: the outline, the pin places, the ports and the M9 supply pins are equal,
-as the own check `slot_equal` finds by comparing the two LEF abstracts. Run 20
-(`make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for both levels and
-recorded their rows of `runs/signoff.csv`, and the project's own checks
-passed 14 of 14 at each grade and the two slot checks (`runs/20_both_grades.rst`). Nothing stands open in
-`signoff/pending`. The picture above is the 1.1 GHz grade's routed layout
-of run 20, and `runs/gyor_ipu_1200_routed.png` the 1.2 GHz grade's.
+**Sign-off status: SIGNOFF PASS at both speed grades, release 1.2 (commit
+c269941).** The block comes in two grades from one RTL and one flow:
+`gyor_ipu` at 1.1 GHz, the product that the requirements describe, and
+`gyor_ipu_1200` at 1.2 GHz (0.833 ns) for nodes whose link lanes run at
+38.4 Gb/s. Both fit the same slot: the outline, the pin places, the ports and
+the M9 supply pins are equal, as the own check `slot_equal` finds by
+comparing the two LEF abstracts. Run 21 ran `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of c269941 with an empty build
+folder. It rebuilt run 20's routed layouts of both grades byte for byte and
+their hand-off views, the sign-off command passed every check of both levels
+under the release bars, the record among them, and the project's own checks
+passed 14 of 14 at each grade and both slot checks (`runs/21_release.rst`).
+Run 20 (`runs/20_both_grades.rst`) recorded `runs/signoff.csv` from the
+same layouts. Later commits change documents only. Nothing stands open in
+`signoff/pending`. The picture above is the 1.1 GHz grade's routed layout,
+and `runs/gyor_ipu_1200_routed.png` the 1.2 GHz grade's.
 
 Releases are named by commit, since a clone carries no tags:
 
 | Release | Commit | What it is |
 |---|---|---|
-| 1.2 | this commit | the 1.2 GHz grade beside the 1.1 GHz grade, in the same slot |
+| 1.2 | c269941 | the 1.2 GHz grade beside the 1.1 GHz grade, in the same slot |
 | 1.1 | 707deee | workload power at 33.4 mW, the memories clocked only when accessed |
 | 1.0 | ca75fb0 | the first signed-off release |
 
 To build a release, check out its commit in a fresh clone (`git checkout
-707deee`, for example) and run `make signoff`. From release 1.2 on this
+c269941`, for example) and run `make signoff`. From release 1.2 on this
 builds both grades, and `make GRADE=1200 ...` selects the faster grade for
 any single target. `doc/release.rst` gives what changed between releases.
 
@@ -115,7 +120,7 @@ needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 20 minutes from a clean checkout |
+| `make ci` | the checks above, from a clean checkout; 25 min 50 s on release 1.2's commit beside a sign-off run |
 | `make flow` | synthesis, floorplan, placement, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
