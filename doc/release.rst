@@ -159,6 +159,12 @@ Nothing stands open in ``signoff/pending``.
   ``hclk``, which this release closes.
 - The locked limit on cells (100,000) is twice the requirement's "about
   50,000 placed cells". Both grades meet both.
+- The hand-off notes (``README.txt``) list the inputs with one check of the
+  liberty view in an order that varied between two builds of the same
+  views. The views themselves do not change with it.
+- CI passed in 25 min 50 s on c269941, beside the release run at a lower
+  priority, above the 20 minutes it is meant to take. It was not timed on a
+  machine to itself.
 
 Release 1.1
 -----------
