@@ -11,7 +11,10 @@ of the repository and its records against the requirements after the first
 clean sign-off, and concern the layout, the hand-off and the bench. Rows M1
 and M2 come from a review of the clock gating of the memories in release 1.1,
 read against the requirements, the specification and the change before its
-RTL was written. The cases that this review worked through and found to hold
+RTL was written. Rows E1 onward come from a review of ECO 1, which makes
+ERRORS write-one-to-clear and adds the REVISION register, read against the
+requirements, the interface note and the change before its RTL patch was
+written. The cases that the last two reviews worked through and found to hold
 follow the table.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
@@ -279,6 +282,120 @@ name the run of the flow or of sign-off that shows them closed.
      - tree log of runs 12 to 16 (one line per gate), sign-off equivalence
        and netlist simulation on the final netlist, own check
        ``memory_clocks``
+   * - E1
+     - The bridge keeps ``access_addr`` and ``access_wdata`` after an access
+       until the next one. A clear decoded from them without
+       ``access_valid`` is applied again in every cycle until the next
+       access, so after a write of 0x02 to ERRORS a key order error in that
+       time is lost. A clear that skips the size and alignment check is
+       performed by a byte write of 0x02 to 0x00C, which ends with ERROR.
+     - high
+     - A flag is cleared only when ``write_ok``, ``hit_errors`` and its data
+       bit are all one, in the one cycle in which the accepted write is
+       performed. Its event sets it in that cycle regardless. ``hit_errors``
+       leaves ``read_only``.
+     - ``test=errors_clear`` (a set long after a clear reads one, byte,
+       halfword and unaligned writes to 0x00C leave every flag),
+       ``test=ahb``
+   * - E2
+     - The change orders a clear and a set by the ``clk`` cycle in which the
+       write is performed. Neither that cycle nor the cycle of a set is seen
+       at the ports, so a bench written from the interface note cannot put
+       the two in one cycle, and a design in which the clear wins that cycle
+       passes it.
+     - medium
+     - The note gives both as ``clk`` edges at the ports. A beat that finds
+       the input buffer empty in the load phase sets its flag at the third
+       edge after the edge that samples it. Every write is performed at the
+       same edge after its address phase, whatever its address, for a given
+       phase of both clocks. A write to ERRORS therefore takes effect at the
+       edge at which a START write would open the timestep, one edge before
+       ``home_ready`` rises (HOME_COUNT not zero). When the two edges are the
+       same, the flag reads one after the clear.
+     - ``test=errors_clear`` (a beat of a disabled box one cycle early, on
+       time and one cycle late against the edge found from a START write
+       issued at the same phase of both clocks)
+   * - E3
+     - Firmware reads ERRORS as zero during the import and then writes 0x1F.
+       A beat of a disabled box that sets BOX_DISABLED between the read and
+       the clear is cleared unseen. A flag counts no events, so a second key
+       order error after a read that showed KEY_ORDER is cleared with the
+       first.
+     - medium
+     - None in the RTL. The note states that a clear removes every set of
+       its flags at an earlier edge, and that firmware sees each error once
+       only if it writes back the value that it read.
+     - ``test=errors_clear``
+   * - E4
+     - A clear during a run of beats of a disabled box or of a repeated box,
+       or after the shell is full, is followed by a set at the next such
+       beat, so polling firmware takes the same cause for a new error.
+       KEY_ORDER comes back only with a further record lower than its
+       predecessor, and NODE_EQUAL never comes back.
+     - low
+     - None in the RTL. The note gives the event that sets each flag: a
+       taken beat of a disabled entry with a valid record, a dropped beat of
+       a repeated box, an accepted beat with a record dropped at the full
+       shell, a record lower than its predecessor, and START for NODE_EQUAL.
+       BOX_FILL ORDER and REPEAT name the box, and a write to ERRORS leaves
+       them.
+     - ``test=errors`` (clears during the beats of a disabled box and of a
+       repeated box, past a full shell and after a key order error)
+   * - E5
+     - START sets NODE_EQUAL from the source-box table. A clear written right
+       behind START is performed after it and removes the flag, which then
+       stays clear for the whole timestep although the equal node IDs are
+       still enabled, because the table cannot change outside idle.
+     - low
+     - None in the RTL, since the flag only reports and the pair rule reads
+       the node IDs themselves. The note says that NODE_EQUAL is judged only
+       at START.
+     - ``test=errors_clear``, ``test=errors`` (equal node IDs)
+   * - E6
+     - A release 1.3 unit answers a read of 0x02C with ERROR while its
+       compute domain is in reset, and a byte or halfword read at any time,
+       so firmware that probes REVISION then takes it for release 1.2.
+     - medium
+     - None in the RTL, because the ERROR rules stay. The note says that only
+       a word read of 0x02C that follows an OKAY read of ID, with no compute
+       reset between, tells the revisions apart. After a compute reset the
+       read gets wait states and then 1.
+     - ``test=reset_compute`` (REVISION read in the reset and in the first
+       cycle after it), ``test=errors_clear``
+   * - E7
+     - A fabric reset abandons a waiting clear of KEY_ORDER, which the
+       compute domain has performed or not. Firmware that repeats the clear
+       after the reset also removes a KEY_ORDER set after the first clear was
+       performed, and never sees that error.
+     - low
+     - None in the RTL. The bridge performs the clear at most once and never
+       after the reset, so a read of ERRORS after it shows the outcome. The
+       note says so for ERRORS, and that firmware reads ERRORS before it
+       clears again.
+     - ``test=reset_fabric`` (a clear waiting at the reset, then a read and a
+       clear in the first ``hclk`` cycle after it)
+   * - E8
+     - The interface note contradicts the change in four places. ERRORS is
+       marked RO, a write to it falls under the ERROR rule for read-only
+       registers, error flags keep their values until the next START, and
+       every register but ID reads zero after a compute reset, which REVISION
+       does not.
+     - low
+     - The note gives the register map of both revisions, with ERRORS
+       write-one-to-clear, REVISION read-only and 1 after reset too, and the
+       flags kept until START, a clear or a compute reset.
+     - ``test=ahb``, ``test=reset_compute``
+   * - E9
+     - The model gives ERRORS only as the OR over every beat of a timestep,
+       which ``test=errors`` checks at the end. With a clear in the import
+       the expected value depends on where the clear falls. ``test=ahb``
+       expects ERROR for a read of 0x02C and for a write of ERRORS.
+     - low
+     - The model gives the flags that each taken beat and START set, and
+       outside ``test=errors_clear`` the bench clears only between two beats
+       whose flags it has read. ``test=ahb`` takes 0x02C out of its unmapped
+       addresses and ERRORS out of its read-only registers.
+     - ``test=errors``, ``test=ahb``
 
 The memory clock review found these cases to hold:
 
@@ -301,3 +418,43 @@ The memory clock review found these cases to hold:
   hold is met since the gates are clocked before the launching flops.
 - A gated and an ungated memory model gave the same outputs over 500 cycles
   in three simulators, so zero-delay simulation shows no race.
+
+The review of ECO 1 found these cases to hold, with a clear written as
+``errors <= (errors & ~clear) | set`` under E1's condition and REVISION
+decoded as a read-only constant:
+
+- A clear and a set of one flag in one cycle leave it set, and a clear of
+  one flag with a set of another in that cycle clears the first and sets the
+  second, since each bit is judged on its own.
+- START and a set never meet, because beats are taken only in the load
+  phase and the last beat's flags are in ERRORS by the edge at which the
+  phase leaves it. START and a clear never meet, because accesses are
+  performed one at a time in bus order.
+- A clear in idle, load, sweep or drain is performed and ends OKAY. Only in
+  the load phase can it meet a set.
+- Data bits 31:5 are ignored, and a write of zero ends OKAY and changes
+  nothing.
+- A read of ERRORS right after a clear is performed after it and shows the
+  flags left by the clear and those set since.
+- BOX_FILL ORDER and REPEAT are registers of their own, cleared only by
+  reset and START. The ingest's drops follow its own box history and the
+  sweep of a box by count follows ORDER. Nothing but the read data reads
+  ERRORS.
+- A byte, halfword or unaligned access to 0x00C or 0x02C ends with ERROR and
+  changes nothing, and a word write to REVISION ends with ERROR.
+- A compute reset alone in mid-traffic clears ERRORS, so a clear that is
+  waiting at the reset (ERROR, no effect) and one performed just before
+  ``rst_n`` falls (OKAY possible) leave the same zero. A clear or a REVISION
+  read in the first cycle after it, or after both resets in either order,
+  gets wait states and is then performed once, and REVISION reads 1.
+- A fabric reset alone keeps the flags, and the import goes on setting
+  them. A clear in the first ``hclk`` cycle after it waits until the
+  compute half has seen the release and is then performed once, under the
+  rule for a clear that meets a set. A clear performed twice would remove a
+  flag set between the two, so S6 now guards errors as well as writes.
+- Scan shift. The patch adds no flip-flop and no clock gate. The changed
+  cones end at the five ERRORS flip-flops, ``access_error`` and
+  ``access_rdata[0]``, all on the ungated ``clk`` and already on chains 0
+  to 6, so no chain changes length. A registered clear or REVISION value
+  would add a flop to a chain and a sink to the frozen clock tree. The own
+  check ``scan_shift`` shifts through every chain of each ECO layout.
