@@ -372,7 +372,7 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - 1:0 PHASE, 4 DONE, 5 IMPORT_DONE, 6 HOME_DONE, 26:16 slots used
    * - 0x00C
      - ERRORS
-     - RO
+     - RO in revision 0, W1C in revision 1
      - 0 BOX_REPEAT, 1 KEY_ORDER, 2 SHELL_OVERFLOW, 3 NODE_EQUAL,
        4 BOX_DISABLED
    * - 0x010
@@ -399,6 +399,10 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - PAIRS_OUT
      - RO
      - 31:0 valid pairs in the words sent
+   * - 0x02C
+     - REVISION
+     - RO, revision 1 only
+     - 7:0 revision, reads 1
    * - 0x100 + 16b
      - BOX_CFG[b]
      - RW, config
@@ -413,16 +417,27 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - RO
      - 13:0 FIRST_KEY, 29:16 LAST_KEY
 
-All registers are zero after a compute reset, ID aside. Counters, error
-flags and the STATUS bits DONE, IMPORT_DONE and HOME_DONE keep their values
-after a timestep until the next START.
+The map has two revisions. Revision 0 is that of release 1.2, in which
+ERRORS is read-only and 0x02C is not in the table. Revision 1 (ECO 1,
+release 1.3) makes ERRORS write-one-to-clear (W1C) and adds REVISION.
+Firmware tells them apart by a word read of 0x02C that follows an OKAY read
+of ID with no compute reset between. It ends with ERROR on revision 0 and
+reads 1 on revision 1. Other reads of 0x02C tell nothing, because a byte or
+halfword read and a read during a compute reset end with ERROR on both
+revisions. A read in the first cycles after a compute reset gets wait states
+and then reads 1 on revision 1.
+
+All registers are zero after a compute reset, ID and REVISION aside.
+Counters and the STATUS bits DONE, IMPORT_DONE and HOME_DONE keep their
+values after a timestep until the next START. The error flags keep theirs
+until START, a clear or a compute reset.
 
 An access ends with an ERROR response, and changes nothing, when:
 
 - the compute domain is in reset (see below),
 - ``hsize`` is not 2 or ``haddr[1:0]`` is not zero,
-- the address is not in the table,
-- it writes a read-only register,
+- the address is not in the table (0x02C in revision 0),
+- it writes a read-only register (ERRORS too in revision 0),
 - it writes a config register, or writes CTRL with START set, outside the
   idle phase,
 - it writes HOME_COUNT above 512, or an offset field of 2'b10.
@@ -438,8 +453,67 @@ IDLE and BUSY transfers with ``ahb_hsel`` high get a zero-wait OKAY. Every
 NONSEQ or SEQ transfer inserts wait states while the compute domain performs
 it, then ends with OKAY (read data valid in the last cycle) or with the
 two-cycle ERROR response. Accesses are performed one at a time, in bus order,
-so a configuration write and a START write never meet. A write that follows
-START is performed after it and gets ERROR if it is a config write.
+so a configuration write or a clear of ERRORS never meets a START write. A
+write that follows START is performed after it and gets ERROR if it is a
+config write.
+
+An access that does not wait on a reset is performed at the fifth rising
+edge of ``clk`` after the ``hclk`` edge that ends the first cycle of its data
+phase, whatever its address. A write takes effect at that edge. A START write
+opens the timestep there, and ``home_ready`` rises at the next ``clk`` edge
+when HOME_COUNT is not zero, so a testbench can also find the edge from a
+START write.
+
+Error flags
+-----------
+
+Each flag of ERRORS shows that its event has occurred and counts nothing.
+After START or a clear it is set again by the next event of its kind in the
+import, as given under *Import link*:
+BOX_DISABLED by a taken beat of a disabled entry with a valid record,
+BOX_REPEAT by a dropped beat of a repeated box, SHELL_OVERFLOW by a beat that
+passes the enable and repeat checks and has a record dropped at the full
+shell, and KEY_ORDER by a record lower than its box's previous written
+record. During a run of beats of a disabled or repeated box, or past a full
+shell, the same cause therefore sets the flag again. NODE_EQUAL is judged
+only at START, from the source-box table, and is not set again within the
+timestep.
+
+A beat that is sampled while the timestep imports, at an edge after the one
+at which START is performed, with no earlier beat waiting in the input
+buffer, sets its flags at the third ``clk`` edge after the edge that samples
+it.
+
+In revision 1 a word write to ERRORS clears flags:
+
+- It is performed in every phase and ends OKAY.
+- It clears each flag whose data bit is 1 and leaves the others. Bits 31:5
+  are ignored, so a write of zero changes nothing.
+- It acts only at the edge at which it is performed. A flag that the compute
+  domain sets at that edge stays set, and so does a flag set at any later
+  edge. Each flag is judged on its own, so one flag can be cleared at the
+  edge at which another is set.
+- START still clears every flag and judges NODE_EQUAL. A clear written after
+  START removes NODE_EQUAL for the rest of the timestep, although the equal
+  node IDs stay enabled.
+- A clear changes only what ERRORS reads. BOX_FILL ORDER and REPEAT, which
+  name the box of a key order or repeat error, stay, and the ingest, the
+  sweep and the timestep go on unchanged.
+
+With the access timing above, such a beat sampled at the second ``clk`` edge
+after the ``hclk`` edge that ends the first cycle of the clear's data phase
+sets its flag at the edge at which the clear is performed, and the flag reads
+1 afterwards. The same beat sampled one edge earlier is cleared.
+
+A clear removes every set of its flags at an earlier edge, also one that no
+read has shown. Firmware sees each error once only if it writes back the
+value that it read, so that a flag set after the read stays for the next
+read.
+
+A fabric reset abandons a waiting clear, which the compute domain has then
+performed at most once and never after the reset. Firmware reads ERRORS after
+a fabric reset before it clears again, because a repeated clear would also
+remove a flag set after the first one was performed.
 
 Resets
 ------
