@@ -7,15 +7,24 @@ GRADE ?= 1100
 GRADES = 1100 1200
 grade_suffix = $(if $(filter 1100,$(1)),,_$(1))
 SUFFIX = $(call grade_suffix,$(GRADE))
-LEVEL = $(DESIGN_NAME)$(SUFFIX)
-export DESIGN_JSON = design$(SUFFIX).json
-export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000))')
+export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("design$(SUFFIX).json"))["clocks"][0]["period_ns"] * 1000))')
 
-FLOW_DIR = build/flow$(SUFFIX)
+# ECOS
+# A functional ECO changes the frozen release by the patches in eco/NAME, which are applied to a copy of rtl/, tb/,
+# tests/cases/ and model/ in the build folder, with design descriptions that name the copy. ECO = NAME builds the
+# ECO's level of the grade, whose layout starts from the grade's release database in START_DIR.
+ECO ?=
+ECOS = eco1
+ECO_SOURCE = build/$(ECO)/source
+START_DIR = build/flow$(SUFFIX)
+LEVEL = $(DESIGN_NAME)$(SUFFIX)$(if $(ECO),_$(ECO))
+export DESIGN_JSON = $(if $(ECO),$(ECO_SOURCE)/)design$(SUFFIX).json
+
+FLOW_DIR = $(if $(ECO),build/$(ECO)/flow$(SUFFIX),$(START_DIR))
 export RESULTS_DIR = $(FLOW_DIR)
 export REPORTS_DIR = $(FLOW_DIR)/reports
 export LOG_DIR = $(FLOW_DIR)/logs
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_FILES = $(addprefix $(if $(ECO),$(ECO_SOURCE)/),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 # STAGE STAMPS
@@ -37,7 +46,7 @@ endef
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-bench ci-grade ci-checks signoff \
+.PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-bench ci-grade ci-checks signoff eco-source \
   signoff-grade signoff-command own-checks records
 
 flow: cts equivalence picture early
@@ -47,8 +56,8 @@ flow: cts equivalence picture early
 layout: final
 
 # Each grade keeps its own build folders and sign-off output.
-OWN_CHECKS_DIR = build/own_checks$(SUFFIX)
-export CHECKS_DIR = build/checks$(SUFFIX)
+OWN_CHECKS_DIR = build/own_checks$(SUFFIX)$(if $(ECO),_$(ECO))
+export CHECKS_DIR = build/checks$(SUFFIX)$(if $(ECO),_$(ECO))
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 
 # CI
@@ -56,7 +65,7 @@ SIGNOFF_OUT = build/signoff/$(LEVEL)
 # flow through global placement with its own checks and equivalence, early sign-off on the placed design, and the
 # own checks of the floorplan, Vt mix and reset. All of these run side by side.
 ci: model-test
-	$(MAKE) -j 4 ci-signoff ci-bench-1200 $(addprefix ci-grade-,$(GRADES))
+	$(MAKE) -j 4 ci-signoff ci-bench-1200 $(addprefix ci-grade-,$(GRADES)) $(addprefix ci-eco-,$(ECOS))
 
 model-test:
 	python3 -m pytest -q tests
@@ -70,6 +79,11 @@ ci-bench-%:
 ci-bench:
 	signoff run signoff/$(LEVEL).toml --only bench --out build/signoff/ci_bench$(SUFFIX)
 
+# An ECO's patches must apply, and its patched RTL and bench pass at the product's grade.
+ci-eco-%:
+	$(MAKE) ECO=$* eco-source
+	signoff run signoff/$(DESIGN_NAME)_$*.toml --only lock,design,bench --out build/signoff/ci_$*
+
 ci-grade-%:
 	$(MAKE) GRADE=$* ci-grade
 
@@ -79,20 +93,25 @@ ci-checks: place
 	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
 
 # SIGN-OFF
-# Both grades are laid out and handed off side by side. The sign-off command then runs on each grade in turn, the
-# project's own checks and records of the two grades run side by side again, and the two LEF abstracts must give
-# the node top one slot. SIGNOFF_FLAGS = --release holds the run to the release bars.
+# Both grades are laid out and handed off side by side, and then each grade's ECO layouts from them. The sign-off
+# command runs on each level in turn, the project's own checks and records run side by side again, and every LEF
+# abstract must give the node top the release's slot. SIGNOFF_FLAGS = --release holds the run to the release bars.
+LEVELS = $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
+level_make = $(MAKE) GRADE=$(word 1,$(subst -, ,$(1))) ECO=$(word 2,$(subst -, ,$(1)))
+
 signoff:
 	$(MAKE) -j 2 $(addprefix views-,$(GRADES))
-	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-command &&) true
-	$(MAKE) -j 2 $(addprefix signoff-checks-,$(GRADES))
+	$(foreach eco,$(ECOS),$(MAKE) ECO=$(eco) eco-source &&) true
+	$(MAKE) -j 2 $(foreach eco,$(ECOS),$(addprefix views-,$(addsuffix -$(eco),$(GRADES))))
+	$(foreach level,$(LEVELS),$(call level_make,$(level)) signoff-command &&) true
+	$(MAKE) -j 2 $(addprefix signoff-checks-,$(LEVELS))
 	python3 scripts/own_checks.py grades --logs build/own_checks/grades
 
 views-%:
-	$(MAKE) GRADE=$* layout handoff
+	$(call level_make,$*) layout handoff
 
 signoff-checks-%:
-	$(MAKE) GRADE=$* own-checks records routed-picture
+	$(call level_make,$*) own-checks records routed-picture
 
 # One grade alone, from its layout to its records.
 signoff-grade: layout handoff
@@ -103,13 +122,14 @@ signoff-command:
 	signoff run signoff/$(LEVEL).toml -D layout=$(FLOW_DIR) $(SIGNOFF_FLAGS)
 
 own-checks:
-	LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) \
+	LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) START_DIR=$(START_DIR) \
+	  RTL_DIR=$(if $(ECO),$(ECO_SOURCE)/)rtl \
 	  python3 scripts/own_checks.py signoff --logs $(OWN_CHECKS_DIR)/signoff
 
 # RECORDS
 # The worst paths of each mode at SS and FF, the pointer loop with both shell read paths, and the placed cells by
 # origin, from the routed layout and the parasitics of the last whole sign-off run.
-RECORDS_DIR = build/records$(SUFFIX)
+RECORDS_DIR = build/records$(SUFFIX)$(if $(ECO),_$(ECO))
 
 records:
 	@mkdir -p $(RECORDS_DIR)
@@ -124,6 +144,10 @@ records:
 	python3 scripts/cell_origins.py $(FINAL_DIR)/$(DESIGN_NAME).def --synthesized $(SYNTH_NETLIST) \
 	  > $(RECORDS_DIR)/cell_origins.txt
 	cat $(RECORDS_DIR)/cell_origins.txt
+
+# ECO SOURCES
+eco-source:
+	python3 scripts/eco_source.py eco/$(ECO) $(ECO_SOURCE)
 
 # PICTURE
 # The placed picture stays in the build folder, since cells show only at 0.25 um a pixel or finer, which is large.

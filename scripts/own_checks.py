@@ -11,6 +11,9 @@ FLOW = os.environ.get("LAYOUT_DIR", "build/flow")
 FINAL = f"{FLOW}/final"
 HANDOFF = os.environ.get("HANDOFF_DIR", "build/handoff")
 REPORTS = os.environ.get("OWN_CHECKS_DIR", "build/own_checks")
+# An ECO's level reads its patched copy of the RTL, and its floorplan is that of the release it starts from.
+RTL = os.environ.get("RTL_DIR", "rtl")
+START = os.environ.get("START_DIR", FLOW)
 
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
@@ -31,17 +34,17 @@ CHECKS = [
      "FAIL 1 of 10 checks: frozen_pins"),
     ("vt_mix_placed", ["ci"], ["python3", "scripts/vt_mix.py", f"{FLOW}/3_place.def"], True),
     ("vt_mix_bad_input", ["ci"], ["python3", "scripts/vt_mix.py", "tests/cases/vt_mix_slvt_heavy.v"], False),
-    ("reset_x_rtl", ["ci", "signoff"], ["python3", "scripts/xcheck/run.py"], True),
-    ("shell_reads", ["ci", "signoff"], ["python3", "scripts/shell_reads/run.py"], True),
-    ("shell_reads_bad_input", ["ci", "signoff"], ["python3", "scripts/shell_reads/run.py",
+    ("reset_x_rtl", ["ci", "signoff"], ["python3", "scripts/xcheck/run.py", "--rtl", RTL], True),
+    ("shell_reads", ["ci", "signoff"], ["python3", "scripts/shell_reads/run.py", "--rtl", RTL], True),
+    ("shell_reads_bad_input", ["ci", "signoff"], ["python3", "scripts/shell_reads/run.py", "--rtl", RTL,
                                                   "--patch", "tests/cases/lane_clear_mutant.patch"],
      "past the end of box 10 (3 words from slot 0)"),
-    ("memory_clocks", ["ci", "signoff"], ["python3", "scripts/memory_clocks/run.py"], True),
-    ("memory_clocks_bad_input", ["ci", "signoff"], ["python3", "scripts/memory_clocks/run.py",
+    ("memory_clocks", ["ci", "signoff"], ["python3", "scripts/memory_clocks/run.py", "--rtl", RTL], True),
+    ("memory_clocks_bad_input", ["ci", "signoff"], ["python3", "scripts/memory_clocks/run.py", "--rtl", RTL,
                                                     "--patch", "tests/cases/memory_gate_open_mutant.patch"],
      "clock edge without an access"),
     ("floorplan_final", ["signoff"], ["python3", "scripts/check_floorplan.py", "--def", f"{FINAL}/gyor_ipu.def",
-                                      "--floorplan-def", f"{FLOW}/2_floorplan.def",
+                                      "--floorplan-def", f"{START}/2_floorplan.def",
                                       "--settings", "flow/config.mk", "--stitched"], True),
     ("vt_mix_final", ["signoff"], ["python3", "scripts/vt_mix.py", f"{FINAL}/gyor_ipu.def"], True),
     ("reset_x_netlist", ["signoff"], ["python3", "scripts/xcheck/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
@@ -59,6 +62,10 @@ CHECKS = [
       "LOAD_EXTRA_SDC": "tests/cases/shift_scan_en_held.sdc"}),
     ("slot_equal", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
                                 "build/handoff_1200/gyor_ipu.lef"], True),
+    ("slot_equal_eco1", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
+                                     "build/handoff_eco1/gyor_ipu.lef"], True),
+    ("slot_equal_1200_eco1", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_1200/gyor_ipu.lef",
+                                          "build/handoff_1200_eco1/gyor_ipu.lef"], True),
     ("slot_equal_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot.lef",
                                           "tests/cases/slot_moved_pin.lef"], "pin pair_valid moved"),
     ("clock_ss", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
