@@ -6,9 +6,10 @@ EQCHECK = eqcheck
 export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan global_place place cts global_route route eco final handoff equivalence checks ci-flow
+.PHONY: synth floorplan global_place place cts global_route route eco final handoff equivalence checks ci-flow \
+  eco-start eco-patch eco-frozen
 
-synth:
+synth: $(if $(ECO),eco-source)
 	$(call stage,1_synth,tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES),\
 	  $(GATESYN) tools/synth.tcl $(FLOW_DIR)/synth $(SDC_FILE) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1,\
 	  $(SYNTH_NETLIST),$(WC_LIB_FILES) $(DONT_USE_CELLS))
@@ -52,7 +53,32 @@ route: global_route
 
 FINAL_DIR = $(FLOW_DIR)/final
 
-eco: route
+# FUNCTIONAL ECO
+# eqcheck finds the end points whose cones changed: each round copies the cones found so far into the release's
+# netlist and proves it against the patched synthesis, until they are equal. The same cones then go into the
+# release's routed database, whose start cells stay in place.
+ECO_POINTS = $(FLOW_DIR)/eco_points
+ECO_START = $(START_DIR)/final/$(DESIGN_NAME).odb
+
+eco-start:
+	$(MAKE) ECO= GRADE=$(GRADE) layout
+
+eco-patch: eco-start synth
+	$(call stage,5_eco_patch,$(ECO_START) $(START_DIR)/final/$(DESIGN_NAME).def $(START_DIR)/synth/$(DESIGN_NAME).v $(SYNTH_NETLIST) tools/eco_points.py \
+	  scripts/eco_cones.py flow/eco_patch.tcl $(LAYOUT_SCRIPTS),\
+	  python3 tools/eco_points.py $(START_DIR)/synth/$(DESIGN_NAME).v $(SYNTH_NETLIST) --work $(ECO_POINTS) \
+	    --lef $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(WC_LIB_FILES) --prefix $(ECO) --threads $(NUM_CORES) \
+	    --start-def $(START_DIR)/final/$(DESIGN_NAME).def \
+	    > $(LOG_DIR)/5_eco_points.log 2>&1 && \
+	  ECO_START_DB=$(ECO_START) ECO_PATCH=$(ECO_POINTS)/patch.tcl CORNERS="WC BC" \
+	    $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco_patch.tcl > $(LOG_DIR)/5_eco_patch.log 2>&1,\
+	  $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def $(FLOW_DIR)/eco_frozen.toml)
+
+eco-frozen: eco-patch
+	@cmp -s $(FLOW_DIR)/eco_frozen.toml eco/$(ECO)/frozen$(SUFFIX).toml || { \
+	  echo "eco/$(ECO)/frozen$(SUFFIX).toml differs from the swept cells in $(FLOW_DIR)/eco_frozen.toml"; exit 1; }
+
+eco: $(if $(ECO),eco-frozen,route)
 	$(call stage,6_eco,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
 	  mkdir -p $(FINAL_DIR) && CORNERS="WC BC" REPORT_CORNERS="WC BC" FINAL_DIR=$(FINAL_DIR) \
 	    $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1,\
@@ -71,7 +97,7 @@ final: eco
 # mode's SDC in a session that reads the routed database, its SPEF and the sign-off SDC. The views are then loaded
 # once as the node top would: LEF and GDS in KLayout, the netlist with SPEF and SDC, and the macro's Liberty in a
 # wrapper, both in OpenSTA.
-HANDOFF_DIR = build/handoff$(SUFFIX)
+HANDOFF_DIR = build/handoff$(SUFFIX)$(if $(ECO),_$(ECO))
 export HANDOFF_CORNERS = WC BC TC
 HANDOFF_MODES = $(notdir $(basename $(SDC_FILE) $(SHIFT_SDC_FILE)))
 HANDOFF_LOAD = $(LOG_DIR)/8_handoff_load
