@@ -190,7 +190,7 @@ def check_liberty(path, top, ports, report):
             checks = {(timing.attributes.get("related_pin"), timing.attributes.get("timing_type"))
                       for timing in timings}
             related = {clock for clock, kind in checks if kind in ("setup_rising", "hold_rising")}
-            for clock in related:
+            for clock in sorted(related):
                 if (clock, "setup_rising") in checks and (clock, "hold_rising") in checks:
                     constrained.setdefault(clock, []).append(name)
                 else:
