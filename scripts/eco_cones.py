@@ -174,6 +174,16 @@ class Netlist:
             points[(port, "")] = port
         return points
 
+    def drop_outputs(self, prefix):
+        """Makes the outputs that start with prefix internal nets, as for scan outputs that one side lacks."""
+        dropped = {port for port in self.outputs if port.split("[")[0] == prefix}
+        self.outputs -= dropped
+        self.declarations = [line for line in self.declarations
+                             if not re.match(rf"^output\s+(\[\d+:\d+\]\s+)?{re.escape(prefix)}\s*;", line)]
+        head, ports = self.module_line.split("(", 1)
+        names = [name.strip() for name in ports.rsplit(")", 1)[0].split(",")]
+        self.module_line = f"{head}({', '.join(name for name in names if name != prefix)});"
+
     def write(self, path, note):
         def verilog_name(net):
             return net if PLAIN_NAME.match(net) and (net in self.inputs or net in self.outputs
@@ -405,6 +415,8 @@ def main():
     parser.add_argument("--patch", required=True, help="the same change as Tcl for the routed database")
     parser.add_argument("--report", required=True)
     parser.add_argument("--start-def", help="the start layout, whose cells alone may be reused")
+    parser.add_argument("--drop-output", help="outputs of this name leave both written netlists")
+    parser.add_argument("--golden", help="a copy of the new netlist, written with the same outputs")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -426,7 +438,18 @@ def main():
     old_points = old.end_points()
     for point in points:
         old_cones.update(old.cone(old_points[point]))
+    new_cones = set()
+    new_points = new.end_points()
+    for point in points:
+        new_cones.update(new.cone(new_points[point]))
     swept = patch.apply(old)
+    if args.drop_output:
+        old.drop_outputs(args.drop_output)
+    if args.golden:
+        golden = Netlist(args.new, directions)
+        if args.drop_output:
+            golden.drop_outputs(args.drop_output)
+        golden.write(args.golden, f"{args.new}, rewritten")
     old.write(args.netlist, f"{args.old} with the cones of {len(points)} end points from {args.new}")
     with open(args.patch, "w") as out:
         patch.write_tcl(out)
@@ -436,6 +459,7 @@ def main():
         "old_nets_reused": len(patch.reused),
         "cells_swept": len(swept),
         "old_cone_cells": len(old_cones),
+        "new_cone_cells": len(new_cones),
         "copied_by_type": dict(collections.Counter(cell for _, cell, _ in patch.cells).most_common()),
     }
     with open(args.report, "w") as out:

@@ -22,3 +22,19 @@ vars = { CLK_PERIOD_PS = "833" }
 [frozen]
 start = "$start/final/gyor_ipu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ECO BOUNDS
+# The patched synthesis has 579 cells in the cones of the seven changed end points, and the start layout 823 in
+# their old cones. The ECO adds at most the new cones and a tenth more for their repair, removes at most the old
+# cones, and moves no start cell.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 637
+
+[[goal]]
+figure = "cells_removed"
+max = 823
