@@ -1,7 +1,8 @@
 """Finds the end points whose cones a functional change touched, by proving the patched netlist against the new one.
 
-Each round copies the cones of the end points found so far into the old netlist and runs eqcheck, golden the new
-synthesis, candidate the patched netlist, registers paired by name. Its diagnosis names up to five points that
+Each round copies the cones of the end points found so far into the start layout's netlist and runs eqcheck, golden
+the new synthesis, candidate the patched netlist, registers paired by name and scan held off. The scan outputs,
+which only the layout drives, leave both sides. Its diagnosis names up to five points that
 differ, which join the list. The search ends when the patched netlist is proved equal; any other verdict fails.
 """
 
@@ -25,7 +26,7 @@ def point_of(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("old")
+    parser.add_argument("old", help="the start layout's netlist")
     parser.add_argument("new")
     parser.add_argument("--work", required=True, help="a real folder, not behind a link")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -38,9 +39,7 @@ def main():
     work = os.path.realpath(args.work)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(f"{work}/in")
-    shutil.copy(args.new, f"{work}/in/new.v")
     points = []
-    libraries = [arg for lib in args.lib for arg in ("--lib", lib)]
     for round_number in range(1, ROUNDS + 1):
         with open(f"{work}/points.txt", "w") as out:
             out.write("".join(f"{point}\n" for point in points))
@@ -48,13 +47,30 @@ def main():
                         args.old, args.new, "--lef", *args.lef, "--points", f"{work}/points.txt",
                         "--prefix", args.prefix, "--netlist", f"{work}/in/patched.v",
                         "--patch", f"{work}/patch.tcl", "--report", f"{work}/cones.json",
-                        "--start-def", args.start_def], check=True)
+                        "--start-def", args.start_def, "--drop-output", "scan_out",
+                        "--golden", f"{work}/in/new.v"], check=True)
         report = f"{work}/round{round_number}.json"
-        command = ["eqcheck", "in/new.v", "in/patched.v", "--top", "gyor_ipu", *libraries, "--paired",
-                   "--mode", "replace", "--clock", "clk", "--clock", "hclk", "--reset", "rst_n=0",
-                   "--reset", "hresetn=0", "--reset-cycles", "8", "--const", "scan_en=0",
-                   "--report", os.path.basename(report), "--log", f"round{round_number}.log",
-                   "--threads", args.threads, "--wall", "900"]
+        # Both clocks count, so the pulse rule is off, as in the equivalence job of the flow.
+        job = {
+            "input_paths": "[in/new.v, in/patched.v]",
+            "verilog_design1_top": "gyor_ipu",
+            "verilog_design2_top": "gyor_ipu",
+            "liberty_files": "[" + ", ".join(f"'{lib}'" for lib in args.lib) + "]",
+            "registers": "paired",
+            "mode": "replace",
+            "clock": "[clk, hclk]",
+            "control_rule": "off",
+            "constants": "{scan_en: 0}",
+            "reset": "{rst_n: 0, hresetn: 0}",
+            "reset_cycles": "8",
+            "threads": args.threads,
+            "budget_wall_s": "900",
+            "report_json": os.path.basename(report),
+            "log_file": f"round{round_number}.log",
+        }
+        with open(f"{work}/round{round_number}.yaml", "w") as out:
+            out.write("".join(f"{key}: {value}\n" for key, value in job.items()))
+        command = ["eqcheck", "--config", f"round{round_number}.yaml"]
         result = subprocess.run(command, cwd=work, capture_output=True, text=True)
         verdict = json.load(open(report))
         print(f"eco points: round {round_number}, {len(points)} end points copied, eqcheck exit "

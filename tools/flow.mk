@@ -55,7 +55,7 @@ FINAL_DIR = $(FLOW_DIR)/final
 
 # FUNCTIONAL ECO
 # eqcheck finds the end points whose cones changed: each round copies the cones found so far into the release's
-# netlist and proves it against the patched synthesis, until they are equal. The same cones then go into the
+# routed netlist and proves it against the patched synthesis, until they are equal. The same cones then go into the
 # release's routed database, whose start cells stay in place.
 ECO_POINTS = $(FLOW_DIR)/eco_points
 ECO_START = $(START_DIR)/final/$(DESIGN_NAME).odb
@@ -64,9 +64,10 @@ eco-start:
 	$(MAKE) ECO= GRADE=$(GRADE) layout
 
 eco-patch: eco-start synth
-	$(call stage,5_eco_patch,$(ECO_START) $(START_DIR)/final/$(DESIGN_NAME).def $(START_DIR)/synth/$(DESIGN_NAME).v $(SYNTH_NETLIST) tools/eco_points.py \
+	$(call stage,5_eco_patch,$(ECO_START) $(START_DIR)/final/$(DESIGN_NAME).def $(START_DIR)/final/$(DESIGN_NAME).v \
+	  $(SYNTH_NETLIST) tools/eco_points.py \
 	  scripts/eco_cones.py flow/eco_patch.tcl $(LAYOUT_SCRIPTS),\
-	  python3 tools/eco_points.py $(START_DIR)/synth/$(DESIGN_NAME).v $(SYNTH_NETLIST) --work $(ECO_POINTS) \
+	  python3 tools/eco_points.py $(START_DIR)/final/$(DESIGN_NAME).v $(SYNTH_NETLIST) --work $(ECO_POINTS) \
 	    --lef $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(WC_LIB_FILES) --prefix $(ECO) --threads $(NUM_CORES) \
 	    --start-def $(START_DIR)/final/$(DESIGN_NAME).def \
 	    > $(LOG_DIR)/5_eco_points.log 2>&1 && \
