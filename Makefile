@@ -94,8 +94,9 @@ ci-checks: place
 
 # SIGN-OFF
 # Both grades are laid out and handed off side by side, and then each grade's ECO layouts from them. The sign-off
-# command runs on each level in turn, the project's own checks and records run side by side again, and every LEF
-# abstract must give the node top the release's slot. SIGNOFF_FLAGS = --release holds the run to the release bars.
+# command runs on each level in turn, and each level's own checks and records run beside the next level's
+# sign-off. Every LEF abstract must then give the node top the release's slot. SIGNOFF_FLAGS = --release holds the
+# run to the release bars.
 LEVELS = $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
 level_make = $(MAKE) GRADE=$(word 1,$(subst -, ,$(1))) ECO=$(word 2,$(subst -, ,$(1)))
 
@@ -103,14 +104,20 @@ signoff:
 	$(MAKE) -j 2 $(addprefix views-,$(GRADES))
 	$(foreach eco,$(ECOS),$(MAKE) ECO=$(eco) eco-source &&) true
 	$(MAKE) -j 2 $(foreach eco,$(ECOS),$(addprefix views-,$(addsuffix -$(eco),$(GRADES))))
-	$(foreach level,$(LEVELS),$(call level_make,$(level)) signoff-command &&) true
 	$(MAKE) -j 2 $(addprefix signoff-checks-,$(LEVELS))
 	python3 scripts/own_checks.py grades --logs build/own_checks/grades
 
 views-%:
 	$(call level_make,$*) layout handoff
 
-signoff-checks-%:
+# One whole sign-off runs at a time, so each level's run waits for the one before it.
+chain = $(if $(word 2,$(1)),$(eval signoff-run-$(word 2,$(1)): signoff-run-$(word 1,$(1)))$(call chain,$(wordlist 2,99,$(1))))
+$(call chain,$(LEVELS))
+
+signoff-run-%:
+	$(call level_make,$*) signoff-command
+
+signoff-checks-%: signoff-run-%
 	$(call level_make,$*) own-checks records routed-picture
 
 # One grade alone, from its layout to its records.
