@@ -135,7 +135,7 @@
      for (int i = 0; i < VECTOR_LINES; i++)
        vectors[i] = '0;
      $readmemh(path, vectors);
-@@ -586,6 +621,92 @@
+@@ -586,6 +621,156 @@
        end
    endtask
  
@@ -153,6 +153,7 @@
 +  } fill_t;
 +
 +  fill_t fill[32];
++  logic [13:0] slot_keys[1024];
 +  logic [31:0] box_started = '0;
 +  int box_current = -1;
 +  int slots_used = 0;
@@ -204,6 +205,7 @@
 +        end
 +        fill[box].last_key = key;
 +        fill[box].count++;
++        slot_keys[slots_used] = key;
 +        slots_used++;
 +      end
 +    end
@@ -218,6 +220,68 @@
 +    return {2'b00, fill[box].last_key, 2'b00, fill[box].first_key};
 +  endfunction
 +
++  // VISITS OF THE FILL
++  // The visits that the fill fields, the shadow's configuration and the
++  // case's home atoms give, by the rules that the vectors follow.
++  visit_t fill_visits[$];
++
++  function automatic int box_distance(logic [38:0] home, logic [31:0] entry);
++    int distance = 0;
++    for (int axis = 0; axis < 3; axis++) begin
++      int coord = int'($signed(home[13 * axis +: 13]));
++      int low = 2048 * int'($signed(entry[2 * axis +: 2]));
++      if (low - coord > 0)
++        distance += low - coord;
++      else if (coord - low - 2047 > 0)
++        distance += coord - low - 2047;
++    end
++    return distance;
++  endfunction
++
++  function automatic void find_visits();
++    fill_visits.delete();
++    for (int group = 0; group < case_home_count; group += rows)
++      for (int box = 0; box < 32; box++) begin
++        logic [31:0] entry = shadow_value(REG_BOX_CFG + 12'(16 * box));
++        int limit = 0;
++        visit_t visit;
++        if (!entry[31] || fill[box].count == 0)
++          continue;
++        for (int row = group; row < group + rows && row < case_home_count; row++)
++          if (box_distance(case_homes[row], entry) > limit)
++            limit = box_distance(case_homes[row], entry);
++        if (int'(fill[box].first_key) > limit && !fill[box].order)
++          continue;
++        visit.box = box;
++        visit.base = fill[box].base;
++        visit.words = (fill[box].count + 3) / 4;
++        visit.reads = visit.words;
++        visit.key_ended = !fill[box].order && int'(fill[box].last_key) > limit;
++        if (visit.key_ended)
++          for (int slot = 0; slot < fill[box].count; slot++)
++            if (int'(slot_keys[fill[box].base + slot]) > limit) begin
++              visit.reads = slot / 4 + 1;
++              break;
++            end
++        fill_visits.push_back(visit);
++      end
++  endfunction
++
++  task automatic check_visits(string what);
++    find_visits();
++    if (fill_visits.size() != case_visits.size())
++      fail($sformatf("case %s: the bench finds %0d visits %s, the vectors %0d", step_name, fill_visits.size(), what,
++                     case_visits.size()));
++    foreach (case_visits[i])
++      if (fill_visits[i].box != case_visits[i].box || fill_visits[i].base != case_visits[i].base ||
++          fill_visits[i].words != case_visits[i].words || fill_visits[i].reads != case_visits[i].reads ||
++          fill_visits[i].key_ended != case_visits[i].key_ended)
++        fail($sformatf("case %s: visit %0d %s is box %0d slot %0d words %0d reads %0d key end %0d, in the vectors box %0d slot %0d words %0d reads %0d key end %0d",
++                       step_name, i, what, fill_visits[i].box, fill_visits[i].base, fill_visits[i].words,
++                       fill_visits[i].reads, fill_visits[i].key_ended, case_visits[i].box, case_visits[i].base,
++                       case_visits[i].words, case_visits[i].reads, case_visits[i].key_ended));
++  endtask
++
 +  // Replaces the expected value of a register in the case's checks.
 +  function automatic void set_case_check(logic [11:0] addr, logic [31:0] value);
 +    foreach (case_checks[i])
@@ -228,7 +292,7 @@
    // SHELL READS
    // The reads are seen only when a probe of the shell banks is compiled in,
    // which the sign-off build never has, so without it these checks stay idle.
-@@ -928,6 +1049,7 @@
+@@ -928,6 +1113,7 @@
      reg_check(REG_TESTS_ISSUED, 32'h0, '1, what);
      reg_check(REG_SWEEP_CYCLES, 32'h0, '1, what);
      reg_check(REG_PAIRS_OUT, 32'h0, '1, what);
@@ -236,7 +300,7 @@
      for (int box = 0; box < 32; box += 5) begin
        reg_check(REG_BOX_CFG + 12'(16 * box), 32'h0, '1, what);
        reg_check(REG_BOX_FILL + 12'(16 * box), 32'h0, '1, what);
-@@ -982,6 +1104,129 @@
+@@ -982,6 +1168,129 @@
      shadow[addr] = data;
    endtask
  
@@ -366,7 +430,7 @@
    task automatic report_throughput(bit figures);
      logic [31:0] tests;
      logic [31:0] sweep_cycles;
-@@ -1106,6 +1351,10 @@
+@@ -1106,6 +1415,10 @@
      read_id = ahb_push(1'b0, REG_ID);
      expect_reset_error(write_id, "write in compute reset");
      expect_reset_error(read_id, "read in compute reset");
@@ -377,7 +441,7 @@
      reg_write(REG_HOME_COUNT, 32'h8, RESP_ERROR);
      clk_cycles(4);
      import_gap_pct = 0;
-@@ -1156,6 +1405,25 @@
+@@ -1156,6 +1469,25 @@
      end
      wait_credits_home();
  
@@ -403,7 +467,7 @@
      // AFTER ODD AND EVEN ACCESS COUNTS
      for (int parity = 0; parity < 2; parity++) begin
        access_parity(parity);
-@@ -1266,6 +1534,45 @@
+@@ -1266,6 +1598,45 @@
      reg_check(REG_STATUS, 32'h10, 32'h0000_001F, "STATUS after a waiting START");
      home_window = 1'b0;
  
@@ -449,7 +513,7 @@
      run_step(0);
    endtask
  
-@@ -1286,6 +1593,8 @@
+@@ -1286,6 +1657,8 @@
      expect_response(id, RESP_ERROR, "write in the first cycle after hresetn, rst_n still low");
      id = ahb_push(1'b0, REG_STATUS);
      expect_response(id, RESP_ERROR, "read with rst_n still low");
@@ -458,7 +522,7 @@
      clk_cycles(10);
      compute_reset_release(0);
      @(posedge hclk);
-@@ -1310,28 +1619,45 @@
+@@ -1310,28 +1683,45 @@
      // Each reset is held for its shortest time, and the other is released
      // from two hclk cycles before to two after it.
      for (int gap = -2; gap <= 2; gap++) begin
@@ -519,7 +583,7 @@
    task automatic test_ahb();
      int ids[$];
      int id;
-@@ -1383,7 +1709,7 @@
+@@ -1383,7 +1773,7 @@
  
      // UNMAPPED ADDRESSES
      begin
@@ -528,7 +592,7 @@
        foreach (holes[i]) begin
          reg_read(holes[i], value, RESP_ERROR);
          reg_write(holes[i], 32'hFFFF_FFFF, RESP_ERROR);
-@@ -1399,15 +1725,37 @@
+@@ -1399,15 +1789,37 @@
      reg_write(REG_CUTOFF + 12'h2, 32'h111, RESP_ERROR);
      reg_read(REG_CUTOFF + 12'h3, value, RESP_ERROR);
      reg_check(REG_CUTOFF, 32'h5A5, '1, "CUTOFF after refused writes");
@@ -567,7 +631,7 @@
      reg_check(REG_STATUS, 32'h0, 32'h07FF_001F, "STATUS after a refused write");
      reg_check(REG_BOX_FILL + 12'h030, 32'h0, '1, "BOX_FILL[3] after a refused write");
  
-@@ -1462,6 +1810,8 @@
+@@ -1462,6 +1874,8 @@
      reg_write(REG_BOX_CFG, 32'h8000_0100, RESP_ERROR);
      reg_write(REG_CTRL, 32'h1, RESP_ERROR);
      reg_write(REG_CTRL, 32'h0, RESP_OKAY);
@@ -576,7 +640,7 @@
      reg_check(REG_STATUS, 32'h1, 32'h0000_0073, "STATUS in the load phase");
      foreach (case_beats[i])
        beat_queue.push_back(case_beats[i]);
-@@ -1485,6 +1835,353 @@
+@@ -1485,6 +1899,358 @@
      reg_check(REG_CUTOFF, 32'h042, '1, "CUTOFF written after the timestep");
    endtask
  
@@ -617,6 +681,7 @@
 +        fail($sformatf("case %s: the bench's ingest gives 0x%08h for register 0x%03h, the vectors 0x%08h",
 +                       step_name, expected, addr, case_checks[i].value));
 +    end
++    check_visits("of the vectors' beats");
 +    for (int i = 0; i + 1 < flags.size() && pauses.size() < 4; i++)
 +      if (flags[i] != '0)
 +        pauses.push_back(i);
@@ -824,7 +889,10 @@
 +    expect_read(ahb_push(1'b0, REG_ERRORS), 32'(errors_held), "ERRORS in the first cycle after a fabric reset");
 +
 +    // SWEEP
++    // The shell reads follow the visits of the fill that the beats left.
 +    queue_beat(make_beat(SOUTH_BOX, 0, 0, 2'b00, 1'b1));
++    find_visits();
++    step_visits = fill_visits;
 +    foreach (case_homes[i])
 +      home_queue.push_back(case_homes[i]);
 +    for (int polls = 0; polls < 500; polls++) begin
@@ -900,6 +968,7 @@
 +        queue_beat(disabled);
 +      queue_beat(case_beats[i]);
 +    end
++    check_visits("with the beats of the disabled box");
 +    set_case_check(REG_ERRORS, 32'(errors_held));
 +    wait_last_word();
 +    check_step();
@@ -930,7 +999,7 @@
    // Case 1 follows case 0 with a box that sent atoms only in case 0.
    task automatic test_two_steps();
      int early;
-@@ -1514,13 +2211,14 @@
+@@ -1514,13 +2280,14 @@
    endtask
  
    // RUN
@@ -948,7 +1017,7 @@
        "credits": test_credits();
        "reset_compute": test_reset_compute();
        "reset_fabric": test_reset_fabric();
-@@ -1529,6 +2227,19 @@
+@@ -1529,6 +2296,19 @@
        "two_steps": test_two_steps();
        default: fail($sformatf("no test named %s", test_name));
      endcase
