@@ -273,3 +273,35 @@ count is the router's.
      - 1 over adjusted capacity, free tracks
      - 0
      - 10,410
+   * - 22, ECO 1 at 1.2 GHz, first patch without repair of the new cones
+     - ECO stage and repair round
+     - -4.1
+     - not recorded
+     - +14.1
+     - not recorded
+     - 0
+     - not recorded
+   * - 22, ECO 1 at 1.1 GHz, cones reused by synthesis names
+     - sign-off, gatesim failed on the final netlist
+     - +31.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - 23, ECO 1 at 1.1 GHz, gyor_ipu_eco1
+     - sign-off, SIGNOFF PASS, record written
+     - +31.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - not recorded
+     - 0
+     - 10,405
+   * - 23, ECO 1 at 1.2 GHz, gyor_ipu_1200_eco1
+     - sign-off, SIGNOFF PASS, record written
+     - +30.5 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - not recorded
+     - 0
+     - 10,420
