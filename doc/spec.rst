@@ -831,6 +831,118 @@ called for one change (the registered ready level of the bridge). From there
 on, an RTL change needs a reason from a report, a review or a failing test,
 and coverage joins the CI run of the sign-off command.
 
+ECO 1
+-----
+
+Release 1.2 is frozen at both grades: its RTL is locked, and its layouts are
+rebuilt byte for byte by the same flow. ECO 1 changes two registers as a
+functional ECO on those routed databases, and release 1.3 is the result.
+
+The change
+~~~~~~~~~~
+
+ERRORS becomes write-one-to-clear and REVISION is added at 0x02C, as the
+interface note describes for revision 1 of the register map. The RTL patch
+(``eco/eco1/rtl.patch``) touches only the register file and the address
+list. A clear is decoded from ``write_ok`` and the ERRORS address, so it acts
+in the one cycle in which the access is performed, and a set in that cycle is
+assigned after the clear and wins (review row E1). The patch adds no
+flip-flop and no clock gate, so the scan chains and the clock tree keep their
+sinks.
+
+The patches apply to a copy of ``rtl/``, ``tb/``, ``tests/cases/`` and
+``model/`` under ``build/eco1/source``, whose design descriptions name the
+copy (``scripts/eco_source.py``). The checkout's own copies stay equal to the
+lock.
+
+Changed cones
+~~~~~~~~~~~~~
+
+The patched copy is synthesized with the release's settings at each grade.
+An end point is a register's data pin, a clock gate's enable, a memory input
+or an output port. The changed end points are found by proof. Each round
+copies the cones of the end points found so far into the release's routed
+netlist and proves it against the patched synthesis, registers paired by name
+and ``scan_en`` held low. The points that still differ join the list, and the
+search ends only when the two are proved equal. At both grades the search
+ended in its third round with seven end points: ``errors[4:0]``,
+``access_error`` and ``access_rdata[0]`` of ``u_regs``. The other 31 bits of
+the read data keep their function, because an ERROR response and a write
+both return zero.
+
+.. list-table:: Cones of the seven end points
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - cells in the new cones of the patched synthesis
+     - 588
+     - 579
+   * - cells in the old cones of the release's routed netlist
+     - 824
+     - 823
+   * - nets of the routed netlist reused by the copy
+     - 99
+     - 79
+   * - cells copied
+     - 487
+     - 497
+   * - cells swept, that drive nothing after the copy
+     - 408
+     - 436
+
+Method
+~~~~~~
+
+A copy stops at register and memory outputs and at input ports, which have
+the same names in both netlists, and at any net of the patched synthesis whose
+cone has the same structure as a net of the routed netlist. The structure is
+compared with drive strength and threshold flavour left out and buffers passed
+through, so equal structure means the same function of the same leaves. The
+patch stage (``flow/eco_patch.tcl``) then works on the release's routed
+database:
+
+- It builds the copied cells and nets, moves each end point onto its new
+  cone, and sweeps back from the released nets every gate that drives
+  nothing.
+- Each new cell starts at the mean place of the cells that it connects to,
+  and the placer legalizes the new cells alone, with every start cell locked.
+- Every net whose pins changed loses its wires and is routed again
+  incrementally on global routes.
+- Slew, load and setup of the new cones are repaired on global routes, with
+  every start cell locked and held and every untouched net held. The copied
+  gates come at synthesis sizes and unbuffered, and some sit rows away from
+  their drivers, so setup on global routes was -294.8 ps (1.1 GHz) and
+  -460.1 ps (1.2 GHz) before this repair and +21.2 and +21.0 ps after it.
+- Detailed routing, the antenna check and fill follow, and then the flow's
+  ECO repair round on extracted wires, which found nothing to repair at
+  either grade.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The sign-off configurations of the ECO levels keep the ports, the pin shapes
+and their order, the outline, the clock tree and the placement of the
+release database. The placement check lets through only the swept cells,
+which the patch stage lists in ``eco/eco1/frozen.toml`` and
+``eco/eco1/frozen_1200.toml``, and a build fails if it sweeps other cells.
+The ECO's goals bound the cells added by the new cones and a tenth more for
+their repair (647 and 637), the cells removed by the old cones (824 and 823),
+and the start cells moved (none).
+
+Figures
+~~~~~~~
+
+Run 23 signed off both ECO levels. Setup and hold at sign-off are the
+release's to a tenth of a picosecond (+31.9 and +13.5 ps at 1.1 GHz, +30.5
+and +14.1 ps at 1.2 GHz), since the worst paths lie outside the register
+file. The pointer loop keeps +161.1 and +157.3 ps with no hold buffer, the
+clock insertion and skew over every sink at SS are 300.8 and 70.7 ps, and
+298.6 and 58.3 ps, the power as sign-off reports it is 54.34 and 57.82 mW,
+and the IR drop 1.20% and 1.50%. The ECO added 545 and 562 cells, removed
+408 and 436, and resized and moved none.
+
 Verification plan
 -----------------
 
@@ -887,6 +999,39 @@ against the model. Its runs cover the features as follows.
    * - ``test=two_steps``
      - two timesteps, a box that sends only in the first, atoms and beats
        offered before START
+
+ECO 1's bench patch (``eco/eco1/bench.patch``) keeps these runs and their
+checks, with ERRORS and 0x02C checked as revision 1 defines them, and adds
+one run. The bench allows twelve runs, so ``test=reset_both`` now follows
+``test=reset_fabric`` from its own power-up in one run
+(``+test=reset_fabric +then=reset_both``). The run list is
+``eco/eco1/bench_runs.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers in ECO 1
+   * - ``test=errors_clear``
+     - a clear and a set of each flag (BOX_DISABLED, KEY_ORDER, BOX_REPEAT,
+       SHELL_OVERFLOW) with the beat one cycle early, on the edge of the
+       clear and one cycle late, one flag cleared as another is set, each
+       bit alone, bits 31:5 ignored, refused accesses to both addresses with
+       every flag set, clears and REVISION reads in every phase, START then
+       a clear, a fabric reset that keeps the flags, a compute reset with a
+       clear waiting, and REVISION and a clear as the first accesses after it
+   * - ``test=errors``
+     - each flag-setting beat's flags worked out by the bench and checked
+       against the vectors, ERRORS read and written back after up to four
+       such beats of a case, the flag set again by the next beat of its
+       cause, and NODE_EQUAL cleared right behind START
+   * - ``test=ahb``
+     - REVISION reads 1, a write to it and every refused size or alignment at
+       both addresses end ERROR, word writes to ERRORS end OKAY
+   * - reset runs
+     - REVISION and a clear as the first accesses after each reset, both
+       refused during a compute reset, and a clear waiting at a fabric reset
+       at both access parities
 
 The project's own scripts measure what the sign-off command does not: scan
 shift through every chain, a four-state run with no unknown control output
@@ -1057,3 +1202,36 @@ Weaknesses found in the work on the 1.2 GHz grade (runs 18 to 20):
   routed layout (0 at both grades on run 20).
 - At 1.1 GHz global routing leaves 24 tracks of overflow on 21 gcell edges
   after repair (15 on run 16), which detailed routing clears.
+
+Weaknesses found in ECO 1 (runs 22 and 23):
+
+- A first form of the ECO stage took the old cones from the release's
+  synthesis and reused its nets at gates of the same name in the database.
+  The patch was proved at the netlist level, but the final netlist failed
+  gatesim with bit 0 of the read data stuck at zero. The reused gates kept
+  their functions in the database, and the cause there was not isolated.
+  The stage now works from the routed netlist, whose gates the proof covers.
+- The search for changed end points takes eqcheck's diagnosis of up to five
+  differing points a round. It proves the patched netlist only once the list
+  is whole, so a point that differs but is never named would end the search
+  with a failure, not with a pass.
+- The bench stops at its first failure, so on release 1.2's RTL
+  ``test=errors_clear`` and ``test=ahb`` stop at the REVISION read before
+  they reach the clear checks.
+- The pauses of ``test=errors`` assume that a beat's flags are set within
+  8 ``clk`` cycles after its credit returns. The interface note gives the
+  latency only for a beat that finds the input buffer empty.
+- The model still gives ERRORS only as the total of a timestep. The bench
+  works out each beat's flags by its own ingest rules and checks them
+  against the vectors' totals (review row E9).
+- The fabric reset case of row E7 cannot tell a clear that is replayed after
+  the reset and lands before the next beat sets its flag.
+- The timed accesses of ``test=errors_clear`` leave out the clock phases in
+  which a ``clk`` edge falls within 50 ps of the ``hclk`` edge.
+- The review's rows name ``test=reset_both``, which in ECO 1's bench runs
+  after ``test=reset_fabric`` in one run, ``test=reset_fabric,then=reset_both``.
+- With the sign-off command's seed 3, the mutation check draws 24 of 30
+  caught (80%, under the 85% bar). Every mutant of the register file in that
+  draw is caught, and the survivors lie in release 1.2's logic. The seed
+  that the sign-off runs use draws 28 of 30 and 17 of 20.
+
