@@ -86,6 +86,53 @@ Liberty cell ``gyor_ipu``, and the Liberty libraries ``gyor_ipu_WC``,
 ``gyor_ipu_TC`` and ``gyor_ipu_BC``. A node therefore takes every view from
 one grade's folder and never mixes them.
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 1 on release 1.2's routed layouts of both grades
+(levels ``gyor_ipu_eco1`` and ``gyor_ipu_1200_eco1``). For the node top only
+two registers change, as revision 1 of the register map in the interface
+note gives them. ERRORS (0x00C) becomes write-one-to-clear, and REVISION
+(0x02C) reads 1 where release 1.2 answers ERROR. Every port, pin, cycle at
+the ports, clock, reset, scan chain and supply pin stays as it was.
+
+The ECO changed only cells inside the register file's cones. No start cell
+moved, the clock tree is the release's, and the abstract of each grade is
+the release's byte for byte (own checks ``slot_equal_eco1`` and
+``slot_equal_1200_eco1``). A node that already holds release 1.2 therefore
+keeps its floorplan and power grid, and takes release 1.3's GDS, netlist,
+Liberty, SPEF, SDC and clocks files, from ``build/handoff_eco1/`` at
+1.1 GHz and ``build/handoff_1200_eco1/`` at 1.2 GHz. The clocks files must
+be taken anew with the rest: the mean clock arrivals moved by less than a
+picosecond, which was enough to choose other reference registers
+(``u_array.g_row[3].u_row.g_lane[0].u_cell.magnitude_q[0]`` for ``clk`` at
+1.1 GHz, ``u_regs.g_entry[17].first_key[11]`` at 1.2 GHz).
+
+.. list-table:: Release 1.3 against release 1.2, from run 23
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, 1.2 to 1.3
+     - 1.2 GHz, 1.2 to 1.3
+   * - worst setup at SS, hold at FF (sign-off)
+     - +31.9, +13.5 to +31.9, +13.5 ps
+     - +30.5, +14.1 to +30.5, +14.1 ps
+   * - ``clk`` insertion and skew at SS, every sink (own clock check)
+     - 300.4, 70.3 to 300.8, 70.7 ps
+     - 298.0, 58.1 to 298.6, 58.3 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +161.3, 0 to +161.1 ps, 0
+     - +157.5, 0 to +157.3 ps, 0
+   * - workload power, as sign-off reports it
+     - 54.33 to 54.34 mW
+     - 57.81 to 57.82 mW
+   * - static IR drop, worst rail
+     - 1.19% to 1.20%
+     - 1.50% to 1.50%
+   * - placed cells without taps and fill
+     - 56,683 to 56,820
+     - 57,341 to 57,467
+
 Hand-off
 --------
 
