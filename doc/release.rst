@@ -15,6 +15,9 @@ commit in a fresh clone and run ``make signoff``.
    * - Release
      - Commit
      - Release run
+   * - 1.3
+     - not yet named
+     - none yet; run 23 signed off both ECO levels from ed04e62
    * - 1.2
      - c269941
      - run 21, from that commit; later commits change documents only
@@ -24,6 +27,75 @@ commit in a fresh clone and run ``make signoff``.
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.3
+-----------
+
+Release 1.3 is ECO 1, a change of two registers made as a functional ECO on
+release 1.2's routed layouts of both grades, levels ``gyor_ipu_eco1`` and
+``gyor_ipu_1200_eco1``. ERRORS becomes write-one-to-clear, so that firmware
+can see each new error during the import without starting a timestep, and
+REVISION at 0x02C reads 1, where release 1.2 answers ERROR. It is not yet
+named by a commit: its release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout, which now builds and signs off all four levels, has
+not been made. Run 23 gave SIGNOFF PASS for both ECO levels on release 1.2's
+databases, with ``--record``, and the own checks passed 14 of 14 at each.
+
+What changed
+~~~~~~~~~~~~
+
+- Revision 1 of the register map (interface note): the write-one-to-clear
+  rule, with a set on the edge of a clear kept, REVISION, how firmware tells
+  the revisions apart, and the edges at which a write is performed and a
+  beat's flag is set.
+- ``eco/eco1/rtl.patch`` and ``eco/eco1/bench.patch`` apply to a copy of the
+  sources in the build folder, since rtl/ is now locked at release 1.2. The
+  bench keeps every check that holds, checks the two registers as revision 1
+  defines them, and adds ``test=errors_clear``, in which a clear and a set
+  of each flag meet on one edge.
+- The ECO stage finds the seven changed end points by equivalence proof,
+  copies their cones from the patched synthesis into the routed database,
+  sweeps the old cones, places the new cells with every start cell locked,
+  repairs the new cones and routes them incrementally (specification,
+  section ECO 1).
+- The hand-off notes list the inputs with one check in a fixed order. The
+  old order followed Python's string hashing: with four hash seeds the line
+  came out in both orders, with the fix in one.
+- ``make ci`` also applies the ECO's patches and runs lock, design and bench
+  of ``gyor_ipu_eco1``.
+
+.. list-table:: Release 1.2 (run 20) against ECO 1 (run 23)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - setup at SS, hold at FF, sign-off
+     - +31.9, +13.5 ps, unchanged
+     - +30.5, +14.1 ps, unchanged
+   * - pointer loop at SS
+     - +161.3 to +161.1 ps
+     - +157.5 to +157.3 ps
+   * - clock insertion and skew at SS
+     - 300.4, 70.3 to 300.8, 70.7 ps
+     - 298.0, 58.1 to 298.6, 58.3 ps
+   * - power as sign-off reports it
+     - 54.33 to 54.34 mW
+     - 57.81 to 57.82 mW
+   * - cells added, removed, moved
+     - 545, 408, 0
+     - 562, 436, 0
+
+Open or estimated in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release run of all four levels from a clean checkout is still to be
+  made, and with it the record check of the ECO levels against the rows
+  that run 23 wrote.
+- The weaknesses of ECO 1 listed in the specification (section Known
+  weaknesses): the unexplained gatesim failure of the first ECO form, the
+  search's reliance on eqcheck's diagnosis, and the bench's limits.
+- Every item of release 1.2 below still holds at both grades.
 
 Release 1.2
 -----------

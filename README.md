@@ -15,21 +15,34 @@ fabric clock.
 ![routed layout](runs/gyor_ipu_routed.png)
 
 **Sign-off status: SIGNOFF PASS at both speed grades, release 1.2 (commit
-c269941).** The block comes in two grades from one RTL and one flow:
-`gyor_ipu` at 1.1 GHz, the product that the requirements describe, and
-`gyor_ipu_1200` at 1.2 GHz (0.833 ns) for nodes whose link lanes run at
-38.4 Gb/s. Both fit the same slot: the outline, the pin places, the ports and
-the M9 supply pins are equal, as the own check `slot_equal` finds by
-comparing the two LEF abstracts. Run 21 ran `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of c269941 with an empty build
-folder. It rebuilt run 20's routed layouts of both grades byte for byte and
-their hand-off views, the sign-off command passed every check of both levels
-under the release bars, the record among them, and the project's own checks
-passed 14 of 14 at each grade and both slot checks (`runs/21_release.rst`).
-Run 20 (`runs/20_both_grades.rst`) recorded `runs/signoff.csv` from the
-same layouts. Later commits change documents only. Nothing stands open in
+c269941). Release 1.3, ECO 1 on release 1.2's layouts, has SIGNOFF PASS at
+both grades in run 23, and its release run is still to be made.** The block
+comes in two grades from one RTL and one flow: `gyor_ipu` at 1.1 GHz, the
+product that the requirements describe, and `gyor_ipu_1200` at 1.2 GHz
+(0.833 ns) for nodes whose link lanes run at 38.4 Gb/s. Both fit the same
+slot: the outline, the pin places, the ports and the M9 supply pins are
+equal, as the own check `slot_equal` finds by comparing the two LEF
+abstracts. Run 21 ran `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of c269941 with an empty build folder. It rebuilt run 20's routed
+layouts of both grades byte for byte and their hand-off views, the sign-off
+command passed every check of both levels under the release bars, the record
+among them, and the project's own checks passed 14 of 14 at each grade and
+both slot checks (`runs/21_release.rst`). Nothing stands open in
 `signoff/pending`. The picture above is the 1.1 GHz grade's routed layout,
 and `runs/gyor_ipu_1200_routed.png` the 1.2 GHz grade's.
+
+ECO 1 makes ERRORS write-one-to-clear and adds a REVISION register at 0x02C
+(revision 1 of the register map in `doc/interface.rst`). It is made as a
+functional ECO on the frozen routed databases of release 1.2, whose RTL is
+locked: patches in `eco/eco1/` apply to a copy of the RTL and bench, and
+`make ECO=eco1` builds the levels `gyor_ipu_eco1` and `gyor_ipu_1200_eco1`
+(section ECO 1 of `doc/spec.rst`). Run 23 signed off both ECO levels with
+`--record` on release 1.2's rebuilt databases: SIGNOFF PASS with 29 checks
+each, frozen ports, pins, pin order, outline, clock tree and placement among
+them, no start cell moved, and the own checks passed 14 of 14 at each level
+(`runs/23_eco1_signoff.rst`). Release 1.3 is named by its commit once
+`make signoff SIGNOFF_FLAGS=--release`, which now builds and signs off all
+four levels, has passed from a clean checkout.
 
 Releases are named by commit, since a clone carries no tags:
 
@@ -85,6 +98,25 @@ shell reads and the inverted test enable of a memory's clock gate. The own
 checks `shell_reads` and `memory_clocks` catch them. The design is one flat
 level, so flat timing across a hierarchy does not apply.
 
+### Release 1.3, ECO 1
+
+Figures come from run 23's sign-off runs and own checks of the ECO levels.
+Every release 1.2 target above binds them too, at their grade.
+
+| Target | Limit | 1.1 GHz, `gyor_ipu_eco1` | 1.2 GHz, `gyor_ipu_1200_eco1` | Source |
+|---|---|---|---|---|
+| Compute clock, setup | the period at SS | +31.9 ps worst slack | +30.5 ps worst slack | sign-off |
+| Hold | at FF | +13.5 ps | +14.1 ps | sign-off |
+| Pointer loop | one cycle, no exception, no hold buffer on a loop path | +161.1 ps, 0 hold buffers | +157.3 ps, 0 hold buffers | own check `pointer_loop` |
+| Clock insertion and skew | 350 ps, 80 ps over every sink | 300.8 and 70.7 ps at SS, 207.0 and 52.3 ps at FF | 298.6 and 58.3 ps at SS, 201.8 and 37.2 ps at FF | clock check |
+| Vt mix, IR drop | SLVT at most 25%, 2% per rail | 8.4%, 1.20% | 10.3%, 1.50% | own check, sign-off |
+| Power on the workload | own at most 42.0 mW | 33.34 mW; sign-off 54.34 mW | 36.82 mW; sign-off 57.82 mW | sign-off |
+| Throughput, bench quality | 24 tests per cycle; 90% lines and branches, 85% and 70% mutants | 43.95; 99.4% and 99.6%, 28 of 30 and 17 of 20 | the same | sign-off |
+| Frozen start | ports, pins, pin order, outline, clock tree, placement of release 1.2 | unchanged; 408 swept cells let through | unchanged; 436 swept cells let through | sign-off frozen |
+| ECO bounds | no start cell moved; added and removed within the changed cones | 0 moved, 545 added (at most 647), 408 removed (at most 824), 0 resized, 1,815 nets rerouted | 0 moved, 562 added (at most 637), 436 removed (at most 823), 0 resized, 2,203 nets rerouted | sign-off goals |
+| Slot | the release's abstract | equal, byte for byte | equal, byte for byte | own checks `slot_equal_eco1`, `slot_equal_1200_eco1` |
+| Own checks | scan shift, reset, clocks, memory clocks, shell reads, floorplan, Vt, hand-off load | 14 of 14 | 14 of 14 | own checks |
+
 ## Hand-off views
 
 `make handoff` builds the views from the routed database into
@@ -112,7 +144,8 @@ copies. The release notes are in `doc/release.rst`.
 
 The test command is `make ci`. It runs the model's unit tests, the sign-off
 command's lock, design, bench, mutation and coverage checks once on the
-shared RTL and the bench again at 0.833 ns, and for each grade the flow
+shared RTL and the bench again at 0.833 ns, ECO 1's patches and the lock,
+design and bench checks of `gyor_ipu_eco1` on the patched copy, and for each grade the flow
 through global placement with its own checks and an equivalence proof of
 that netlist against the RTL, early sign-off on the placed design, and the
 project's own floorplan, Vt-mix, reset, shell-read and memory-clock checks. `.ci/run` installs what it
@@ -124,7 +157,8 @@ needs and calls it.
 | `make flow` | synthesis, floorplan, placement, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
-| `make signoff` | for both grades: every stage to GDS and the hand-off views, the whole sign-off run of each grade in turn, the own checks, the path records, the routed pictures and the slot check; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | for both grades and both ECO levels: every stage to GDS and the hand-off views, the whole sign-off run of each level in turn with each level's own checks, path records and routed picture beside the next one's sign-off, and the slot checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ECO=eco1 layout handoff` | ECO 1 at the grade: the patched copy, its synthesis, the ECO stage on the grade's release database, the repair round, GDS and hand-off views under `build/eco1/` and `build/handoff_eco1/` |
 | `make signoff-grade GRADE=1200` | the same for one grade, without the slot check |
 | `make records` | the worst paths of each mode, the pointer loop and the cell origins, from the last sign-off run's parasitics |
 | `python3 tests/cases/make_cases.py` | regenerates the bench's vector files from the model |
@@ -149,6 +183,7 @@ in `tools/README.rst`.
 | `model/` | the Python reference model and workload generator |
 | `tests/` | model unit tests, and in `tests/cases/` the bench's vectors and bad inputs for the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
+| `eco/` | functional ECOs of the frozen release: `eco/eco1/` holds the RTL and bench patches, the bench's run list and the swept cells that each grade's frozen placement lets through |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `tools/` | tool-specific make rules and scripts |
 | `scripts/` | the project's own checks and reports |
