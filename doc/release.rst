@@ -94,7 +94,8 @@ Open or estimated in release 1.3
   that run 23 wrote.
 - The weaknesses of ECO 1 listed in the specification (section Known
   weaknesses): the unexplained gatesim failure of the first ECO form, the
-  search's reliance on eqcheck's diagnosis, and the bench's limits.
+  search's reliance on the equivalence checker's diagnosis, and the bench's
+  limits.
 - Every item of release 1.2 below still holds at both grades.
 
 Release 1.2

@@ -1211,10 +1211,10 @@ Weaknesses found in ECO 1 (runs 22 and 23):
   gatesim with bit 0 of the read data stuck at zero. The reused gates kept
   their functions in the database, and the cause there was not isolated.
   The stage now works from the routed netlist, whose gates the proof covers.
-- The search for changed end points takes eqcheck's diagnosis of up to five
-  differing points a round. It proves the patched netlist only once the list
-  is whole, so a point that differs but is never named would end the search
-  with a failure, not with a pass.
+- The search for changed end points takes the equivalence checker's
+  diagnosis of up to five differing points a round. It proves the patched
+  netlist only once the list is whole, so a point that differs but is never
+  named would end the search with a failure, not with a pass.
 - The bench stops at its first failure, so on release 1.2's RTL
   ``test=errors_clear`` and ``test=ahb`` stop at the REVISION read before
   they reach the clear checks.

@@ -65,7 +65,7 @@ synthesis, and the cause inside the database was not isolated. The search
 now starts from the release's routed netlist itself, so that the proof covers
 the gates that the database holds, and the reused nets are taken from it.
 The final netlists of both grades then proved equal to the patched synthesis
-(eqcheck, registers paired, ``scan_en`` at 0).
+(equivalence proof, registers paired, ``scan_en`` at 0).
 
 .. list-table:: The ECO stage at each grade, final method
    :header-rows: 1
