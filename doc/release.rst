@@ -62,7 +62,8 @@ What changed
   old order followed Python's string hashing: with four hash seeds the line
   came out in both orders, with the fix in one.
 - ``make ci`` also applies the ECO's patches and runs lock, design and bench
-  of ``gyor_ipu_eco1``.
+  of ``gyor_ipu_eco1``. From a clean clone of ed04e62, with CI=true and an
+  empty HOME, it passed in 8 min 50 s with the machine to itself.
 
 .. list-table:: Release 1.2 (run 20) against ECO 1 (run 23)
    :header-rows: 1

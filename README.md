@@ -153,7 +153,7 @@ needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, from a clean checkout; 25 min 50 s on release 1.2's commit beside a sign-off run |
+| `make ci` | the checks above, from a clean checkout; 8 min 50 s on ed04e62 with the machine to itself (25 min 50 s on release 1.2's commit beside a sign-off run) |
 | `make flow` | synthesis, floorplan, placement, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
