@@ -305,3 +305,35 @@ count is the router's.
      - not recorded
      - 0
      - 10,420
+   * - 24, release 1.3 at 1.1 GHz, gyor_ipu, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +31.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 24 over adjusted capacity, free tracks
+     - 0
+     - 10,392
+   * - 24, release 1.3 at 1.2 GHz, gyor_ipu_1200, the same run
+     - sign-off, SIGNOFF PASS
+     - +30.5 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 1 over adjusted capacity, free tracks
+     - 0
+     - 10,410
+   * - 24, release 1.3 at 1.1 GHz, gyor_ipu_eco1, the same run
+     - sign-off, SIGNOFF PASS
+     - +31.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - not recorded
+     - 0
+     - 10,405
+   * - 24, release 1.3 at 1.2 GHz, gyor_ipu_1200_eco1, the same run
+     - sign-off, SIGNOFF PASS
+     - +30.5 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - not recorded
+     - 0
+     - 10,420
