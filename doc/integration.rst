@@ -15,7 +15,8 @@ needs to place, connect, clock, time and power the macro.
 Unless a figure names another run, it comes from run 20, the layouts of
 release 1.2 for both grades, whose sign-off runs both gave SIGNOFF PASS.
 Run 21, the release run from a clean checkout of commit c269941, rebuilt
-the same layouts byte for byte. The pins stand where release 1.0 placed
+the same layouts byte for byte, and so did run 24, the release run of
+release 1.3 (commit d1849be). The pins stand where release 1.0 placed
 them.
 
 Speed grades
@@ -89,9 +90,13 @@ one grade's folder and never mixes them.
 Release 1.3
 -----------
 
-Release 1.3 is ECO 1 on release 1.2's routed layouts of both grades
-(levels ``gyor_ipu_eco1`` and ``gyor_ipu_1200_eco1``). For the node top only
-two registers change, as revision 1 of the register map in the interface
+Release 1.3, commit d1849be, is ECO 1 on release 1.2's routed layouts of
+both grades (levels ``gyor_ipu_eco1`` and ``gyor_ipu_1200_eco1``). Run 24,
+its release run from a clean checkout, gave SIGNOFF PASS for both ECO levels
+and both release 1.2 levels under the release bars. It built run 23's ECO
+layouts byte for byte and the same views (the GDS equal but for the dates in
+its headers), so the figures below, from run 23, are run 24's too. For the
+node top only two registers change, as revision 1 of the register map in the interface
 note gives them. ERRORS (0x00C) becomes write-one-to-clear, and REVISION
 (0x02C) reads 1 where release 1.2 answers ERROR. Every port, pin, cycle at
 the ports, clock, reset, scan chain and supply pin stays as it was.

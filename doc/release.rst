@@ -16,8 +16,8 @@ commit in a fresh clone and run ``make signoff``.
      - Commit
      - Release run
    * - 1.3
-     - not yet named
-     - none yet; run 23 signed off both ECO levels from ed04e62
+     - d1849be
+     - run 24, from that commit; later commits change documents only
    * - 1.2
      - c269941
      - run 21, from that commit; later commits change documents only
@@ -35,11 +35,19 @@ Release 1.3 is ECO 1, a change of two registers made as a functional ECO on
 release 1.2's routed layouts of both grades, levels ``gyor_ipu_eco1`` and
 ``gyor_ipu_1200_eco1``. ERRORS becomes write-one-to-clear, so that firmware
 can see each new error during the import without starting a timestep, and
-REVISION at 0x02C reads 1, where release 1.2 answers ERROR. It is not yet
-named by a commit: its release run, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout, which now builds and signs off all four levels, has
-not been made. Run 23 gave SIGNOFF PASS for both ECO levels on release 1.2's
-databases, with ``--record``, and the own checks passed 14 of 14 at each.
+REVISION at 0x02C reads 1, where release 1.2 answers ERROR. Release 1.3 is
+commit d1849be. Run 23 signed off both ECO levels on release 1.2's
+databases with ``--record``, which wrote their rows of ``runs/signoff.csv``.
+Run 24, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+d1849be with an empty build folder, rebuilt release 1.2's layouts of both
+grades byte for byte (run 20's DEFs) and the ECO layouts from them byte for
+byte (run 23's DEFs and netlists), and gave SIGNOFF PASS for ``gyor_ipu``,
+``gyor_ipu_1200``, ``gyor_ipu_eco1`` and ``gyor_ipu_1200_eco1`` under the
+release bars, with the record check of each level against its rows and the
+frozen check of each ECO level. The own checks passed 14 of 14 at each
+level, and the slot checks 4 of 4. The whole command took 2 h 55 min. The
+hand-off views of release 1.3 are the ECO levels', in
+``build/handoff_eco1/`` and ``build/handoff_1200_eco1/``.
 
 What changed
 ~~~~~~~~~~~~
@@ -65,7 +73,7 @@ What changed
   of ``gyor_ipu_eco1``. From a clean clone of ed04e62, with CI=true and an
   empty HOME, it passed in 8 min 50 s with the machine to itself.
 
-.. list-table:: Release 1.2 (run 20) against ECO 1 (run 23)
+.. list-table:: Release 1.2 (run 20) against ECO 1 (run 23); run 24 gave the same figures
    :header-rows: 1
 
    * - Figure
@@ -90,9 +98,17 @@ What changed
 Open or estimated in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The release run of all four levels from a clean checkout is still to be
-  made, and with it the record check of the ECO levels against the rows
-  that run 23 wrote.
+Nothing stands open in ``signoff/pending``.
+
+- The equivalence rounds of the ECO stage follow the checker's
+  counterexamples, which differ from run to run: at 1.1 GHz the second
+  round named other end points in run 24 than in run 23. The search ended
+  at the same seven end points and the same layout both times, but the
+  stage's intermediate rounds are not reproducible.
+- In ``make signoff`` each level's own checks and path records run in a
+  make of their own that shares the two job slots, so the next level's
+  sign-off run waited 27 min 42 s in all in run 24. The results do not
+  depend on it.
 - The weaknesses of ECO 1 listed in the specification (section Known
   weaknesses): the unexplained gatesim failure of the first ECO form, the
   search's reliance on the equivalence checker's diagnosis, and the bench's

@@ -864,9 +864,12 @@ or an output port. The changed end points are found by proof. Each round
 copies the cones of the end points found so far into the release's routed
 netlist and proves it against the patched synthesis, registers paired by name
 and ``scan_en`` held low. The points that still differ join the list, and the
-search ends only when the two are proved equal. At both grades the search
-ended in its third round with seven end points: ``errors[4:0]``,
-``access_error`` and ``access_rdata[0]`` of ``u_regs``. The other 31 bits of
+search ends only when the two are proved equal. The search ended in its
+third round at 1.1 GHz and in its second at 1.2 GHz, in runs 23 and 24, with
+the same seven end points at both grades: ``errors[4:0]``,
+``access_error`` and ``access_rdata[0]`` of ``u_regs``. Which points a round
+names depends on the checker's counterexamples, which differ from run to
+run, but the copy depends only on the final set. The other 31 bits of
 the read data keep their function, because an ERROR response and a write
 both return zero.
 
@@ -941,7 +944,10 @@ file. The pointer loop keeps +161.1 and +157.3 ps with no hold buffer, the
 clock insertion and skew over every sink at SS are 300.8 and 70.7 ps, and
 298.6 and 58.3 ps, the power as sign-off reports it is 54.34 and 57.82 mW,
 and the IR drop 1.20% and 1.50%. The ECO added 545 and 562 cells, removed
-408 and 436, and resized and moved none.
+408 and 436, and resized and moved none. Run 24, the release run of release
+1.3 from a clean checkout, built the same ECO layouts byte for byte from
+release 1.2's rebuilt databases and gave SIGNOFF PASS for both ECO levels
+and both base levels under the release bars, with the same figures.
 
 Verification plan
 -----------------
@@ -1203,7 +1209,7 @@ Weaknesses found in the work on the 1.2 GHz grade (runs 18 to 20):
 - At 1.1 GHz global routing leaves 24 tracks of overflow on 21 gcell edges
   after repair (15 on run 16), which detailed routing clears.
 
-Weaknesses found in ECO 1 (runs 22 and 23):
+Weaknesses found in ECO 1 (runs 22 to 24):
 
 - A first form of the ECO stage took the old cones from the release's
   synthesis and reused its nets at gates of the same name in the database.
@@ -1215,6 +1221,10 @@ Weaknesses found in ECO 1 (runs 22 and 23):
   diagnosis of up to five differing points a round. It proves the patched
   netlist only once the list is whole, so a point that differs but is never
   named would end the search with a failure, not with a pass.
+- The points that the checker names in a round follow its counterexamples,
+  which differ from run to run. At 1.1 GHz the second round copied other end
+  points in run 24 than in run 23. Both runs ended at the same seven points
+  and the same layout, but the intermediate rounds are not reproducible.
 - The bench stops at its first failure, so on release 1.2's RTL
   ``test=errors_clear`` and ``test=ahb`` stop at the REVISION read before
   they reach the clear checks.

@@ -96,7 +96,10 @@ The final netlists of both grades then proved equal to the patched synthesis
      - 0
 
 The ECO stage takes about two minutes a grade, most of it the equivalence
-rounds and detailed routing.
+rounds and detailed routing. The number of rounds depends on the end points
+that the checker names from its counterexamples, which differ from run to
+run: runs 23 and 24 took three rounds at 1.1 GHz and two at 1.2 GHz, and
+ended at the same seven end points.
 
 Sign-off with the release bench
 -------------------------------

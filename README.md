@@ -14,53 +14,57 @@ fabric clock.
 
 ![routed layout](runs/gyor_ipu_routed.png)
 
-**Sign-off status: SIGNOFF PASS at both speed grades, release 1.2 (commit
-c269941). Release 1.3, ECO 1 on release 1.2's layouts, has SIGNOFF PASS at
-both grades in run 23, and its release run is still to be made.** The block
+**Sign-off status: SIGNOFF PASS at all four levels, release 1.3 (commit
+d1849be): ECO 1 on release 1.2's layouts at both speed grades, and release
+1.2 (commit c269941), its start.** The block
 comes in two grades from one RTL and one flow: `gyor_ipu` at 1.1 GHz, the
 product that the requirements describe, and `gyor_ipu_1200` at 1.2 GHz
 (0.833 ns) for nodes whose link lanes run at 38.4 Gb/s. Both fit the same
 slot: the outline, the pin places, the ports and the M9 supply pins are
 equal, as the own check `slot_equal` finds by comparing the two LEF
-abstracts. Run 21 ran `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of c269941 with an empty build folder. It rebuilt run 20's routed
-layouts of both grades byte for byte and their hand-off views, the sign-off
-command passed every check of both levels under the release bars, the record
-among them, and the project's own checks passed 14 of 14 at each grade and
-both slot checks (`runs/21_release.rst`). Nothing stands open in
-`signoff/pending`. The picture above is the 1.1 GHz grade's routed layout,
-and `runs/gyor_ipu_1200_routed.png` the 1.2 GHz grade's.
+abstracts. Run 24 ran `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of d1849be with an empty build folder. It rebuilt release 1.2's
+routed layouts of both grades byte for byte (run 20's DEFs), built the ECO 1
+layouts from them byte for byte as run 23 had, and wrote and loaded every
+level's hand-off views. The sign-off command passed every check of
+`gyor_ipu`, `gyor_ipu_1200`, `gyor_ipu_eco1` and `gyor_ipu_1200_eco1` under
+the release bars, the record and, at the ECO levels, the frozen start among
+them, and the project's own checks passed 14 of 14 at each level and all
+four slot checks (`runs/24_release.rst`). Nothing stands open in
+`signoff/pending`. The picture above is the 1.1 GHz grade's routed layout
+of release 1.2; `runs/gyor_ipu_1200_routed.png` is the 1.2 GHz grade's, and
+`runs/gyor_ipu_eco1_routed.png` and `runs/gyor_ipu_1200_eco1_routed.png`
+are the ECO layouts.
 
 ECO 1 makes ERRORS write-one-to-clear and adds a REVISION register at 0x02C
 (revision 1 of the register map in `doc/interface.rst`). It is made as a
 functional ECO on the frozen routed databases of release 1.2, whose RTL is
 locked: patches in `eco/eco1/` apply to a copy of the RTL and bench, and
 `make ECO=eco1` builds the levels `gyor_ipu_eco1` and `gyor_ipu_1200_eco1`
-(section ECO 1 of `doc/spec.rst`). Run 23 signed off both ECO levels with
-`--record` on release 1.2's rebuilt databases: SIGNOFF PASS with 29 checks
-each, frozen ports, pins, pin order, outline, clock tree and placement among
-them, no start cell moved, and the own checks passed 14 of 14 at each level
-(`runs/23_eco1_signoff.rst`). Release 1.3 is named by its commit once
-`make signoff SIGNOFF_FLAGS=--release`, which now builds and signs off all
-four levels, has passed from a clean checkout.
+(section ECO 1 of `doc/spec.rst`). No start cell moved, and each ECO
+abstract is its release's byte for byte. The hand-off views of release 1.3
+are the ECO levels', in `build/handoff_eco1/` and `build/handoff_1200_eco1/`.
 
 Releases are named by commit, since a clone carries no tags:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.3 | d1849be | ECO 1 on release 1.2's layouts of both grades: ERRORS write-one-to-clear, REVISION at 0x02C |
 | 1.2 | c269941 | the 1.2 GHz grade beside the 1.1 GHz grade, in the same slot |
 | 1.1 | 707deee | workload power at 33.4 mW, the memories clocked only when accessed |
 | 1.0 | ca75fb0 | the first signed-off release |
 
 To build a release, check out its commit in a fresh clone (`git checkout
-c269941`, for example) and run `make signoff`. From release 1.2 on this
-builds both grades, and `make GRADE=1200 ...` selects the faster grade for
+d1849be`, for example) and run `make signoff`. From release 1.2 on this
+builds both grades, from release 1.3 on also each grade's ECO level, and
+`make GRADE=1200 ...` and `make ECO=eco1 ...` select a grade and the ECO for
 any single target. `doc/release.rst` gives what changed between releases.
 
 ## Targets and results
 
 Figures come from run 20's sign-off runs and own checks, and from the path
-records of `make records` on their parasitics. Power, IR drop and every
+records of `make records` on their parasitics. Runs 21 and 24 rebuilt the
+same layouts and gave the same figures. Power, IR drop and every
 timing figure through the SRAM macros rest on the macros' typical-only views
 and are estimates. Where a limit names the compute period, the 1.2 GHz grade
 is held to 0.833 ns.
@@ -100,7 +104,8 @@ level, so flat timing across a hierarchy does not apply.
 
 ### Release 1.3, ECO 1
 
-Figures come from run 23's sign-off runs and own checks of the ECO levels.
+Figures come from run 23's sign-off runs and own checks of the ECO levels,
+and run 24, the release run, gave the same figures from the same layouts.
 Every release 1.2 target above binds them too, at their grade.
 
 | Target | Limit | 1.1 GHz, `gyor_ipu_eco1` | 1.2 GHz, `gyor_ipu_1200_eco1` | Source |
@@ -153,11 +158,11 @@ needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, from a clean checkout; 8 min 50 s on ed04e62 with the machine to itself (25 min 50 s on release 1.2's commit beside a sign-off run) |
+| `make ci` | the checks above, from a clean checkout; 8 min 50 s on ed04e62 with the machine to itself, 9 min 23 s when d1849be landed (25 min 50 s on release 1.2's commit beside a sign-off run) |
 | `make flow` | synthesis, floorplan, placement, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
-| `make signoff` | for both grades and both ECO levels: every stage to GDS and the hand-off views, the whole sign-off run of each level in turn with each level's own checks, path records and routed picture beside the next one's sign-off, and the slot checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | for both grades and both ECO levels: every stage to GDS and the hand-off views, the whole sign-off run of each level in turn with each level's own checks, path records and routed picture beside the next one's sign-off, and the slot checks; `SIGNOFF_FLAGS=--release` applies the release bars (2 h 55 min in run 24) |
 | `make ECO=eco1 layout handoff` | ECO 1 at the grade: the patched copy, its synthesis, the ECO stage on the grade's release database, the repair round, GDS and hand-off views under `build/eco1/` and `build/handoff_eco1/` |
 | `make signoff-grade GRADE=1200` | the same for one grade, without the slot check |
 | `make records` | the worst paths of each mode, the pointer loop and the cell origins, from the last sign-off run's parasitics |
