@@ -69,11 +69,11 @@
       "+test=directed",
       "+test=full_shell",
       "+test=errors",
+      "+test=errors_clear",
       "+test=limits",
       "+test=credits",
       "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_fabric +then=reset_both",
       "+test=ahb",
       "+test=two_steps"
     ]

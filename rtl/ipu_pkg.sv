@@ -48,6 +48,7 @@ package ipu_pkg;
   localparam logic [11:0] ADDR_TESTS_ISSUED = 12'h020;
   localparam logic [11:0] ADDR_SWEEP_CYCLES = 12'h024;
   localparam logic [11:0] ADDR_PAIRS_OUT = 12'h028;
+  localparam logic [11:0] ADDR_REVISION = 12'h02C;
   localparam logic [11:0] ADDR_BOX_BASE = 12'h100;
 
   // PHASES

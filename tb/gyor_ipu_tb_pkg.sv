@@ -13,11 +13,13 @@ package gyor_ipu_tb_pkg;
   localparam logic [11:0] REG_TESTS_ISSUED = 12'h020;
   localparam logic [11:0] REG_SWEEP_CYCLES = 12'h024;
   localparam logic [11:0] REG_PAIRS_OUT = 12'h028;
+  localparam logic [11:0] REG_REVISION = 12'h02C;
   localparam logic [11:0] REG_BOX_CFG = 12'h100;
   localparam logic [11:0] REG_BOX_FILL = 12'h104;
   localparam logic [11:0] REG_BOX_KEYS = 12'h108;
 
   localparam logic [23:0] ID_TAG = 24'h495055;
+  localparam logic [31:0] REVISION = 32'h1;
 
   // ERROR FLAGS
   localparam int ERR_BOX_REPEAT = 0;
