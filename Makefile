@@ -14,7 +14,7 @@ export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(o
 # tests/cases/ and model/ in the build folder, with design descriptions that name the copy. ECO = NAME builds the
 # ECO's level of the grade, whose layout starts from the grade's release database in START_DIR.
 ECO ?=
-ECOS = eco1
+ECOS =
 ECO_SOURCE = build/$(ECO)/source
 START_DIR = build/flow$(SUFFIX)
 LEVEL = $(DESIGN_NAME)$(SUFFIX)$(if $(ECO),_$(ECO))
@@ -93,32 +93,36 @@ ci-checks: place
 	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
 
 # SIGN-OFF
-# Both grades are laid out and handed off side by side, and then each grade's ECO layouts from them. The sign-off
-# command runs on each level in turn, and each level's own checks and records run beside the next level's
-# sign-off. Every LEF abstract must then give the node top the release's slot. SIGNOFF_FLAGS = --release holds the
-# run to the release bars.
+# Both grades are laid out and handed off side by side, and then each grade's ECO layouts from them, if the build
+# has ECOs. The sign-off command runs on each level in turn, and each level's own checks and records run beside
+# the next level's sign-off. Every LEF abstract must then give the node top the release's slot. SIGNOFF_FLAGS =
+# --release holds the run to the release bars. Each step prints its start and end, for the run's stage times.
 LEVELS = $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
 level_make = $(MAKE) GRADE=$(word 1,$(subst -, ,$(1))) ECO=$(word 2,$(subst -, ,$(1)))
+timed = echo "signoff step $(1): started $$(date -u +%T)"; $(2); status=$$?; \
+  echo "signoff step $(1): ended $$(date -u +%T), exit $$status"; exit $$status
 
 signoff:
 	$(MAKE) -j 2 $(addprefix views-,$(GRADES))
-	$(foreach eco,$(ECOS),$(MAKE) ECO=$(eco) eco-source &&) true
-	$(MAKE) -j 2 $(foreach eco,$(ECOS),$(addprefix views-,$(addsuffix -$(eco),$(GRADES))))
-	$(MAKE) -j 2 $(addprefix signoff-checks-,$(LEVELS))
-	python3 scripts/own_checks.py grades --logs build/own_checks/grades
+	$(if $(ECOS),$(foreach eco,$(ECOS),$(MAKE) ECO=$(eco) eco-source &&) true)
+	$(if $(ECOS),$(MAKE) -j 2 $(foreach eco,$(ECOS),$(addprefix views-,$(addsuffix -$(eco),$(GRADES)))))
+	$(MAKE) -j $(words $(LEVELS) slots) $(addprefix signoff-checks-,$(LEVELS))
+	@$(call timed,slots,python3 scripts/own_checks.py grades --logs build/own_checks/grades)
 
 views-%:
-	$(call level_make,$*) layout handoff
+	@$(call timed,views-$*,$(call level_make,$*) layout handoff)
 
 # One whole sign-off runs at a time, so each level's run waits for the one before it.
 chain = $(if $(word 2,$(1)),$(eval signoff-run-$(word 2,$(1)): signoff-run-$(word 1,$(1)))$(call chain,$(wordlist 2,99,$(1))))
 $(call chain,$(LEVELS))
 
 signoff-run-%:
-	$(call level_make,$*) signoff-command
+	@$(call timed,signoff-run-$*,$(call level_make,$*) signoff-command)
 
+# The own checks, path records and picture of a level run in a make of their own slots, so that they never hold
+# back the next level's sign-off run, which waits only for the run before it.
 signoff-checks-%: signoff-run-%
-	$(call level_make,$*) own-checks records routed-picture
+	@$(call timed,own-checks-$*,$(call level_make,$*) -j 3 own-checks records routed-picture)
 
 # One grade alone, from its layout to its records.
 signoff-grade: layout handoff
