@@ -14,8 +14,11 @@ read against the requirements, the specification and the change before its
 RTL was written. Rows E1 onward come from a review of ECO 1, which makes
 ERRORS write-one-to-clear and adds the REVISION register, read against the
 requirements, the interface note and the change before its RTL patch was
-written. The cases that the last two reviews worked through and found to hold
-follow the table.
+written. Rows P1 onward come from a review of the spare plan of revision 1,
+read against the requirements, the specification and the respin's brief,
+together with the first drafts of the planning script and the spare stage,
+which took their present form from its findings. The cases that the last
+three reviews worked through and found to hold follow the table.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
 name the run of the flow or of sign-off that shows them closed.
@@ -396,6 +399,130 @@ name the run of the flow or of sign-off that shows them closed.
        whose flags it has read. ``test=ahb`` takes 0x02C out of its unmapped
        addresses and ERRORS out of its read-only registers.
      - ``test=errors``, ``test=ahb``
+   * - P1
+     - The 20 um bound of the first plan rested on 53 ps for a one-gate fix
+       at 20 um. With the mostly RVT driver (6.4 ps/fF rising), the slower
+       slews into the spare and the end point, the end point's larger setup
+       time and the 5% derate it costs about 85 ps, which 56 of the 1,333
+       ``clk`` control registers of release 1.2's 1.2 GHz layout did not
+       have (``u_compact.hold_pair[9]`` 38.0 ps). The 95% figure of 92.3 ps
+       also counted the ``hclk`` registers, timed at 2.5 ns.
+     - high
+     - The bound is derived again from the ``clk`` registers alone (95%
+       hold 89.9 ps) and the full cost (19 ps plus 3.3 ps/um), and is now
+       15 um, planned at 11 um. The registers with less slack than a fix at
+       15 um costs are named in the specification as a limit of a metal
+       fix.
+     - own checks ``spares_placed`` and ``spares_final`` at both grades,
+       run 26
+   * - P2
+     - A new read-write bit needs eight gates and a flop, and its read-back
+       puts an inverter and a ``NAND2`` on the path into
+       ``u_regs.access_rdata``, whose 32 end points held 70.5 to 178 ps at
+       1.2 GHz. At 20 um that costs about 90 ps and fails 15 of the bits.
+     - medium
+     - The specification works the register-bit fix through, gate by gate,
+       and the 15 um bound puts spares of every type nearer the read data
+       than the first plan did. The bits with the least slack stay a
+       limit of a metal fix.
+     - own check ``spares_final``, run 26; no trial fix was made
+   * - P3
+     - At the east end the first plan left one group within 20 um of the
+       compaction's pair registers, and the 32-bit word limit left out
+       ``u_compact.queue_write_data`` (36.1 ps), which the packing logic
+       writes.
+     - medium
+     - The word limit is 64 bits, so the queue word and the pair word are
+       control registers, and the 15 um bound gives the east end groups of
+       its own.
+     - own check ``spares_final``, run 26
+   * - P4
+     - A group at the southwest corner served only
+       ``u_reg_bridge.u_compute_reset_sync.first_stage``, a synchronizer's
+       first stage, where no fix may go, and its ``clk`` flop lay 60 um
+       from any ungated ``clk`` sink.
+     - medium
+     - Every synchronizer (``u_*sync``) is left out of the control
+       registers, in the spare stage and in the spare check alike.
+     - spare stage's plan, run 26
+   * - P5
+     - A spare flop far from every ungated leaf draws a branch of the tree
+       of its own, and the 1.1 GHz layout of release 1.2 had 9.7 ps of skew
+       margin over every sink.
+     - low
+     - With the synchronizers left out, no group lies far from the control
+       logic. The clock checks judge insertion and skew over every sink,
+       the spare flops among them.
+     - own checks ``clock_ss`` and ``clock_ff``, run 26
+   * - P6
+     - The ECO stage kept from ECO 1 creates cells, legalizes them and
+       repairs timing, so it makes base-layer ECOs only, and nothing binds a
+       later fix to the spares.
+     - medium
+     - The specification says so, and what a metal-only ECO needs in its
+       place (a patch mapped onto the spare types, no new, moved or resized
+       cell, a ``[frozen]`` table that keeps the base layers). That stage is
+       not written, since no metal-only fix is asked for yet.
+     - open: no metal-only fix has been tried
+   * - P7
+     - The first plan kept the spare flops off the chains because a fix
+       would have to cut a chain, which does not hold, since a flop's one
+       output drives its logic and the next scan input alike. A taken spare
+       off every chain passed the floorplan check, which exempted spares by
+       name.
+     - medium
+     - The spares stay off the chains so that an untaken spare adds no
+       shift path and no hold repair, and a fix that takes one must join it
+       to a chain in the same metal change. The floorplan check exempts a
+       spare flop only while every input but its clock is tied and its output
+       is open, and judges any other flop as a functional one.
+     - own checks ``floorplan`` and ``floorplan_final``, run 26; no case
+       with a taken spare was built
+   * - P8
+     - How the sign-off command's equivalence, RTL, structure and LVS
+       checks treat spare flops without a counterpart and gates with open
+       outputs had not been tried.
+     - medium
+     - The sign-off command ran on the first layout with spares, and its
+       equivalence, RTL, structure and LVS checks passed. The flow's own
+       equivalence step proved the netlist with the spares equal to the RTL.
+     - run 25
+   * - P9
+     - The spare check was seen to fail only on a layout without spares,
+       which never reaches its distance computation.
+     - low
+     - It is also seen to fail on the final layout with one group moved
+       40 um away.
+     - own check ``spares_moved_group``
+   * - P10
+     - A group's single ``OAI21`` started at the edge of its cluster, 3.5 um
+       from the group's place, which left about 1 um of the bound.
+     - low
+     - The gates that a group holds once and the two flops take the middle
+       slots, and the plan aims 4 um inside the bound.
+     - own checks ``spares_placed`` and ``spares_final``, run 26
+   * - P11
+     - No group had a constant one, which every other use of an ``AOI22``,
+       ``OAI21`` or ``NAND3`` needs, and the register-bit fix takes all
+       three inverters.
+     - low
+     - Each group has a ``TIEHIx1`` that drives nothing yet.
+     - own check ``spares_final``
+   * - P12
+     - At the 40 um background reach a gate costs about 150 ps, more than a
+       quarter of the array's registers hold at 1.2 GHz.
+     - low
+     - The specification says that the background groups promise a spare
+       of each type nearby, not that a fix there meets setup.
+     - none needed
+   * - P13
+     - The specification's plan figures (18 um, 38 groups, 608 cells) no
+       longer matched the scripts, and it listed nothing that a metal-only
+       change cannot do.
+     - low
+     - The specification gives the final bounds and each grade's count, and
+       a list of what a metal-only change cannot do.
+     - run 26, README size row
 
 The memory clock review found these cases to hold:
 
@@ -458,3 +585,27 @@ decoded as a read-only constant:
   to 6, so no chain changes length. A registered clear or REVISION value
   would add a flop to a chain and a sink to the frozen clock tree. The own
   check ``scan_shift`` shifts through every chain of each ECO layout.
+
+The review of the spare plan found these cases to hold:
+
+- A fix on a pointer loop path. At 1.2 GHz the loop's end points held
+  +132.8 to +179.2 ps, so a one-gate fix within the bound still meets one
+  cycle, and the ungated leaves beside the loop arrive within -4.2 to
+  +10.7 ps of the loop's leaf at FF.
+- Density and fill. A group is 2.06 um2, about 1% of the cells around it,
+  and displaces fill and decap. The utilization check reads the floorplan's
+  netlist, so the frozen 53% start stays.
+- Tie nets. A tie cell drives 34 inputs, about 33 fF, and neither the SDC
+  nor the kit's Liberty sets a fanout or load limit on it. The timer does
+  not count tied flop pins as unconstrained end points. Taking one input off
+  the tie net is a change of the group's own M1 and M2 wiring.
+- Power and Vt mix. The spare flops draw below 0.1 mW together, the gates
+  only leak, and the SLVT share falls by about 0.1 point.
+- Simulation and scan. Spare outputs are open, so an unknown in a spare flop
+  reaches nothing, and an untaken spare captures zero in shift. The scan
+  shift check traces chains from their inputs.
+- Port budgets and the tree's balance point. The spare flops move the mean
+  arrival and the sink centroid by a negligible amount.
+- A register bit at an existing address fits one group, and ECO 1 made by
+  hand would fit the groups beside the ERRORS flops, with its 0x02C decode
+  built from ``NAND2`` and ``NOR2`` pairs.

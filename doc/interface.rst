@@ -418,8 +418,10 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - 13:0 FIRST_KEY, 29:16 LAST_KEY
 
 The map has two revisions. Revision 0 is that of release 1.2, in which
-ERRORS is read-only and 0x02C is not in the table. Revision 1 (ECO 1,
-release 1.3) makes ERRORS write-one-to-clear (W1C) and adds REVISION.
+ERRORS is read-only and 0x02C is not in the table. Revision 1 makes ERRORS
+write-one-to-clear (W1C) and adds REVISION. It came first as ECO 1 on release
+1.2's layouts (release 1.3), and from release 1.4 on it is the RTL's own map,
+which every later release builds.
 Firmware tells them apart by a word read of 0x02C that follows an OKAY read
 of ID with no compute reset between. It ends with ERROR on revision 0 and
 reads 1 on revision 1. Other reads of 0x02C tell nothing, because a byte or

@@ -365,7 +365,8 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz on their own pins, ``scan_en`` is high and enables every clock gate,
 the memories' gates included.
-Every flip-flop is on a chain. Chains 0 to 6 are on ``clk`` and chain 7 on
+Every functional flip-flop is on a chain (the spare flops of revision 1 are
+not, see Revision 1). Chains 0 to 6 are on ``clk`` and chain 7 on
 ``hclk``, so no chain mixes clocks. The chains are first stitched by location
 after global placement, for a placement that sees them, and stitched again
 once the clock tree is built. The compute flops are then taken leaf by leaf
@@ -948,6 +949,185 @@ and the IR drop 1.20% and 1.50%. The ECO added 545 and 562 cells, removed
 1.3 from a clean checkout, built the same ECO layouts byte for byte from
 release 1.2's rebuilt databases and gave SIGNOFF PASS for both ECO levels
 and both base levels under the release bars, with the same figures.
+
+Revision 1
+----------
+
+Revision 1 is the respin of both grades on new base layers. ECO 1's function
+is now part of the RTL (the lock holds ``rtl/`` of release 1.2 with ECO 1's
+RTL patch applied, and the bench with its bench patch), and each layout gets
+spare cells, so that a later fix of a few gates and a flop or two can be made
+in the metal and via layers alone. No other RTL change goes into it. Both
+grades are laid out again in the same slot, and every target of release 1.2
+holds on the new layouts.
+
+ECO 1's patches stay in ``eco/eco1/`` as its record. No level builds them
+any more, since they are part of the RTL, and release 1.3 builds from its
+own commit. The ECO stage, the cone search and the ``[frozen]``
+configuration stay in the flow for later ECOs.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are the one class of cell that serves no function of revision 1.
+They are there for the next metal-only change, which can only rewire cells
+that the base layers already hold. Every spare input is tied low by the tie
+cell of its group and every spare output is left open, so a spare switches
+nothing. The gates only leak, and each flop draws its clock pin's internal
+energy, about 0.9 uW at 1.1 GHz (below 0.1 mW for all of them).
+
+A metal-only fix of this block needs the cells below, and a group holds one
+register-bit fix and one small fix beside it. The register-bit fix is the
+largest that we plan for. A new read-write bit at an existing address takes
+five gates on the write side (the enable and clear terms, the data's
+complement and an ``AOI22`` load select into the flop, which then stores the
+complement) and three on the read side (a ``NAND2`` of the address hit and
+the bit, an inverter on the old read term and a ``NAND2`` that merges them),
+eight gates and one flop in all. A new address also needs its decode, nine to
+eleven more gates with three-input terms, so it takes a second group.
+
+.. list-table:: Contents of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``SDFHx1`` (RVT)
+     - 2
+     - a register bit, a state bit or a pipeline stage
+   * - ``AOI22x1``
+     - 2
+     - the load select of each new bit
+   * - ``NAND3x1``
+     - 1
+     - a three-input decode term (an address, a state)
+   * - ``NOR2x1``
+     - 2
+     - decode terms, the enable and clear terms
+   * - ``NAND2x1``
+     - 3
+     - enables, read-back terms into a NAND-NAND read path
+   * - ``OAI21x1``
+     - 1
+     - a qualified enable or clear
+   * - ``INVx2``
+     - 3
+     - an inversion, the complement for a select
+   * - ``BUFx4``
+     - 1
+     - a buffer for a longer wire, or a hold delay
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input of the group
+   * - ``TIEHIx1``
+     - 1
+     - drives nothing yet, and gives a fix its constant one (an ``AOI22``
+       used as ``AOI21``, a ``NAND3`` used as ``NAND2``)
+
+The gates are LVT, the base flavour, so that a fix's gate is at least as
+fast as its mostly RVT neighbours, and the flops are RVT like 96% of the
+design's flops, so that a new register bit has the same clock-to-output and
+hold as the ones beside it. The spares add no SLVT cell and so lower the SLVT
+share by about 0.1 point.
+
+The spares are built after global placement by the spare stage
+(``flow/spares.tcl``) and legalized with the rest in the placement stage. A
+group's cells start on a grid of 1.5 by 0.54 um around its place, with the
+gates that a group holds once and the two flops in the middle. The
+combinational spares and the tie nets are dont_touch, so that no repair
+buffers or removes them. The spare flops are not, because a dont_touch flop
+stops the tree builder.
+
+- The spare flops are clock-tree sinks from the start, each on the root net
+  of its clock ahead of every clock gate, so that a later change touches no
+  tree. A group that serves any ``hclk`` control register gets one flop on
+  ``hclk`` and one on ``clk``, the others two on ``clk``. A fix for a
+  register behind a clock gate uses the ``AOI22`` load select in place of a
+  gate.
+- The spare flops are on no scan chain. Every spare output stays open, so an
+  untaken spare adds no shift path, needs no hold repair between leaves and
+  cannot break a chain. A spare that a fix takes is a functional flop and
+  must join a chain in the same metal change: one link of a nearby chain is
+  cut and its two ends run through the spare's SI and QN, with SE moved from
+  the tie net to ``scan_en``, and the new shift path's hold is checked. The
+  floorplan check judges spares by their wiring: a spare flop with every
+  input but its clock tied and its output open may be off the chains, and
+  any other flop must be on one.
+
+Places
+~~~~~~
+
+The groups are placed by ``scripts/spare_plan.py`` from the places of the
+registers after global placement. The control registers are found by query:
+every register of the register block and the bridge (``u_regs``,
+``u_reg_bridge``, ``u_ahb_slave``), the sweep controller with the visit
+planner (``u_sweep``), the ingest (``u_ingest``), the compaction
+(``u_compact``) and the pair output (``u_pair_out``), less the stores
+(generate arrays such as the box table, the hit FIFO and the input buffer),
+less the synchronizers (``u_*sync``), where no fix may go, and less data
+words wider than 64 bits (such as the streamed atom). The compaction's
+64-bit queue word and the pair word count, since the packing logic writes
+them. A greedy cover puts each new group where it brings the most uncovered
+control registers within the planned reach, until every control register is
+covered. The other registers, the array's above all, are then covered the same
+way at a coarser reach, counting the control groups. No group starts on a
+memory or within 3 um of its halo.
+
+The one number that bounds the plan is the farthest Manhattan distance from a
+control register to the nearest spare of each type, 15 um. A fix through a
+spare at distance d adds about d of wire on the existing driver and d on the
+spare's output. At SS, with the mostly RVT driver (6.4 ps/fF on a rising
+output), the slower slews into the spare and into the end point, the larger
+setup time that the end point's slew brings, and the 5% derate, one gate
+costs about 19 ps plus 3.3 ps per um of d, 68 ps at 15 um. In release 1.2's
+1.2 GHz layout, 95% of the ``clk`` control registers' end points hold at
+least 89.9 ps at SS, so a one-gate fix within 15 um meets setup on them with
+about 20 ps left for the detour around the neighbours. The tightest
+twentieth (the compaction's pair registers, the ingest's occupancy, the
+planner's limit stages, the register read data, down to 36 ps) can take a fix
+only through a nearer spare or by moving logic off the path. The plan aims at
+11 um, which leaves 4 um for the spread of a group's cells and for
+legalization, whose moves of registers between global placement and the
+final layout were up to 3.4 um (p99).
+
+The other registers are covered within 40 um (planned at 35 um). At that
+distance a gate costs about 150 ps, more than a quarter of the array's
+registers hold at 1.2 GHz, so the background groups promise a spare of each
+type nearby, not that a fix there meets setup.
+
+``scripts/spare_check.py`` reports, on the placed and on the final layout,
+for each spare type the farthest distance from any control register to the
+nearest spare of that type, and from any register at all, and fails above 15
+and 40 um. A flop type is judged against the registers of its own clock. The
+check also fails a spare whose inputs are not on its group's tie net, whose
+output drives a net, whose clock is not the one its name gives, or a group
+without its tie-high cell. It is seen to fail on the layout from before the
+spare stage (no spares) and on the final layout with one group moved 40 um
+away.
+
+Each grade's plan follows its own placement, so the two grades' groups have
+different places and names, and a later fix is designed for each grade, as
+ECO 1 was.
+
+What a metal-only change cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Use another threshold flavour or a larger drive than the spares hold (one
+  ``BUFx4`` and three ``INVx2`` a group), or resize an existing cell.
+- Add a clock gate, an asynchronous reset (no scan flop of the kit has one)
+  or a port, or change a memory or a memory's clock gate.
+- Take more than two flops from one group. A fix of more bits takes
+  neighbouring groups, which at the east end lie further out.
+- Repair hold beyond the group's one ``BUFx4``.
+- Meet setup on a path with less slack than the fix's gate and wire cost.
+
+The ECO stage that the flow keeps from ECO 1 (the cone search, the patch
+stage and the ``[frozen]`` configuration) makes base-layer ECOs: it creates
+cells, legalizes them and repairs timing. A metal-only ECO needs in its place
+a small patch mapped onto the spare types, each patch gate bound to the
+nearest free spare of its type, no new, resized or moved cell, and a
+``[frozen]`` table that keeps the base layers. That stage is not written yet,
+and no metal-only fix has been tried on the new layouts.
 
 Verification plan
 -----------------
