@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_db $::env(RESULTS_DIR)/3_2_spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}

@@ -6,7 +6,7 @@ EQCHECK = eqcheck
 export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: synth floorplan global_place place cts global_route route eco final handoff equivalence checks ci-flow \
+.PHONY: synth floorplan global_place spares place cts global_route route eco final handoff equivalence checks ci-flow \
   eco-start eco-patch eco-frozen
 
 synth: $(if $(ECO),eco-source)
@@ -26,8 +26,14 @@ global_place: floorplan
 	  $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_1_global_place.v \
 	  $(FLOW_DIR)/3_1_global_place_no_scan_out.v)
 
-place: global_place
-	$(call stage,3_place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(LAYOUT_SCRIPTS),\
+spares: global_place
+	$(call stage,3_2_spares,$(FLOW_DIR)/3_1_global_place.odb flow/spares.tcl scripts/spare_plan.py $(LAYOUT_SCRIPTS),\
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/spares.tcl > $(LOG_DIR)/3_2_spares.log 2>&1,\
+	  $(FLOW_DIR)/3_2_spares.odb $(FLOW_DIR)/3_2_spares.def $(FLOW_DIR)/3_2_spares.v \
+	  $(FLOW_DIR)/3_2_spares_no_scan_out.v)
+
+place: spares
+	$(call stage,3_place,$(FLOW_DIR)/3_2_spares.odb flow/place.tcl $(LAYOUT_SCRIPTS),\
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1,\
 	  $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def)
 
@@ -158,20 +164,20 @@ EQ_DIR = $(FLOW_DIR)/eqcheck
 EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(WC_LIB_FILES),'$(lib)'))
 comma = ,
 
-equivalence: global_place
-	$(call stage,5_eqcheck,$(FLOW_DIR)/3_1_global_place_no_scan_out.v $(RTL_FILES) tools/eqcheck.yaml,\
+equivalence: spares
+	$(call stage,5_eqcheck,$(FLOW_DIR)/3_2_spares_no_scan_out.v $(RTL_FILES) tools/eqcheck.yaml,\
 	  rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
 	  $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(WC_LIB_FILES),--lib $(lib)) \
 	    --blackbox fakeram_256x64 --blackbox fakeregfile_128x64 --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(LOG_DIR)/5_eqcheck.log 2>&1 && \
-	  cp $(FLOW_DIR)/3_1_global_place_no_scan_out.v $(EQ_DIR)/in/netlist.v && \
+	  cp $(FLOW_DIR)/3_2_spares_no_scan_out.v $(EQ_DIR)/in/netlist.v && \
 	  cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages && \
 	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml && \
 	  (cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml >> $(CURDIR)/$(LOG_DIR)/5_eqcheck.log 2>&1),\
 	  $(EQ_DIR)/report.json)
 
 # CI
-checks: global_place
+checks: spares
 	@CHECK_SDC=$(SDC_FILE) $(LAYPNR) -exit tools/ci_checks.tcl > $(LOG_DIR)/checks_func.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/checks_func.log; exit 1; }
 	@CHECK_SDC=$(SHIFT_SDC_FILE) $(LAYPNR) -exit tools/ci_checks.tcl > $(LOG_DIR)/checks_shift.log 2>&1 \
