@@ -48,6 +48,22 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 8
 export REPORT_CORNERS = WC
 
+# SPARE CELLS
+# A spare of each type lies within 15 um of every control register, the reach within which a one-gate fix meets
+# setup at 1.2 GHz on all but the tightest twentieth of them, and within 40 um of every other register. The groups
+# are planned 4 and 5 um inside the two bounds, for the spread of a group's cells and for legalization.
+export SPARE_UNITS = u_regs u_reg_bridge u_ahb_slave u_sweep u_ingest u_compact u_pair_out
+export SPARE_WORD_LIMIT = 64
+export SPARE_REACH = 15
+export SPARE_PLAN_REACH = 11
+export SPARE_BACKGROUND_REACH = 40
+export SPARE_PLAN_BACKGROUND_REACH = 35
+export SPARE_GATES = INVx2_ASAP7_75t_L:3 NAND2x1_ASAP7_75t_L:3 NOR2x1_ASAP7_75t_L:2 NAND3x1_ASAP7_75t_L:1 \
+  AOI22x1_ASAP7_75t_L:2 OAI21x1_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+
 # CLOCK TREE
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_db $::env(RESULTS_DIR)/3_2_spares.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -21,6 +21,7 @@ foreach clock {clk hclk} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            if {[string match spare_* [$inst getName]]} continue
             if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 dict set leaf_of $inst [$net getName]
                 dict set domain_of $inst $clock
@@ -35,7 +36,7 @@ foreach clock {clk hclk} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {[dict size $leaf_of] != $scan_flops} {
     error "the clock trees reach [dict size $leaf_of] of $scan_flops scan flops"

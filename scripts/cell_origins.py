@@ -12,6 +12,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 # ORIGINS BY INSTANCE NAME
 # Each step names the cells it adds in its own way. The first pattern that matches decides.
 ORIGINS = [
+    ("spare cells and their tie cells", re.compile(r"^spare_\d+_")),
     ("clock tree, memory clock buffers", re.compile(r"^clkbuf_memory_")),
     ("clock tree, trunk", re.compile(r"^clk_(trunk|root)_drive\d+$")),
     ("clock tree, buffers", re.compile(r"^clkbuf_")),

@@ -44,6 +44,7 @@ SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "C
             "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "PIN_PLACES", "SCAN_CHAINS"]
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 
@@ -589,7 +590,22 @@ class Netlist:
 
 def check_chains(report, design, macros, settings, stitched_required):
     netlist = Netlist(design, macros)
-    flops = sorted(name for name, master in netlist.masters.items() if FLOP.match(master))
+    # An untaken spare flop, with every input but its clock tied and its output open, stays off the chains. Once a
+    # fix takes it, it is judged as any flop.
+    def untaken(name):
+        output = netlist.pin_net.get((name, "QN")) or netlist.pin_net.get((name, "Q"))
+        if output and len(netlist.nets[output]) > 1:
+            return False
+        for pin in ("D", "SI", "SE"):
+            net = netlist.pin_net.get((name, pin))
+            driver = netlist.driver(net) if net else None
+            if driver is None or driver[0] == "PIN" or not netlist.masters[driver[0]].startswith("TIE"):
+                return False
+        return True
+
+    spares = {name for name, master in netlist.masters.items()
+              if FLOP.match(master) and name.startswith(SPARE_PREFIX) and untaken(name)}
+    flops = sorted(name for name, master in netlist.masters.items() if FLOP.match(master) and name not in spares)
     if not flops:
         raise InputError("the DEF has no flip-flops")
 
@@ -666,7 +682,7 @@ def check_chains(report, design, macros, settings, stitched_required):
     if unclocked:
         problems.append(f"{len(unclocked)} flops on neither clk nor hclk, such as {unclocked[0]}")
     report.line("chains", not problems, f"{SCAN_CHAINS} chains of {' '.join(map(str, lengths))} flops, "
-                f"{len(flops) - len(missing)} of {len(flops)} flops stitched"
+                f"{len(flops) - len(missing)} of {len(flops)} flops stitched, {len(spares)} untaken spare flops apart"
                 + (": " + "; ".join(problems) if problems else ""))
 
 

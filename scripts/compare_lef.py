@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -64,14 +66,32 @@ def read_macro(path, name):
     return header, pins, obstructions
 
 
+# DIGEST
+# A slot's digest covers its header and every pin's direction, use and shapes, in a fixed order, so that a release's
+# slot can be kept as one line and compared with an abstract written later.
+def digest(header, pins):
+    text = json.dumps({"header": header, "pins": pins}, sort_keys=True)
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("first", help="LEF abstract of one grade")
-    parser.add_argument("second", help="LEF abstract of the other grade")
+    parser.add_argument("second", nargs="?", help="LEF abstract of the other grade")
     parser.add_argument("--macro", default="gyor_ipu")
+    parser.add_argument("--digest", help="compare the first abstract's slot with this digest of a release's slot")
     args = parser.parse_args()
 
     first_header, first_pins, first_obstructions = read_macro(args.first, args.macro)
+    if args.digest:
+        found = digest(first_header, first_pins)
+        if found != args.digest:
+            fail(f"the slot of {args.first} has digest {found}, not the release's {args.digest}")
+        print(f"compare_lef: PASS macro {args.macro}, size {first_header['SIZE']}, {len(first_pins)} pins: slot digest "
+              f"{found} as the release's")
+        return
+    if not args.second:
+        fail("give a second abstract or a digest")
     second_header, second_pins, second_obstructions = read_macro(args.second, args.macro)
 
     # COMPARISON

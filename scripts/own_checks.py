@@ -15,6 +15,12 @@ REPORTS = os.environ.get("OWN_CHECKS_DIR", "build/own_checks")
 RTL = os.environ.get("RTL_DIR", "rtl")
 START = os.environ.get("START_DIR", FLOW)
 
+# SLOTS
+# Release 1.2's slot, as the digest of run 20's abstract, which both grades share, and the digest of the small
+# abstract of the test cases, which the moved-pin case must miss.
+RELEASE_SLOT = "f078a3a83b8aa1bad7bd90a82a649bcd3e920ee3b7defbdc0b47bbf24e07a05a"
+CASE_SLOT = "94b4b3c1e606ca47a3813b0672baa984a5dd3107a9651f16b893ddc46d0525bf"
+
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
 # A check that must fail runs the script on a deliberately bad input, so a script that stops
@@ -32,6 +38,9 @@ CHECKS = [
     ("floorplan_moved_pin", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
                                      "--settings", "tests/cases/floorplan_moved_pin.mk", "--stitched"],
      "FAIL 1 of 10 checks: frozen_pins"),
+    ("spares_placed", ["ci"], ["python3", "scripts/spare_check.py", "--def", f"{FLOW}/3_place.def"], True),
+    ("spares_bad_input", ["ci", "signoff"], ["python3", "scripts/spare_check.py", "--def",
+                                             f"{FLOW}/3_1_global_place.def"], "no spare"),
     ("vt_mix_placed", ["ci"], ["python3", "scripts/vt_mix.py", f"{FLOW}/3_place.def"], True),
     ("vt_mix_bad_input", ["ci"], ["python3", "scripts/vt_mix.py", "tests/cases/vt_mix_slvt_heavy.v"], False),
     ("reset_x_rtl", ["ci", "signoff"], ["python3", "scripts/xcheck/run.py", "--rtl", RTL], True),
@@ -46,6 +55,7 @@ CHECKS = [
     ("floorplan_final", ["signoff"], ["python3", "scripts/check_floorplan.py", "--def", f"{FINAL}/gyor_ipu.def",
                                       "--floorplan-def", f"{START}/2_floorplan.def",
                                       "--settings", "flow/config.mk", "--stitched"], True),
+    ("spares_final", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def"], True),
     ("vt_mix_final", ["signoff"], ["python3", "scripts/vt_mix.py", f"{FINAL}/gyor_ipu.def"], True),
     ("reset_x_netlist", ["signoff"], ["python3", "scripts/xcheck/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
     ("scan_shift", ["signoff"], ["python3", "scripts/scan_shift/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
@@ -62,10 +72,12 @@ CHECKS = [
       "LOAD_EXTRA_SDC": "tests/cases/shift_scan_en_held.sdc"}),
     ("slot_equal", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
                                 "build/handoff_1200/gyor_ipu.lef"], True),
-    ("slot_equal_eco1", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
-                                     "build/handoff_eco1/gyor_ipu.lef"], True),
-    ("slot_equal_1200_eco1", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_1200/gyor_ipu.lef",
-                                          "build/handoff_1200_eco1/gyor_ipu.lef"], True),
+    ("slot_release", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
+                                  "--digest", RELEASE_SLOT], True),
+    ("slot_release_1200", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_1200/gyor_ipu.lef",
+                                       "--digest", RELEASE_SLOT], True),
+    ("slot_release_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot_moved_pin.lef",
+                                            "--digest", CASE_SLOT], "not the release's"),
     ("slot_equal_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot.lef",
                                           "tests/cases/slot_moved_pin.lef"], "pin pair_valid moved"),
     ("clock_ss", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,

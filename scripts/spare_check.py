@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import numpy
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import FLOP, InputError, Netlist, read_def, read_lefs  # noqa: E402
+
+ROOT = Path(__file__).resolve().parents[1]
+SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "SPARE_UNITS", "SPARE_WORD_LIMIT", "SPARE_REACH",
+            "SPARE_BACKGROUND_REACH", "SPARE_GATES", "SPARE_FLOP", "SPARE_TIE", "SPARE_TIE_HIGH"]
+SYNCHRONIZER = re.compile(r"^u_\w*sync$")
+PREFIX = "spare_"
+
+
+def fail(message):
+    print(f"spare_check: FAIL {message}")
+    sys.exit(1)
+
+
+def settings_of(config):
+    if "FLOW_HOME" not in os.environ:
+        raise InputError("FLOW_HOME is not set, so the settings cannot be expanded")
+    program = "".join(f"$(info {name}=$({name}))\n" for name in SETTINGS) + "all: ;\n"
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", str(config), "-f", "-", "all"],
+                            input=program, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode:
+        raise InputError(f"make cannot read {config}: {result.stderr.strip()}")
+    values = dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+    missing = [name for name in SETTINGS if not values.get(name, "").strip()]
+    if missing:
+        raise InputError(f"settings missing from {config}: {' '.join(missing)}")
+    return {name: values[name].strip() for name in SETTINGS}
+
+
+# REGISTERS
+# The same query as the spare stage's: a register of a control unit, outside the generate arrays and the
+# synchronizers, in a word of at most the word limit, is a control register.
+def registers_of(design, netlist, settings):
+    units = settings["SPARE_UNITS"].split()
+    limit = int(settings["SPARE_WORD_LIMIT"])
+    words = Counter()
+    found = []
+    for name, component in design["components"].items():
+        if not FLOP.match(component["master"]) or name.startswith(PREFIX):
+            continue
+        parts = name.replace("\\", "").split("$")[0].split(".")
+        word = re.sub(r"\[\d+\]", "", ".".join(parts))
+        words[word] += 1
+        control = (parts[0] in units and not any(part.startswith("g_") for part in parts)
+                   and not any(SYNCHRONIZER.match(part) for part in parts))
+        found.append((name, word, control))
+    registers = []
+    for name, word, control in found:
+        source = netlist.source(name, "CLK", through_gates=True)
+        clock = source[1].replace("\\", "") if source and source[0] == "PIN" else None
+        if clock not in ("clk", "hclk"):
+            raise InputError(f"register {name} is clocked from {source}")
+        registers.append((name, clock, control and words[word] <= limit))
+    return registers
+
+
+def centre(component, macros):
+    width, height = macros[component["master"]]["size"]
+    x, y = component["location"]
+    return x + width / 2, y + height / 2
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
+    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--move", nargs=3, metavar=("GROUP", "DX", "DY"),
+                        help="judge the layout with one group's cells moved by DX and DY um")
+    args = parser.parse_args()
+
+    try:
+        settings = settings_of(args.settings)
+        macros, _ = read_lefs([settings["TECH_LEF"]] + settings["SC_LEF"].split()
+                              + settings["ADDITIONAL_LEFS"].split())
+        design = read_def(args.layout)
+        netlist = Netlist(design, macros)
+        registers = registers_of(design, netlist, settings)
+    except InputError as error:
+        fail(str(error))
+    components = design["components"]
+    if any(components[name]["location"] is None for name, _, _ in registers):
+        fail(f"{args.layout} has unplaced registers")
+    if args.move:
+        group, dx, dy = args.move[0], float(args.move[1]), float(args.move[2])
+        moved = [name for name in components if name.startswith(f"{group}_")]
+        if not moved:
+            fail(f"no group {group} to move")
+        for name in moved:
+            x, y = components[name]["location"]
+            components[name]["location"] = (x + dx, y + dy)
+        print(f"spare_check: {len(moved)} cells of {group} moved by {dx} {dy} um")
+
+    # SPARES
+    # Each spare's inputs must be on its group's tie net, its outputs open, and a spare flop's clock on the tree of
+    # the clock that its name gives.
+    gates = {entry.split(":")[0]: int(entry.split(":")[1]) for entry in settings["SPARE_GATES"].split()}
+    types = defaultdict(list)
+    problems = []
+    groups = set()
+    ties_high = set()
+    for name, component in components.items():
+        if not name.startswith(PREFIX):
+            continue
+        master = component["master"]
+        if component["location"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        group = name.split("_")[1]
+        groups.add(group)
+        if master == settings["SPARE_TIE"]:
+            continue
+        if master == settings["SPARE_TIE_HIGH"]:
+            ties_high.add(group)
+            for pin in macros[master]["pins"]:
+                net = netlist.pin_net.get((name, pin))
+                if net and len(netlist.nets[net]) > 1:
+                    problems.append(f"{name}/{pin} drives {net}")
+            continue
+        if master not in gates and master != settings["SPARE_FLOP"]:
+            problems.append(f"{name} is a {master}, which is no spare type")
+            continue
+        kind = master
+        for pin, info in macros[master]["pins"].items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = netlist.pin_net.get((name, pin))
+            if info["direction"] == "OUTPUT":
+                if net and len(netlist.nets[net]) > 1:
+                    problems.append(f"{name}/{pin} drives {net}")
+                continue
+            if pin == "CLK":
+                source = netlist.source(name, "CLK", through_gates=True)
+                clock = source[1].replace("\\", "") if source and source[0] == "PIN" else None
+                if clock is None or f"_flop_{clock}_" not in name:
+                    problems.append(f"{name}/CLK leads to {source}")
+                kind = f"{master} on {clock}"
+                continue
+            driver = netlist.driver(net) if net else None
+            tie = f"{PREFIX}{group}_tie"
+            if driver is None or driver[0] != tie:
+                problems.append(f"{name}/{pin} is not tied by {tie} (net {net}, driver {driver})")
+        types[kind].append(centre(component, macros))
+    for group in sorted(groups - ties_high):
+        problems.append(f"group {PREFIX}{group} has no tie-high cell")
+    wanted = list(gates) + [f"{settings['SPARE_FLOP']} on clk", f"{settings['SPARE_FLOP']} on hclk"]
+    for kind in wanted:
+        if not types[kind]:
+            problems.append(f"no spare {kind}")
+
+    # REACH
+    # For each type, the farthest register from its nearest spare of that type. A flop type is judged against the
+    # registers of its own clock.
+    reach = float(settings["SPARE_REACH"])
+    background = float(settings["SPARE_BACKGROUND_REACH"])
+    lines = []
+    for kind in wanted:
+        if not types[kind]:
+            continue
+        clock = kind.split(" on ")[1] if " on " in kind else None
+        spares = numpy.array(types[kind])
+        for label, bound, chosen in (("control", reach, True), ("any", background, False)):
+            names = [name for name, own_clock, control in registers
+                     if (control or not chosen) and (clock is None or own_clock == clock)]
+            if not names:
+                problems.append(f"no {label} register for {kind}")
+                continue
+            points = numpy.array([centre(components[name], macros) for name in names])
+            nearest = (numpy.abs(points[:, None, 0] - spares[None, :, 0])
+                       + numpy.abs(points[:, None, 1] - spares[None, :, 1])).min(axis=1)
+            worst = int(nearest.argmax())
+            lines.append(f"{kind:28s} {len(spares):4d} spares  {label:7s} {len(names):6d} registers  farthest "
+                         f"{nearest[worst]:5.1f} um (bound {bound:.0f}) at {names[worst]}")
+            if nearest[worst] > bound:
+                problems.append(f"{kind}: {label} register {names[worst]} is {nearest[worst]:.1f} um from the "
+                                f"nearest spare, above {bound:.0f} um")
+
+    for line in lines:
+        print(line)
+    count = sum(1 for name in components if name.startswith(PREFIX))
+    control = sum(1 for _, _, chosen in registers if chosen)
+    summary = (f"{count} spare cells in {len(groups)} groups; bounds {reach:.0f} um from {control} control registers "
+               f"and {background:.0f} um from all {len(registers)} registers to the nearest spare of each type")
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if problems:
+        fail(f"{len(problems)} problems; {summary}")
+    print(f"spare_check: PASS {summary}")
+
+
+if __name__ == "__main__":
+    main()
