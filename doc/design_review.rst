@@ -410,7 +410,7 @@ name the run of the flow or of sign-off that shows them closed.
      - high
      - The bound is derived again from the ``clk`` registers alone (95%
        hold 89.9 ps) and the full cost (19 ps plus 3.3 ps/um), and is now
-       15 um, planned at 11 um. The registers with less slack than a fix at
+       15 um, planned at 10 um. The registers with less slack than a fix at
        15 um costs are named in the specification as a limit of a metal
        fix.
      - own checks ``spares_placed`` and ``spares_final`` at both grades,
@@ -491,15 +491,18 @@ name the run of the flow or of sign-off that shows them closed.
      - The spare check was seen to fail only on a layout without spares,
        which never reaches its distance computation.
      - low
-     - It is also seen to fail on the final layout with one group moved
-       40 um away.
-     - own check ``spares_moved_group``
+     - It is also seen to fail on the final layout with the groups
+       ``spare_000`` to ``spare_049`` moved 40 um east. One group alone
+       moved 40 um away leaves every register within reach of its
+       neighbours, since the groups lie 10 um from the registers that they
+       serve.
+     - own check ``spares_moved_groups``
    * - P10
      - A group's single ``OAI21`` started at the edge of its cluster, 3.5 um
        from the group's place, which left about 1 um of the bound.
      - low
      - The gates that a group holds once and the two flops take the middle
-       slots, and the plan aims 4 um inside the bound.
+       slots, and the plan aims 5 um inside the bound.
      - own checks ``spares_placed`` and ``spares_final``, run 26
    * - P11
      - No group had a constant one, which every other use of an ``AOI22``,

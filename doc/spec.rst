@@ -1086,9 +1086,10 @@ about 20 ps left for the detour around the neighbours. The tightest
 twentieth (the compaction's pair registers, the ingest's occupancy, the
 planner's limit stages, the register read data, down to 36 ps) can take a fix
 only through a nearer spare or by moving logic off the path. The plan aims at
-11 um, which leaves 4 um for the spread of a group's cells and for
-legalization, whose moves of registers between global placement and the
-final layout were up to 3.4 um (p99).
+10 um, which leaves 5 um for the spread of a group's cells and for the moves
+of the registers between the spare stage and the final layout. Those moves
+reach 5 um (``u_compact.queue_write`` in run 26, whose plan at 11 um left it
+15.6 um from its nearest ``NAND3``).
 
 The other registers are covered within 40 um (planned at 35 um). At that
 distance a gate costs about 150 ps, more than a quarter of the array's
@@ -1102,8 +1103,8 @@ and 40 um. A flop type is judged against the registers of its own clock. The
 check also fails a spare whose inputs are not on its group's tie net, whose
 output drives a net, whose clock is not the one its name gives, or a group
 without its tie-high cell. It is seen to fail on the layout from before the
-spare stage (no spares) and on the final layout with one group moved 40 um
-away.
+spare stage (no spares) and on the final layout with the groups
+``spare_000`` to ``spare_049`` moved 40 um east.
 
 Each grade's plan follows its own placement, so the two grades' groups have
 different places and names, and a later fix is designed for each grade, as

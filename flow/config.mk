@@ -51,11 +51,11 @@ export REPORT_CORNERS = WC
 # SPARE CELLS
 # A spare of each type lies within 15 um of every control register, the reach within which a one-gate fix meets
 # setup at 1.2 GHz on all but the tightest twentieth of them, and within 40 um of every other register. The groups
-# are planned 4 and 5 um inside the two bounds, for the spread of a group's cells and for legalization.
+# are planned 5 um inside both bounds, since registers move up to 5 um between this stage and the final layout.
 export SPARE_UNITS = u_regs u_reg_bridge u_ahb_slave u_sweep u_ingest u_compact u_pair_out
 export SPARE_WORD_LIMIT = 64
 export SPARE_REACH = 15
-export SPARE_PLAN_REACH = 11
+export SPARE_PLAN_REACH = 10
 export SPARE_BACKGROUND_REACH = 40
 export SPARE_PLAN_BACKGROUND_REACH = 35
 export SPARE_GATES = INVx2_ASAP7_75t_L:3 NAND2x1_ASAP7_75t_L:3 NOR2x1_ASAP7_75t_L:2 NAND3x1_ASAP7_75t_L:1 \

@@ -56,6 +56,8 @@ CHECKS = [
                                       "--floorplan-def", f"{START}/2_floorplan.def",
                                       "--settings", "flow/config.mk", "--stitched"], True),
     ("spares_final", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def"], True),
+    ("spares_moved_groups", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def",
+                                          "--move", "spare_0[0-4]?", "40", "0"], "from the nearest spare, above 15 um"),
     ("vt_mix_final", ["signoff"], ["python3", "scripts/vt_mix.py", f"{FINAL}/gyor_ipu.def"], True),
     ("reset_x_netlist", ["signoff"], ["python3", "scripts/xcheck/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
     ("scan_shift", ["signoff"], ["python3", "scripts/scan_shift/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -40,8 +41,8 @@ def settings_of(config):
 
 
 # REGISTERS
-# The same query as the spare stage's: a register of a control unit, outside the generate arrays and the
-# synchronizers, in a word of at most the word limit, is a control register.
+# The same query as the spare stage's: a register of a control unit, outside the generate arrays, in a word of at
+# most the word limit, is a control register. Synchronizers take no fix, so they are judged against neither bound.
 def registers_of(design, netlist, settings):
     units = settings["SPARE_UNITS"].split()
     limit = int(settings["SPARE_WORD_LIMIT"])
@@ -53,8 +54,9 @@ def registers_of(design, netlist, settings):
         parts = name.replace("\\", "").split("$")[0].split(".")
         word = re.sub(r"\[\d+\]", "", ".".join(parts))
         words[word] += 1
-        control = (parts[0] in units and not any(part.startswith("g_") for part in parts)
-                   and not any(SYNCHRONIZER.match(part) for part in parts))
+        if any(SYNCHRONIZER.match(part) for part in parts):
+            continue
+        control = parts[0] in units and not any(part.startswith("g_") for part in parts)
         found.append((name, word, control))
     registers = []
     for name, word, control in found:
@@ -76,8 +78,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", default="flow/config.mk")
-    parser.add_argument("--move", nargs=3, metavar=("GROUP", "DX", "DY"),
-                        help="judge the layout with one group's cells moved by DX and DY um")
+    parser.add_argument("--move", nargs=3, metavar=("GROUPS", "DX", "DY"),
+                        help="judge the layout with the cells of the groups that match GROUPS moved by DX and DY um")
     args = parser.parse_args()
 
     try:
@@ -94,13 +96,14 @@ def main():
         fail(f"{args.layout} has unplaced registers")
     if args.move:
         group, dx, dy = args.move[0], float(args.move[1]), float(args.move[2])
-        moved = [name for name in components if name.startswith(f"{group}_")]
+        moved = [name for name in components
+                 if name.startswith(PREFIX) and fnmatch.fnmatchcase("_".join(name.split("_")[:2]), group)]
         if not moved:
-            fail(f"no group {group} to move")
+            fail(f"no group matches {group}")
         for name in moved:
             x, y = components[name]["location"]
             components[name]["location"] = (x + dx, y + dy)
-        print(f"spare_check: {len(moved)} cells of {group} moved by {dx} {dy} um")
+        print(f"spare_check: {len(moved)} cells of the groups {group} moved by {dx} {dy} um")
 
     # SPARES
     # Each spare's inputs must be on its group's tie net, its outputs open, and a spare flop's clock on the tree of
