@@ -527,6 +527,18 @@ def write_notes(views, logs, top, corners, modes, report):
         "have a typical view only, which stands in at WC, BC and TC with a 10% derate, and their GDS cells",
         "are empty because the kit has no layout for them.",
         "",
+    ]
+    netlist_text = (Path(views) / f"{top}.v").read_text()
+    spares = re.findall(r"^\s*(\w+)\s+(spare_(\d+)_\w+)\s*\(", netlist_text, re.M)
+    if not spares:
+        fail(f"{top}.v holds no spare cell")
+    spare_flops = sum(1 for master, _, _ in spares if master.startswith("SDF"))
+    lines += [
+        f"The layout holds {len(spares)} spare cells with their tie cells in "
+        f"{len({group for _, _, group in spares})} groups, {spare_flops} of them flops",
+        "on the clock trees, for later metal-only changes. They serve no function of this revision: every input",
+        "is tied and every output open. The specification gives their plan.",
+        "",
         "Views",
         "-----",
         "",
