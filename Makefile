@@ -37,9 +37,10 @@ define stage
 	    echo "$(1): inputs unchanged"; \
 	else \
 	    rm -f $(FLOW_DIR)/$(1).stamp; \
-	    echo "$(1): running"; \
+	    echo "$(1): running"; start=$$(date +%s); \
 	    $(3) || { echo "$(1): failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
 	    echo $$stamp > $(FLOW_DIR)/$(1).stamp; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s, $(FLOW_DIR)"; \
 	fi
 endef
 
