@@ -55,7 +55,7 @@ Synchronizers now take no fix and are judged against neither bound.
      - +24.4, +15.3 ps
      - +22.6, +14.3 ps
    * - global-route overflow after repair
-     - 14 tracks
+     - 1 track
      - 2 tracks
      - 2 tracks
      - 3 tracks

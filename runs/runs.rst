@@ -337,3 +337,83 @@ count is the router's.
      - not recorded
      - 0
      - 10,420
+   * - 25, revision 1 with the first spare plan (20 um bound), 1.1 GHz
+     - sign-off, failed only the record (release 1.2's rows)
+     - +35.8 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 8 tracks
+     - 0
+     - 10,369
+   * - 25, the same plan, 1.2 GHz
+     - GDS
+     - +23.1
+     - 0
+     - +13.8
+     - 16 tracks
+     - 0
+     - 10,497
+   * - 26, spare plan at 11 um against a 15 um bound, 1.1 GHz
+     - GDS, spare check failed (15.6 um)
+     - +26.3
+     - 0
+     - +14.8
+     - 1 track
+     - 0
+     - 10,532
+   * - 26, the same, 1.2 GHz
+     - GDS
+     - +16.5
+     - 0
+     - +13.9
+     - 2 tracks
+     - 0
+     - 10,573
+   * - 26, spare plan at 10 um, 1.1 GHz
+     - GDS, spare check passed
+     - +24.4
+     - 0
+     - +15.3
+     - 2 tracks
+     - 0
+     - 10,406
+   * - 26, the same, 1.2 GHz
+     - GDS, spare check passed
+     - +22.6
+     - 0
+     - +14.3
+     - 3 tracks
+     - 0
+     - 10,569
+   * - 27, revision 1 at 1.1 GHz, gyor_ipu, make signoff with the record
+     - sign-off, SIGNOFF PASS, record written
+     - +32.0 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 2 tracks
+     - 0
+     - 10,406
+   * - 27, revision 1 at 1.2 GHz, gyor_ipu_1200, the same run
+     - sign-off, SIGNOFF PASS, record written
+     - +28.1 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 3 tracks
+     - 0
+     - 10,569
+   * - 28, release 1.4 at 1.1 GHz, gyor_ipu, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +32.0 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 2 tracks
+     - 0
+     - 10,406
+   * - 28, release 1.4 at 1.2 GHz, gyor_ipu_1200, the same run
+     - sign-off, SIGNOFF PASS
+     - +28.1 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 3 tracks
+     - 0
+     - 10,569
