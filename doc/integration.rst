@@ -12,8 +12,11 @@ same slot. The ports, registers and protocols are specified in the
 interface note (*Gyor-IPU interface*). This note gives what the node top
 needs to place, connect, clock, time and power the macro.
 
-Unless a figure names another run, it comes from run 20, the layouts of
-release 1.2 for both grades, whose sign-off runs both gave SIGNOFF PASS.
+Release 1.4 (revision 1, commit ab69bae) is the block's current release.
+Its changes for the node top and its figures are given in the section
+Release 1.4. Unless another figure names another run, it comes from run 20,
+the layouts of release 1.2 for both grades, whose sign-off runs both gave
+SIGNOFF PASS.
 Run 21, the release run from a clean checkout of commit c269941, rebuilt
 the same layouts byte for byte, and so did run 24, the release run of
 release 1.3 (commit d1849be). The pins stand where release 1.0 placed
@@ -86,6 +89,65 @@ Both grades name the macro, its GDS top cell, its netlist module and its
 Liberty cell ``gyor_ipu``, and the Liberty libraries ``gyor_ipu_WC``,
 ``gyor_ipu_TC`` and ``gyor_ipu_BC``. A node therefore takes every view from
 one grade's folder and never mixes them.
+
+Release 1.4
+-----------
+
+Release 1.4, commit ab69bae, is revision 1 of the block for the next
+revision of the node ASIC: both grades laid out again from the revision 1
+RTL, in which ECO 1 is part of the design, with spare cells for later
+metal-only changes. Against release 1.3 the node top sees the following:
+
+- New layouts and timing views. The GDS, netlist, Liberty, SPEF, SDC and
+  clocks files are new, from ``build/handoff/`` and ``build/handoff_1200/``
+  again (the ECO folders are gone). The clocks files name new reference
+  registers: ``u_regs.g_entry[23].count[10]`` for ``clk`` at 1.1 GHz and
+  ``u_array.g_row[5].u_row.out_atom[250]`` at 1.2 GHz, and
+  ``u_ahb_slave.ahb_hrdata[26]`` and ``ahb_hrdata[31]`` for ``hclk``.
+- The same slot. Each grade's abstract has release 1.2's outline, class and
+  pins, shown by the digest of release 1.2's abstract (own checks
+  ``slot_release`` and ``slot_release_1200``), and the two grades' abstracts
+  are equal pin for pin (``slot_equal``). Only the obstructions inside, which
+  follow the routing, are new. The floorplan and power grid of a node that
+  holds release 1.2 or 1.3 stay.
+- The same view names, macro name, Liberty cell and library names, ports,
+  cycles at the ports, clocks, resets, scan chains and supply pins.
+- The same register map, revision 1 of the interface note, as release 1.3.
+- About 2% of the placed cells are spares (1,156 at 1.1 GHz, 1,122 at
+  1.2 GHz, with their tie cells), which serve no function. The hand-off notes
+  give the count. Their flops are sinks of the ``clk`` and ``hclk`` trees and
+  are on no scan chain, so the chains keep their lengths.
+
+The figures of this note that name no run are release 1.2's (run 20). Those
+that change in release 1.4 are, from run 27:
+
+.. list-table:: Release 1.4 against release 1.2, from run 27
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - worst setup at SS, hold at FF (sign-off)
+     - +31.9, +13.5 to +32.0, +14.7 ps
+     - +30.5, +14.1 to +28.1, +14.0 ps
+   * - ``clk`` insertion and skew at SS, every sink (own clock check)
+     - 300.4, 70.3 to 287.0, 63.3 ps
+     - 298.0, 58.1 to 306.9, 64.9 ps
+   * - ``clk`` insertion and skew at FF, every sink
+     - 207.0, 52.2 to 197.2, 38.3 ps
+     - 201.3, 37.1 to 215.2, 54.3 ps
+   * - mean ``clk`` arrival at WC, BC (clocks file), release 1.3 to 1.4
+     - 247.3, 169.9 to 242.5, 166.4 ps
+     - 247.2, 168.1 to 247.3, 170.6 ps
+   * - workload power, as sign-off reports it
+     - 54.33 to 54.94 mW
+     - 57.81 to 57.91 mW
+   * - static IR drop, worst rail
+     - 1.19% to 0.83%
+     - 1.50% to 1.41%
+   * - placed cells without taps and fill
+     - 56,683 to 56,572
+     - 57,341 to 58,459
 
 Release 1.3
 -----------

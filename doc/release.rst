@@ -15,6 +15,9 @@ commit in a fresh clone and run ``make signoff``.
    * - Release
      - Commit
      - Release run
+   * - 1.4
+     - ab69bae
+     - run 28, from that commit; later commits change documents only
    * - 1.3
      - d1849be
      - run 24, from that commit; later commits change documents only
@@ -27,6 +30,100 @@ commit in a fresh clone and run ``make signoff``.
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 1, the respin of both grades for the next revision
+of the node ASIC. ECO 1's function (ERRORS write-one-to-clear, REVISION at
+0x02C) is now part of the RTL, and each grade is laid out again with spare
+cells, so that a later fix of a few gates and a flop or two can be made in
+the metal and via layers alone. Both grades keep release 1.2's slot.
+Release 1.4 is commit ab69bae. Run 27 signed off both grades with
+``--record``, which wrote their rows of ``runs/signoff.csv``. Run 28, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ab69bae with an
+empty build folder, rebuilt run 27's layouts of both grades byte for byte
+and gave SIGNOFF PASS for ``gyor_ipu`` and ``gyor_ipu_1200`` under the
+release bars (29 checks each, the record among them). The own checks
+passed 17 of 17 at each grade, the spare check among them, and the slot
+checks 5 of 5, both grades' abstracts equal to release 1.2's among them.
+The whole command took 1 h 43 min, and the sign-off chain waited for no job
+slot.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL and the bench are revision 1, as the lock holds them (release
+  1.2's RTL with ECO 1's RTL patch, and the bench with its bench patch),
+  and both design descriptions run ECO 1's bench list, ``test=errors_clear``
+  among them. The register map of the RTL is revision 1 of the interface
+  note. No other RTL change went in.
+- The ECO 1 levels have left the build, and their limits the lock.
+  ``eco/eco1/`` stays as the record of ECO 1. The ECO stage, the cone search
+  and the ``[frozen]`` configuration stay in the flow, and make base-layer
+  ECOs.
+- The spare stage (``flow/spares.tcl``, ``scripts/spare_plan.py``) runs
+  between global placement and placement at both grades. It finds the
+  control registers by query and places groups of 16 spares (two ``SDFHx1``
+  flops, two ``AOI22``, a ``NAND3``, two ``NOR2``, three ``NAND2``, an
+  ``OAI21``, three ``INVx2`` and a ``BUFx4``) with a tie-low and a tie-high
+  cell, within 10 um of every control register and 35 um of every other.
+  The spare flops are ungated clock-tree sinks off the scan chains. 1,156
+  spare cells in 68 groups at 1.1 GHz and 1,122 in 66 at 1.2 GHz, about 2%
+  of the placed cells (specification, section Revision 1).
+- The own check ``spares_final`` holds each spare type within 15 um of every
+  control register and 40 um of every register, and fails without spares
+  and with fifty groups moved away. The floorplan check lets untaken spare
+  flops stay off the chains and no other flop.
+- The own checks ``slot_release`` and ``slot_release_1200`` hold each grade's
+  abstract to the digest of release 1.2's, and fail on a moved pin.
+- ``make signoff`` runs each grade's own checks and records in a make of
+  their own job slots, so the sign-off chain never waits for a slot, and
+  prints every step's and every layout stage's time.
+- The hand-off notes give the spare count.
+- CI drops ECO 1's checks and runs the spare stage and the spare check. From
+  a clean clone of ab69bae, with CI=true and an empty HOME, it passed in
+  7 min 23 s with the machine to itself.
+
+.. list-table:: Release 1.2 (run 20) against release 1.4 (run 27)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - setup at SS, hold at FF, sign-off
+     - +31.9, +13.5 to +32.0, +14.7 ps
+     - +30.5, +14.1 to +28.1, +14.0 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +161.3 to +143.6 ps, 0
+     - +157.5 to +148.0 ps, 0
+   * - clock insertion and skew at SS, every sink
+     - 300.4, 70.3 to 287.0, 63.3 ps
+     - 298.0, 58.1 to 306.9, 64.9 ps
+   * - power, the block's own and as sign-off reports it
+     - 33.33, 54.33 to 33.94, 54.94 mW
+     - 36.81, 57.81 to 36.91, 57.91 mW
+   * - static IR drop
+     - 1.19% to 0.83%
+     - 1.50% to 1.41%
+   * - placed cells, of which spares
+     - 56,683 to 56,572, 1,156
+     - 57,341 to 58,459, 1,122
+
+Open or estimated in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands open in ``signoff/pending``.
+
+- No metal-only fix has been tried on the spares, and the flow has no stage
+  that binds a patch to them. The ECO stage makes base-layer ECOs.
+- The cost of a fix through a spare rests on the Liberty tables and the wire
+  model. The tightest twentieth of the control registers cannot take a
+  one-gate fix at the 15 um bound.
+- The floorplan check's rule for a taken spare flop has not been seen to
+  fail on a case with one.
+- The weaknesses of the specification (section Known weaknesses) and every
+  item of release 1.2 below still hold at both grades.
 
 Release 1.3
 -----------

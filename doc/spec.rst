@@ -838,6 +838,9 @@ ECO 1
 Release 1.2 is frozen at both grades: its RTL is locked, and its layouts are
 rebuilt byte for byte by the same flow. ECO 1 changes two registers as a
 functional ECO on those routed databases, and release 1.3 is the result.
+From release 1.4 on its change is part of the RTL (see Revision 1), and this
+section and ``eco/eco1/`` are its record; release 1.3 builds from its own
+commit.
 
 The change
 ~~~~~~~~~~
@@ -1067,9 +1070,10 @@ planner (``u_sweep``), the ingest (``u_ingest``), the compaction
 less the synchronizers (``u_*sync``), where no fix may go, and less data
 words wider than 64 bits (such as the streamed atom). The compaction's
 64-bit queue word and the pair word count, since the packing logic writes
-them. A greedy cover puts each new group where it brings the most uncovered
-control registers within the planned reach, until every control register is
-covered. The other registers, the array's above all, are then covered the same
+them. That is 1,770 control registers at either grade. A greedy cover puts
+each new group where it brings the most uncovered control registers within
+the planned reach, until every control register is covered. The other
+registers, the array's above all, are then covered the same
 way at a coarser reach, counting the control groups. No group starts on a
 memory or within 3 um of its halo.
 
@@ -1080,7 +1084,8 @@ spare's output. At SS, with the mostly RVT driver (6.4 ps/fF on a rising
 output), the slower slews into the spare and into the end point, the larger
 setup time that the end point's slew brings, and the 5% derate, one gate
 costs about 19 ps plus 3.3 ps per um of d, 68 ps at 15 um. In release 1.2's
-1.2 GHz layout, 95% of the ``clk`` control registers' end points hold at
+1.2 GHz layout, 95% of the end points of the 1,333 ``clk`` control
+registers of the first plan's query (words of at most 32 bits) hold at
 least 89.9 ps at SS, so a one-gate fix within 15 um meets setup on them with
 about 20 ps left for the detour around the neighbours. The tightest
 twentieth (the compaction's pair registers, the ingest's occupancy, the
@@ -1129,6 +1134,67 @@ a small patch mapped onto the spare types, each patch gate bound to the
 nearest free spare of its type, no new, resized or moved cell, and a
 ``[frozen]`` table that keeps the base layers. That stage is not written yet,
 and no metal-only fix has been tried on the new layouts.
+
+Sign-off with spares
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's equivalence, LVS and power checks run on the final
+netlist with the spares (run 25, and runs 27 and 28 at both grades). The
+equivalence check proves the function register by register. The spare
+flops drive nothing, so no compared cone reaches them, and they are counted
+neither among the registers proved (15,784) nor among the clocks and resets
+(15,776). That is right for cells that serve no function, and the spare
+check stands for their wiring (tied inputs, open outputs, the clock that
+each flop's name gives). LVS traces every net of the layout, the tie nets
+among them (61,492 nets at 1.1 GHz in run 25, no open or short). The power
+check counts the spares' leakage and the spare flops' clock pins. The
+structure check finds no open spare output or tie net to list. No item of
+the command stands open for a spare.
+
+Figures
+~~~~~~~
+
+Run 27 signed off both grades of revision 1 with the record written, and
+run 28, the release run, rebuilt the same layouts.
+
+.. list-table:: Revision 1 against release 1.2 (runs 20 and 27)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz, 1.2 to 1.4
+     - 1.2 GHz, 1.2 to 1.4
+   * - setup at SS, hold at FF (sign-off)
+     - +31.9, +13.5 to +32.0, +14.7 ps
+     - +30.5, +14.1 to +28.1, +14.0 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +161.3, 0 to +143.6 ps, 0
+     - +157.5, 0 to +148.0 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 300.4, 70.3 to 287.0, 63.3 ps
+     - 298.0, 58.1 to 306.9, 64.9 ps
+   * - workload power, the block's own
+     - 33.33 to 33.94 mW
+     - 36.81 to 36.91 mW
+   * - static IR drop, worst rail
+     - 1.19% to 0.83%
+     - 1.50% to 1.41%
+   * - cells at synthesis
+     - 49,221 to 49,285
+     - 50,572 to 50,011
+   * - placed cells, of which spares with their tie cells
+     - 56,683 to 56,572, 1,156
+     - 57,341 to 58,459, 1,122
+   * - spare groups, farthest control register from a spare of each type
+     - 68, 13.0 um
+     - 66, 12.4 um
+   * - SLVT share
+     - 8.3% to 10.6%
+     - 10.2% to 8.9%
+
+The spares take about 2% of the placed cells. The 1.2 GHz synthesis of
+revision 1 has 561 cells fewer than release 1.2's for a change of about ten
+gates, so the respin's paths are its own, and the margins moved by a few
+picoseconds either way.
 
 Verification plan
 -----------------
@@ -1389,6 +1455,21 @@ Weaknesses found in the work on the 1.2 GHz grade (runs 18 to 20):
   routed layout (0 at both grades on run 20).
 - At 1.1 GHz global routing leaves 24 tracks of overflow on 21 gcell edges
   after repair (15 on run 16), which detailed routing clears.
+
+Weaknesses of the spares of revision 1 (runs 25 to 28):
+
+- No metal-only fix has been tried on the new layouts, and the flow has no
+  stage that binds a patch to the spares (review row P6).
+- The floorplan check's rule for taken spare flops (on a chain once a fix
+  uses them) has not been seen to fail on a case with a taken spare.
+- The tightest twentieth of the control registers, down to 36 ps at
+  1.2 GHz in release 1.2, cannot take a one-gate fix through a spare at the
+  bound. No trial fix measured the cost on the routed layouts; it rests on
+  the Liberty tables and the wire model.
+- The two grades' groups have different places and names, so a later fix is
+  designed for each grade.
+- The spare check reads the same query as the spare stage. A register that
+  both leave out by mistake is judged against the 40 um bound only.
 
 Weaknesses found in ECO 1 (runs 22 to 24):
 
