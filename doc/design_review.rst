@@ -15,7 +15,7 @@ RTL was written. Rows E1 onward come from a review of ECO 1, which makes
 ERRORS write-one-to-clear and adds the REVISION register, read against the
 requirements, the interface note and the change before its RTL patch was
 written. Rows P1 onward come from a review of the spare plan of revision 1,
-read against the requirements, the specification and the respin's brief,
+read against the requirements, the specification and the scope of the respin,
 together with the first drafts of the planning script and the spare stage,
 which took their present form from its findings. The cases that the last
 three reviews worked through and found to hold follow the table.
