@@ -414,7 +414,7 @@ name the run of the flow or of sign-off that shows them closed.
        15 um costs are named in the specification as a limit of a metal
        fix.
      - own checks ``spares_placed`` and ``spares_final`` at both grades,
-       run 26
+       runs 26 to 28
    * - P2
      - A new read-write bit needs eight gates and a flop, and its read-back
        puts an inverter and a ``NAND2`` on the path into
@@ -425,7 +425,7 @@ name the run of the flow or of sign-off that shows them closed.
        and the 15 um bound puts spares of every type nearer the read data
        than the first plan did. The bits with the least slack stay a
        limit of a metal fix.
-     - own check ``spares_final``, run 26; no trial fix was made
+     - own check ``spares_final``, runs 27 and 28; no trial fix was made
    * - P3
      - At the east end the first plan left one group within 20 um of the
        compaction's pair registers, and the 32-bit word limit left out
@@ -435,7 +435,7 @@ name the run of the flow or of sign-off that shows them closed.
      - The word limit is 64 bits, so the queue word and the pair word are
        control registers, and the 15 um bound gives the east end groups of
        its own.
-     - own check ``spares_final``, run 26
+     - own check ``spares_final``, runs 27 and 28
    * - P4
      - A group at the southwest corner served only
        ``u_reg_bridge.u_compute_reset_sync.first_stage``, a synchronizer's
@@ -453,7 +453,7 @@ name the run of the flow or of sign-off that shows them closed.
      - With the synchronizers left out, no group lies far from the control
        logic. The clock checks judge insertion and skew over every sink,
        the spare flops among them.
-     - own checks ``clock_ss`` and ``clock_ff``, run 26
+     - own checks ``clock_ss`` and ``clock_ff``, runs 27 and 28
    * - P6
      - The ECO stage kept from ECO 1 creates cells, legalizes them and
        repairs timing, so it makes base-layer ECOs only, and nothing binds a
@@ -476,7 +476,7 @@ name the run of the flow or of sign-off that shows them closed.
        to a chain in the same metal change. The floorplan check exempts a
        spare flop only while every input but its clock is tied and its output
        is open, and judges any other flop as a functional one.
-     - own checks ``floorplan`` and ``floorplan_final``, run 26; no case
+     - own checks ``floorplan`` and ``floorplan_final``, runs 27 and 28; no case
        with a taken spare was built
    * - P8
      - How the sign-off command's equivalence, RTL, structure and LVS
@@ -503,7 +503,7 @@ name the run of the flow or of sign-off that shows them closed.
      - low
      - The gates that a group holds once and the two flops take the middle
        slots, and the plan aims 5 um inside the bound.
-     - own checks ``spares_placed`` and ``spares_final``, run 26
+     - own checks ``spares_placed`` and ``spares_final``, runs 27 and 28
    * - P11
      - No group had a constant one, which every other use of an ``AOI22``,
        ``OAI21`` or ``NAND3`` needs, and the register-bit fix takes all
@@ -525,7 +525,7 @@ name the run of the flow or of sign-off that shows them closed.
      - low
      - The specification gives the final bounds and each grade's count, and
        a list of what a metal-only change cannot do.
-     - run 26, README size row
+     - runs 27 and 28, README size row
 
 The memory clock review found these cases to hold:
 
