@@ -7,7 +7,7 @@ export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: synth floorplan global_place spares place cts global_route route eco final handoff equivalence checks ci-flow \
-  eco-start eco-patch eco-frozen
+  eco-start eco-patch eco-frozen eco-metal eco-metal-frozen
 
 synth: $(if $(ECO),eco-source)
 	$(call stage,1_synth,tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES),\
@@ -85,11 +85,47 @@ eco-frozen: eco-patch
 	@cmp -s $(FLOW_DIR)/eco_frozen.toml eco/$(ECO)/frozen$(SUFFIX).toml || { \
 	  echo "eco/$(ECO)/frozen$(SUFFIX).toml differs from the swept cells in $(FLOW_DIR)/eco_frozen.toml"; exit 1; }
 
+# METAL-ONLY ECO
+# An ECO whose folder holds a gate patch for the grade (gates$(SUFFIX).json) is made on the spare cells alone. The
+# patch is bound to the nearest free spares of the release's routed layout, the rewired netlist is proved equal to
+# the patched synthesis, and only the touched nets are routed again, into the final database.
+ECO_GATES = eco/$(ECO)/gates$(SUFFIX).json
+ECO_METAL = $(if $(ECO),$(wildcard $(ECO_GATES)))
+ECO_BIND = $(FLOW_DIR)/eco_bind
+ECO_PROOF = $(FLOW_DIR)/eco_proof
+
+eco-metal: eco-start synth
+	$(call stage,6_eco_spares,$(ECO_START) $(START_DIR)/final/$(DESIGN_NAME).def $(START_DIR)/final/$(DESIGN_NAME).v \
+	  $(SYNTH_NETLIST) $(ECO_GATES) scripts/eco_bind.py tools/eco_prove.py scripts/eco_cones.py scripts/eco_layers.py \
+	  flow/eco_spares.tcl flow/report.tcl \
+	  $(LAYOUT_SCRIPTS),\
+	  mkdir -p $(ECO_BIND) && python3 scripts/eco_bind.py $(ECO_GATES) --netlist $(START_DIR)/final/$(DESIGN_NAME).v \
+	    --def $(START_DIR)/final/$(DESIGN_NAME).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) --tcl $(ECO_BIND)/rewiring.tcl \
+	    --binding $(ECO_BIND)/binding.csv --rename $(ECO_BIND)/registers.json > $(LOG_DIR)/6_eco_bind.log 2>&1 && \
+	  ECO_START_DB=$(ECO_START) ECO_REWIRING=$(ECO_BIND)/rewiring.tcl ECO_BINDING=$(ECO_BIND)/binding.csv \
+	    CORNERS="WC BC" REPORT_CORNERS="WC BC" FINAL_DIR=$(FINAL_DIR) \
+	    $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco_spares.tcl > $(LOG_DIR)/6_eco_spares.log 2>&1 && \
+	  python3 tools/eco_prove.py $(SYNTH_NETLIST) $(FLOW_DIR)/eco_rewired.v --registers $(ECO_BIND)/registers.json \
+	    --work $(ECO_PROOF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(WC_LIB_FILES) --threads $(NUM_CORES) \
+	    > $(LOG_DIR)/6_eco_proof.log 2>&1 && \
+	  python3 scripts/eco_layers.py $(START_DIR)/final/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --tech-lef $(TECH_LEF) --toml $(FLOW_DIR)/eco_frozen.toml > $(LOG_DIR)/6_eco_layers.log 2>&1,\
+	  $(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_PROOF)/proof.json $(FLOW_DIR)/eco_frozen.toml)
+
+# The sign-off configuration includes the held layers from the ECO's folder, where each build must find them again.
+eco-metal-frozen: eco-metal
+	@cmp -s $(FLOW_DIR)/eco_frozen.toml eco/$(ECO)/frozen$(SUFFIX).toml || { \
+	  echo "eco/$(ECO)/frozen$(SUFFIX).toml differs from the held layers in $(FLOW_DIR)/eco_frozen.toml"; exit 1; }
+
+ifneq ($(ECO_METAL),)
+eco: eco-metal-frozen
+else
 eco: $(if $(ECO),eco-frozen,route)
 	$(call stage,6_eco,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/report.tcl $(LAYOUT_SCRIPTS),\
 	  mkdir -p $(FINAL_DIR) && CORNERS="WC BC" REPORT_CORNERS="WC BC" FINAL_DIR=$(FINAL_DIR) \
 	    $(LAYPNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1,\
 	  $(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).def)
+endif
 
 final: eco
 	$(call stage,7_final,$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).def flow/final.tcl flow/gds.py \
