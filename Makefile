@@ -14,7 +14,7 @@ export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(o
 # tests/cases/ and model/ in the build folder, with design descriptions that name the copy. ECO = NAME builds the
 # ECO's level of the grade, whose layout starts from the grade's release database in START_DIR.
 ECO ?=
-ECOS =
+ECOS = eco2
 ECO_SOURCE = build/$(ECO)/source
 START_DIR = build/flow$(SUFFIX)
 LEVEL = $(DESIGN_NAME)$(SUFFIX)$(if $(ECO),_$(ECO))
@@ -48,7 +48,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-bench ci-grade ci-checks signoff eco-source \
-  signoff-grade signoff-command own-checks records
+  signoff-grade signoff-command own-checks records eco-delay
 
 flow: cts equivalence picture early
 
@@ -156,6 +156,22 @@ records:
 	python3 scripts/cell_origins.py $(FINAL_DIR)/$(DESIGN_NAME).def --synthesized $(SYNTH_NETLIST) \
 	  > $(RECORDS_DIR)/cell_origins.txt
 	cat $(RECORDS_DIR)/cell_origins.txt
+	$(if $(ECO_METAL),$(MAKE) eco-delay)
+
+# The delay that a metal-only fix adds, as the arrival at the pins that it moved and at the end points behind them,
+# in the start layout and the ECO's, each with its own sign-off run's parasitics at SS.
+ECO_DELAY_PINS = eco/$(ECO)/delay_pins$(SUFFIX).txt
+
+eco-delay:
+	for layout in start eco; do \
+	  if [ $$layout = start ]; then def=$(START_DIR)/final/$(DESIGN_NAME).def; \
+	    spef=build/signoff/$(DESIGN_NAME)$(SUFFIX)/parasitics/SS.spef; \
+	  else def=$(FINAL_DIR)/$(DESIGN_NAME).def; spef=$(SIGNOFF_OUT)/parasitics/SS.spef; fi; \
+	  DELAY_DEF=$$def DELAY_SPEF=$$spef DELAY_PINS="$$(cat $(ECO_DELAY_PINS))" \
+	    DELAY_REPORT=$(RECORDS_DIR)/delay_$$layout.csv openroad -no_init -exit scripts/eco_delay.tcl \
+	    > $(RECORDS_DIR)/delay_$$layout.log 2>&1 || { tail -3 $(RECORDS_DIR)/delay_$$layout.log; exit 1; }; \
+	done
+	paste -d, $(RECORDS_DIR)/delay_start.csv $(RECORDS_DIR)/delay_eco.csv
 
 # ECO SOURCES
 eco-source:
