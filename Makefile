@@ -135,7 +135,8 @@ signoff-command:
 
 own-checks:
 	LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) START_DIR=$(START_DIR) \
-	  RTL_DIR=$(if $(ECO),$(ECO_SOURCE)/)rtl \
+	  RTL_DIR=$(if $(ECO),$(ECO_SOURCE)/)rtl OWN_LEVEL=$(LEVEL) \
+	  $(if $(ECO_METAL),ECO_BINDING=$(FLOW_DIR)/reports/eco_binding.csv) \
 	  python3 scripts/own_checks.py signoff --logs $(OWN_CHECKS_DIR)/signoff
 
 # RECORDS

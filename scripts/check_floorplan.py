@@ -677,6 +677,9 @@ def check_chains(report, design, macros, settings, stitched_required):
     twice = [flop for flop, chains in on_chain.items() if len(chains) > 1]
     if missing:
         problems.append(f"{len(missing)} flops on no chain, such as {missing[0]}")
+    # A taken spare is named on its own, since a fix that takes it must also put it on a chain.
+    for flop in [flop for flop in missing if flop.startswith(SPARE_PREFIX)][:5]:
+        problems.append(f"taken spare flop {flop} is on no chain")
     if twice:
         problems.append(f"{len(twice)} flops on two chains")
     if unclocked:

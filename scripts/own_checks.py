@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import subprocess
 import sys
@@ -15,6 +16,31 @@ REPORTS = os.environ.get("OWN_CHECKS_DIR", "build/own_checks")
 RTL = os.environ.get("RTL_DIR", "rtl")
 START = os.environ.get("START_DIR", FLOW)
 
+# METAL-ONLY ECO
+# A metal-only ECO level has the binding report of its spares. The level's spares are then judged against it, and two
+# cases written from it at check time must fail: the binding without one taken spare, and the layout with the taken
+# spare flop left off its chain.
+BINDING = os.environ.get("ECO_BINDING") or (f"{FLOW}/reports/eco_binding.csv"
+                                            if (ROOT / FLOW / "reports" / "eco_binding.csv").is_file() else "")
+CASES = "<logs>"
+
+
+def binding_names(path):
+    try:
+        with open(ROOT / path, newline="") as source:
+            rows = list(csv.DictReader(source))
+    except OSError:
+        return "(no binding)", "(no binding)"
+    taken = [row["spare"] for row in rows if not row["patch_cell"].startswith(("move ", "scan "))
+             and (row["spare"] or "").startswith("spare_")]
+    linked = [row["patch_cell"][5:].strip() for row in rows if row["patch_cell"].startswith("scan ")]
+    flop = next((row["spare"] for row in rows if linked and row["patch_cell"] == linked[0]), None)
+    return (taken or ["(none taken)"])[0], flop or "(no scan row)"
+
+
+FIRST_TAKEN, TAKEN_FLOP = binding_names(BINDING) if BINDING else (None, None)
+BOUND = ["--binding", BINDING] if BINDING else []
+
 # SLOTS
 # Release 1.2's slot, as the digest of run 20's abstract, which both grades share, and the digest of the small
 # abstract of the test cases, which the moved-pin case must miss.
@@ -24,7 +50,9 @@ CASE_SLOT = "94b4b3c1e606ca47a3813b0672baa984a5dd3107a9651f16b893ddc46d0525bf"
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
 # A check that must fail runs the script on a deliberately bad input, so a script that stops
-# finding faults is seen. Where a text is given in place of False, the failure must also print it.
+# finding faults is seen. Where a text is given in place of False, the failure must also print it, and where
+# several texts are given, every one of them.
+# A command can be a list of steps, whose first ones write the bad input and must pass.
 CHECKS = [
     ("floorplan", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
                            "--settings", "flow/config.mk", "--stitched"], True),
@@ -40,7 +68,7 @@ CHECKS = [
      "FAIL 1 of 10 checks: frozen_pins"),
     ("spares_placed", ["ci"], ["python3", "scripts/spare_check.py", "--def", f"{FLOW}/3_place.def"], True),
     ("spares_bad_input", ["ci", "signoff"], ["python3", "scripts/spare_check.py", "--def",
-                                             f"{FLOW}/3_1_global_place.def"], "no spare"),
+                                             f"{START}/3_1_global_place.def"], "no spare"),
     ("vt_mix_placed", ["ci"], ["python3", "scripts/vt_mix.py", f"{FLOW}/3_place.def"], True),
     ("vt_mix_bad_input", ["ci"], ["python3", "scripts/vt_mix.py", "tests/cases/vt_mix_slvt_heavy.v"], False),
     ("reset_x_rtl", ["ci", "signoff"], ["python3", "scripts/xcheck/run.py", "--rtl", RTL], True),
@@ -55,9 +83,11 @@ CHECKS = [
     ("floorplan_final", ["signoff"], ["python3", "scripts/check_floorplan.py", "--def", f"{FINAL}/gyor_ipu.def",
                                       "--floorplan-def", f"{START}/2_floorplan.def",
                                       "--settings", "flow/config.mk", "--stitched"], True),
-    ("spares_final", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def"], True),
+    ("spares_final", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def"] + BOUND,
+     True),
     ("spares_moved_groups", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def",
-                                          "--move", "spare_0[0-4]?", "40", "0"], "from the nearest spare, above 15 um"),
+                                          "--move", "spare_0[0-4]?", "40", "0"] + BOUND,
+     ("spare, above 15 um", "spare, above 40 um")),
     ("vt_mix_final", ["signoff"], ["python3", "scripts/vt_mix.py", f"{FINAL}/gyor_ipu.def"], True),
     ("reset_x_netlist", ["signoff"], ["python3", "scripts/xcheck/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
     ("scan_shift", ["signoff"], ["python3", "scripts/scan_shift/run.py", "--netlist", f"{FINAL}/gyor_ipu.v"], True),
@@ -78,6 +108,10 @@ CHECKS = [
                                   "--digest", RELEASE_SLOT], True),
     ("slot_release_1200", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_1200/gyor_ipu.lef",
                                        "--digest", RELEASE_SLOT], True),
+    ("slot_release_eco2", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_eco2/gyor_ipu.lef",
+                                       "--digest", RELEASE_SLOT], True),
+    ("slot_release_1200_eco2", ["grades"], ["python3", "scripts/compare_lef.py",
+                                            "build/handoff_1200_eco2/gyor_ipu.lef", "--digest", RELEASE_SLOT], True),
     ("slot_release_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot_moved_pin.lef",
                                             "--digest", CASE_SLOT], "not the release's"),
     ("slot_equal_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot.lef",
@@ -87,6 +121,26 @@ CHECKS = [
     ("clock_ff", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"], True,
      {"CLOCK_CORNER": "BC", "CLOCK_DEF": f"{FINAL}/gyor_ipu.def", "CLOCK_SPEF": f"{FINAL}/gyor_ipu.spef"}),
 ]
+if BINDING:
+    CHECKS += [
+        ("spares_binding_bad_input", ["signoff"],
+         [["python3", "scripts/eco_cases.py", "drop-spare", BINDING, f"{CASES}/binding_without_spare.csv",
+           "--spare", FIRST_TAKEN],
+          ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def",
+           "--binding", f"{CASES}/binding_without_spare.csv"]],
+         f"{FIRST_TAKEN} is wired but not taken in the binding"),
+        ("floorplan_eco_unlinked_bad_input", ["signoff"],
+         [["python3", "scripts/eco_cases.py", "unlink-flop", BINDING, f"{FINAL}/gyor_ipu.def",
+           f"{CASES}/unlinked_spare_flop.def"],
+          ["python3", "scripts/check_floorplan.py", "--def", f"{CASES}/unlinked_spare_flop.def",
+           "--floorplan-def", f"{START}/2_floorplan.def", "--settings", "flow/config.mk", "--stitched"]],
+         f"taken spare flop {TAKEN_FLOP} is on no chain"),
+    ]
+
+
+# A row of the project's own is keyed by the check alone, for every level, or as LEVEL/CHECK for one level, where
+# LEVEL is the level that OWN_LEVEL names.
+LEVEL = os.environ.get("OWN_LEVEL", "")
 
 
 def pending_keys():
@@ -95,8 +149,12 @@ def pending_keys():
     if path.exists():
         for line in path.read_text().splitlines():
             words = line.split(None, 1)
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                keys[words[0]] = words[1] if len(words) > 1 else ""
+            if not words or words[0].startswith("#") or ":" in words[0]:
+                continue
+            level, _, key = words[0].rpartition("/")
+            if level and level != LEVEL:
+                continue
+            keys[key] = words[1] if len(words) > 1 else ""
     return keys
 
 
@@ -120,22 +178,31 @@ def main():
             continue
 
         environment = dict(os.environ, **extra)
+        steps = command if isinstance(command[0], list) else [command]
         start = time.time()
         log = logs / f"{key}.log"
         with open(log, "w") as out:
-            try:
-                result = subprocess.run(command, cwd=ROOT, env=environment, stdout=out,
-                                        stderr=subprocess.STDOUT, timeout=3600)
-                code = result.returncode
-            except (OSError, subprocess.TimeoutExpired) as error:
-                out.write(f"\n{error}\n")
-                code = -1
+            for number, step in enumerate(steps):
+                out.flush()
+                try:
+                    result = subprocess.run([part.replace(CASES, str(logs)) for part in step], cwd=ROOT,
+                                            env=environment, stdout=out, stderr=subprocess.STDOUT, timeout=3600)
+                    code = result.returncode
+                except (OSError, subprocess.TimeoutExpired) as error:
+                    out.write(f"\n{error}\n")
+                    code = -1
+                # A step that writes a bad input must pass, or the check has nothing to fail on.
+                if number < len(steps) - 1 and code != 0:
+                    out.write(f"\nthe step that writes the input exited {code}\n")
+                    code = -1
+                    break
         seconds = time.time() - start
         last = [line for line in log.read_text().splitlines() if line.strip()][-1:] or ["(no output)"]
 
         # A check that must fail passes only on a plain failure exit, never on a crash or time-out.
         good = (code == 0) if must_pass is True else (code == 1)
-        if good and isinstance(must_pass, str) and must_pass not in log.read_text():
+        texts = (must_pass,) if isinstance(must_pass, str) else must_pass if isinstance(must_pass, tuple) else ()
+        if good and any(text not in log.read_text() for text in texts):
             good = False
         if good and key in listed:
             failed += 1
@@ -148,7 +215,8 @@ def main():
             print(f"OPEN  {key:22s} {seconds:6.0f} s  {last[0][:150]}  (listed: {listed[key][:80]})")
         else:
             failed += 1
-            print(f"FAIL  {key:22s} {seconds:6.0f} s  {last[0][:150]}  (log {log.relative_to(ROOT)})")
+            shown = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+            print(f"FAIL  {key:22s} {seconds:6.0f} s  {last[0][:150]}  (log {shown})")
 
     for key in listed:
         if not any(check[0] == key for check in CHECKS):
