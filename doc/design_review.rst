@@ -17,8 +17,12 @@ requirements, the interface note and the change before its RTL patch was
 written. Rows P1 onward come from a review of the spare plan of revision 1,
 read against the requirements, the specification and the scope of the respin,
 together with the first drafts of the planning script and the spare stage,
-which took their present form from its findings. The cases that the last
-three reviews worked through and found to hold follow the table.
+which took their present form from its findings. Rows N1 onward come from a
+review of the plan of ECO 2 (PAIR_WAITED in STATUS and REVISION 2, made on
+spare cells alone), read against the change, the interface note and the spare
+plan before its patches were written, with the routed netlists and layouts of
+release 1.4. The cases that the last four reviews worked through and found to
+hold follow the table.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
 name the run of the flow or of sign-off that shows them closed.
@@ -526,6 +530,152 @@ name the run of the flow or of sign-off that shows them closed.
      - The specification gives the final bounds and each grade's count, and
        a list of what a metal-only change cannot do.
      - runs 27 and 28, README size row
+   * - N1
+     - The plan places the flag flop and its ``AOI22`` at the pair output,
+       so two nets cross the block. The clear (``rst | start_accept``, net
+       ``net2560`` at x 24 um in the 1.1 GHz layout, behind the address
+       decode) runs east into the ``AOI22``, and the flag runs west to the
+       read path of ``access_rdata[7]`` (x 27 um at 1.1 GHz, 44 um at
+       1.2 GHz). From the credit counter to that flop is 206 um at 1.1 GHz
+       and 191 um at 1.2 GHz. By the specification's estimate (19 ps plus
+       3.3 ps per um of d, a fix at d carrying 2d of wire) each crossing
+       costs above 330 ps, more for an unbuffered x1 driver at that length,
+       and both end in logic that already uses much of the cycle. At
+       1.2 GHz the clear path then exceeds the 766 ps left of 833 ps after
+       uncertainty and derate.
+     - high
+     - The flag flop and its ``AOI22`` are bound beside the register block,
+       next to the clear and the read path (``spare_027`` and ``spare_003``
+       at 1.1 GHz, ``spare_044`` and ``spare_017`` at 1.2 GHz). Only
+       ``waiting`` crosses the block, once, from a ``NOR2`` at the pair
+       output through an ``INVx2`` that the binding places midway. The
+       binding report gives the slack through each taken spare, and the
+       sign-off timing of both levels holds it.
+     - ECO 2 stage binding report, sign-off timing of both ECO 2 levels
+   * - N2
+     - ``waiting`` is formed from the credit counter register, not from
+       ``pair_credit``, and the note gives the set edge in terms of the
+       queue and the counter. The edge at which the queue captures a word is
+       not seen at the ports, and the model gives no cycles, so a bench can
+       predict the flag only where the ports decide it. Without those cases
+       named, a bench can expect 0 for a word whose credit arrives just in
+       time, which sets the flag.
+     - medium
+     - The note names the cases that the ports decide: credits withheld
+       while the sweep writes a word give 1, a counter that holds at least
+       as many credits as the timestep has words before START gives 0, one
+       credit fewer gives 1, and a credit at an edge at which the counter is
+       zero with a word waiting still gives 1.
+     - ``test=pair_waited`` (each of these cases, and a STATUS read before
+       and after the first set), ``test=credits``
+   * - N3
+     - Taking spares empties types where one group serves alone. At
+       1.2 GHz ``spare_006`` is the only near group of the east end pair
+       data registers. Taking its single ``BUFx4`` for a hold or wire repair
+       leaves ``u_pair_out.pair_data[52]`` 21.5 um from the nearest free
+       ``BUFx4``, and taking its ``OAI21``, ``NAND3`` or both of a pair type
+       leaves up to 22.9 um, against the 15 um bound. At 1.1 GHz the planned
+       read path takes all three inverters of ``spare_001`` and moves the
+       farthest control register from 9.6 to 13.2 um from a free inverter,
+       and its ``OAI21`` as well would bring 14.3 um.
+     - medium
+     - The binding takes the nearest free spare of each type, and the spare
+       check on the ECO layouts reports the cover that the free spares
+       leave, type by type. The specification gives that cover as a cost of
+       ECO 2, and a cover beyond the bound stands open with its figure.
+       Neither grade's patch takes the ``BUFx4`` of ``spare_006``.
+     - ECO 2 stage binding report, own check ``spares_final`` on the ECO 2
+       layouts
+   * - N4
+     - The spare check fails every taken spare by construction, since a
+       taken spare has inputs off the tie net and an output that drives a
+       net, and it would still count taken spares in the cover.
+     - medium
+     - The check reads the ECO's list of taken spares, judges a listed spare
+       as a functional cell (the floorplan check then wants a taken flop on
+       a chain), leaves it out of the cover, and keeps the tie and open
+       output rules for every other spare. It is seen to fail with a taken
+       spare left off the list.
+     - own check ``spares_final`` on the ECO 2 layouts
+   * - N5
+     - The nearest chain link is the wrong one to cut at 1.2 GHz. The
+       flops nearest ``spare_006_flop_clk_1`` are hit FIFO entries on gated
+       leaves (``clknet_leaf_6__016304_``, 0.4 um), while the spare hangs on
+       the ungated ``clknet_leaf_87_clk_root``. A link cut there puts a
+       shift path between a gated and an ungated leaf, which the chain
+       order was built to avoid. The flop nearest ``spare_007``'s is
+       ``u_reg_bridge.u_request_sync.stage[0]``, a synchronizer.
+     - medium
+     - The cut link has both ends on the spare's own leaf (leaf 81 at
+       1.1 GHz holds the pair output's flops 0.8 um away, leaf 87 at
+       1.2 GHz the pair data flops 2.1 um away, and leaves 39 and 77 the
+       bridge's flops beside the register groups), and neither end is a
+       synchronizer stage. Hold of both new links is checked at FF.
+     - own checks ``scan_shift`` and ``floorplan_final`` on the ECO 2
+       layouts, sign-off hold in ``shift``
+   * - N6
+     - Hold repair has one ``BUFx4`` a group and otherwise an inverter pair,
+       but the planned read path uses all three inverters of the register
+       group, so a failing scan link or flag loop there has no pair left,
+       and the ``BUFx4`` of ``spare_006`` cannot be spent (N3).
+     - medium
+     - The read path is built with two gates (N7), which leaves inverters
+       in the group for a hold pair. No new path missed hold at FF in the
+       stage's timing, so no repair spare was taken.
+     - ECO 2 stage binding report, sign-off hold at FF
+   * - N7
+     - The read path form in the plan needs ``hit_status``, the flag and
+       ``~M1`` each through an inverter, because the nets that exist are
+       active low: the status decode is ``_017208_`` (a ``NAND2``, buffered
+       as ``net4713``) at 1.1 GHz, and the spare flop gives only QN, the
+       flag's complement.
+     - low
+     - ``M1`` is replaced at the ``AOI21`` by ``INV(OAI21(A1 = ~hit_status,
+       A2 = QN, B = M1))``, which is ``M1 & ~(hit_status & F)`` with one
+       ``OAI21`` and one inverter. The decode net used must include every
+       address bit but 1:0, as ``_017208_`` does, so that no other register
+       gets bit 7.
+     - sign-off equivalence of both ECO 2 levels, ``test=ahb`` (bit 7 of
+       every readable register)
+   * - N8
+     - The REVISION term of bit 0 at 1.1 GHz is ``_018945_ = AND4(access
+       accepted, addr[2], no error or write, _017219_)``. Synthesis took
+       ``addr[2]`` out of the decode, so ``_017219_`` alone also hits
+       PAIRS_OUT at 0x028. A bit 1 term rebuilt from that decode, or from
+       another net that is only like ``hit_revision``, ORs 1 into bit 1 of
+       PAIRS_OUT.
+     - medium
+     - The net ``_018945_`` itself (fanout 1) moves: bit 0's ``OR3`` pin
+       that it drove goes to the group's tie-low net, and it enters bit 1's
+       D through a ``NOR2`` and an inverter. The 1.2 GHz netlist has no such
+       net, so its REVISION read is built with a ``NAND3`` from a decode net
+       (``_017020_``), ``addr[2]`` and the accepted-read term, and both bits
+       take it through a ``NOR2``.
+     - sign-off equivalence, ``test=ahb`` (REVISION reads 2, PAIRS_OUT with
+       bit 1 clear and set)
+   * - N9
+     - The flow's own proof pairs registers by name, and the taken flop
+       keeps the name ``spare_0NN_flop_clk_N`` while the patched synthesis
+       has ``u_regs.pair_waited``. A D form that stored the complement would
+       also need an inverted pair.
+     - medium
+     - The ECO stage gives its proof the pair, with the flop storing the
+       flag itself (QN is its complement, as in every synthesized flop),
+       and ``scan_en`` held low. The sign-off equivalence handles renamed
+       registers.
+     - ECO 2 stage proof, sign-off equivalence
+   * - N10
+     - The clear must equal ``rst | start_accept``. At 1.1 GHz ``net2560``
+       is that net, but at 1.2 GHz the clears of the flags and counters are
+       folded into their own ``AO221`` cells, so no net with the plain
+       function is seen yet. A clear taken from ``start_accept`` alone would
+       keep the flag through a compute reset.
+     - low
+     - The 1.2 GHz netlist holds such a net too (``net5378``, a buffered
+       copy of the counters' clear), found by simulation beside the patched
+       synthesis and proved by the ECO stage.
+     - ``test=reset_compute`` (a word waiting at the reset, STATUS read in
+       the first cycle after it), sign-off equivalence
 
 The memory clock review found these cases to hold:
 
@@ -612,3 +762,31 @@ The review of the spare plan found these cases to hold:
 - A register bit at an existing address fits one group, and ECO 1 made by
   hand would fit the groups beside the ERRORS flops, with its 0x02C decode
   built from ``NAND2`` and ``NOR2`` pairs.
+
+The review of ECO 2 found these cases to hold, with the flag written as
+``if (rst || start_accept) pair_waited <= 0; else if (pair_waiting)
+pair_waited <= 1``:
+
+- The phase needs no term. The queue is empty in idle and load, since a
+  compute reset clears it, the compaction writes only in the sweep, and DONE
+  is set after the last word has left. A word therefore never waits at the
+  edge at which START is performed, and START would win there anyway.
+- A credit and a send in one cycle with the counter at one leave it at one,
+  so no wait is counted.
+- A compute reset alone clears the flag and the queue, and a STATUS read in
+  the first cycle after it gets wait states and then reads 0. A fabric reset
+  alone abandons a waiting STATUS read and keeps the flag, and a read in the
+  first ``hclk`` cycle after it reads the flag as the compute domain holds it.
+  A read never clears it.
+- Scan shift. With SE on ``scan_en`` the flag shifts like any flop, and the
+  capture after shift loads ``~clear & (F | waiting)`` from functional nets
+  only. The own check ``scan_shift`` traces the length and the inversion of
+  each chain, so the added flop and its QN are counted.
+- Clock gating. The RTL's flag is on the ungated ``clk``, as the spare flop
+  is, so no clock gate is needed and the tree keeps its sinks.
+- The new load on the pair output's nets is one pin on ``read`` (fanout 11)
+  and on the ``count`` zero term (fanout 1) at 1.1 GHz, beside their drivers.
+- REVISION 2 is told from 1 and from the ERROR of revision 0 by the word read
+  of 0x02C that the note already prescribes, and bits 7:2 stay zero. The
+  note tells firmware to trust a zero in STATUS bit 7 only when REVISION
+  reads 2, since that bit reads zero in revisions 0 and 1.

@@ -312,6 +312,30 @@ takes one credit for it. A credit and a send in the same cycle leave the
 counter unchanged. ``pair_data`` keeps the last word sent while
 ``pair_valid`` is low, and is zero after reset.
 
+In revision 2, STATUS.PAIR_WAITED tells whether a word had to wait for a
+credit. The flag is set by the ``clk`` edge that ends a cycle in which the
+pair queue holds at least one word and the credit counter is zero, so that no
+word is taken from the queue in that cycle. The queue and the counter are
+those that the block holds during the cycle, so a credit received in that
+cycle (``pair_credit`` high) counts only from the next one, and the word has
+still waited. A word counts from the cycle after the edge at which the queue
+captures it. The queue holds words only in the sweep and drain phases, so the
+flag is set only inside a timestep. It is cleared by a compute reset and by
+the edge that performs a START write, which wins over a wait in the cycle
+that it ends. It then keeps its value after the timestep until the next
+START, as DONE does. A STATUS read performed at an edge returns the flag as
+it was before that edge.
+
+The edge at which the queue captures a word is not seen at the ports, so the
+ports decide the flag in these cases only:
+
+- With no credit given after the compute reset, the first pair word of a
+  timestep sets the flag.
+- With at least as many credits held at START as the timestep sends words
+  (at most 255, the counter's limit), no word waits and the flag stays clear.
+- With one credit fewer, the last word waits and sets the flag, also when
+  its credit arrives in the first cycle in which the word is in the queue.
+
 Timestep
 --------
 
@@ -369,10 +393,11 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
    * - 0x008
      - STATUS
      - RO
-     - 1:0 PHASE, 4 DONE, 5 IMPORT_DONE, 6 HOME_DONE, 26:16 slots used
+     - 1:0 PHASE, 4 DONE, 5 IMPORT_DONE, 6 HOME_DONE, 7 PAIR_WAITED
+       (revision 2), 26:16 slots used
    * - 0x00C
      - ERRORS
-     - RO in revision 0, W1C in revision 1
+     - RO in revision 0, W1C from revision 1
      - 0 BOX_REPEAT, 1 KEY_ORDER, 2 SHELL_OVERFLOW, 3 NODE_EQUAL,
        4 BOX_DISABLED
    * - 0x010
@@ -401,8 +426,8 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - 31:0 valid pairs in the words sent
    * - 0x02C
      - REVISION
-     - RO, revision 1 only
-     - 7:0 revision, reads 1
+     - RO, revision 1 and later
+     - 7:0 revision, reads 1 or 2
    * - 0x100 + 16b
      - BOX_CFG[b]
      - RW, config
@@ -417,21 +442,40 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
      - RO
      - 13:0 FIRST_KEY, 29:16 LAST_KEY
 
-The map has two revisions. Revision 0 is that of release 1.2, in which
-ERRORS is read-only and 0x02C is not in the table. Revision 1 makes ERRORS
-write-one-to-clear (W1C) and adds REVISION. It came first as ECO 1 on release
-1.2's layouts (release 1.3), and from release 1.4 on it is the RTL's own map,
-which every later release builds.
+The map has three revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Change
+     - Word read of 0x02C
+   * - 0
+     - 1.0 to 1.2
+     - ERRORS is read-only and 0x02C is not in the table
+     - ERROR
+   * - 1
+     - 1.3 (ECO 1 on release 1.2's layouts) and 1.4 (the RTL's own map)
+     - ERRORS is write-one-to-clear (W1C), REVISION is added
+     - OKAY, reads 1
+   * - 2
+     - 1.5 (ECO 2 on release 1.4's layouts)
+     - STATUS gets PAIR_WAITED in bit 7
+     - OKAY, reads 2
+
 Firmware tells them apart by a word read of 0x02C that follows an OKAY read
-of ID with no compute reset between. It ends with ERROR on revision 0 and
-reads 1 on revision 1. Other reads of 0x02C tell nothing, because a byte or
-halfword read and a read during a compute reset end with ERROR on both
-revisions. A read in the first cycles after a compute reset gets wait states
-and then reads 1 on revision 1.
+of ID with no compute reset between. It ends with ERROR on revision 0, reads
+1 on revision 1 and 2 on revision 2. Other reads of 0x02C tell nothing,
+because a byte or halfword read and a read during a compute reset end with
+ERROR on every revision. A read in the first cycles after a compute reset
+gets wait states and then reads the revision. STATUS bit 7 reads zero in
+revisions 0 and 1, so firmware must not take a zero there as a timestep
+without waits unless REVISION reads 2.
 
 All registers are zero after a compute reset, ID and REVISION aside.
-Counters and the STATUS bits DONE, IMPORT_DONE and HOME_DONE keep their
-values after a timestep until the next START. The error flags keep theirs
+Counters and the STATUS bits DONE, IMPORT_DONE, HOME_DONE and PAIR_WAITED
+keep their values after a timestep until the next START. The error flags keep theirs
 until START, a clear or a compute reset.
 
 An access ends with an ERROR response, and changes nothing, when:
@@ -486,7 +530,7 @@ at which START is performed, with no earlier beat waiting in the input
 buffer, sets its flags at the third ``clk`` edge after the edge that samples
 it.
 
-In revision 1 a word write to ERRORS clears flags:
+From revision 1 on, a word write to ERRORS clears flags:
 
 - It is performed in every phase and ends OKAY.
 - It clears each flag whose data bit is 1 and leaves the others. Bits 31:5

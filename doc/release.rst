@@ -64,7 +64,7 @@ What changed
   ECOs.
 - The spare stage (``flow/spares.tcl``, ``scripts/spare_plan.py``) runs
   between global placement and placement at both grades. It finds the
-  control registers by query and places groups of 16 spares (two ``SDFHx1``
+  control registers by query and places groups of 15 spares (two ``SDFHx1``
   flops, two ``AOI22``, a ``NAND3``, two ``NOR2``, three ``NAND2``, an
   ``OAI21``, three ``INVx2`` and a ``BUFx4``) with a tie-low and a tie-high
   cell, within 10 um of every control register and 35 um of every other.

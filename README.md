@@ -33,7 +33,7 @@ grade's.
 
 Revision 1 is the respin of both grades on new base layers. ECO 1 (ERRORS
 write-one-to-clear, REVISION at 0x02C) is now part of the RTL, and each
-layout holds spare cells, in groups of 16 with their two tie cells, so that
+layout holds spare cells, in groups of 15 with their two tie cells, so that
 a later fix of a few gates and a flop or two can be made in the metal and
 via layers alone. The spare stage places the groups within 10 um of the
 control logic (the register block and bridge, the sweep controller, the
