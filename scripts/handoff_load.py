@@ -529,15 +529,41 @@ def write_notes(views, logs, top, corners, modes, report):
         "",
     ]
     netlist_text = (Path(views) / f"{top}.v").read_text()
-    spares = re.findall(r"^\s*(\w+)\s+(spare_(\d+)_\w+)\s*\(", netlist_text, re.M)
+    spares = re.findall(r"^\s*(\w+)\s+(spare_(\d+)_\w+)\s*\((.*?)\);", netlist_text, re.M | re.S)
     if not spares:
         fail(f"{top}.v holds no spare cell")
-    spare_flops = sum(1 for master, _, _ in spares if master.startswith("SDF"))
+    spare_flops = sum(1 for master, _, _, _ in spares if master.startswith("SDF"))
+    # A metal-only change takes a spare by moving its inputs off its group's tie net and its output onto a net.
+    taken = []
+    for master, name, group, pins in spares:
+        if "_tie_" in name:
+            continue
+        connections = dict(re.findall(r"\.(\w+)\(\s*\\?(\S+?)\s*\)", pins))
+        if not connections:
+            fail(f"cannot read the pins of spare cell {name} in {top}.v")
+        tie = f"spare_{group}_tie_low"
+        if any(net != tie for pin, net in connections.items() if pin not in ("CLK", "Y", "QN")) or \
+                any(pin in ("Y", "QN") for pin in connections):
+            taken.append((master, name))
     lines += [
         f"The layout holds {len(spares)} spare cells with their tie cells in "
-        f"{len({group for _, _, group in spares})} groups, {spare_flops} of them flops",
-        "on the clock trees, for later metal-only changes. They serve no function of this revision: every input",
-        "is tied and every output open. The specification gives their plan.",
+        f"{len({group for _, _, group, _ in spares})} groups, {spare_flops} of them flops",
+        "on the clock trees, for later metal-only changes.",
+    ]
+    if taken:
+        taken_flops = sum(1 for master, _ in taken if master.startswith("SDF"))
+        lines += [
+            f"A metal-only change took {len(taken) - taken_flops} spare gates and {taken_flops} spare "
+            f"flop{'' if taken_flops == 1 else 's'}, which now serve the",
+            "function of this revision; the binding report of the change lists them. The others serve no",
+            "function: every input is tied and every output open. The specification gives their plan and the change.",
+        ]
+    else:
+        lines += [
+            "They serve no function of this revision: every input is tied and every output open. The",
+            "specification gives their plan.",
+        ]
+    lines += [
         "",
         "Views",
         "-----",
