@@ -48,7 +48,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: flow layout picture routed-picture early ci model-test ci-signoff ci-bench ci-grade ci-checks signoff eco-source \
-  signoff-grade signoff-command own-checks records eco-delay
+  signoff-grade signoff-command own-checks records eco-delay eco-picture
 
 flow: cts equivalence picture early
 
@@ -157,7 +157,7 @@ records:
 	python3 scripts/cell_origins.py $(FINAL_DIR)/$(DESIGN_NAME).def --synthesized $(SYNTH_NETLIST) \
 	  > $(RECORDS_DIR)/cell_origins.txt
 	cat $(RECORDS_DIR)/cell_origins.txt
-	$(if $(ECO_METAL),$(MAKE) eco-delay)
+	$(if $(ECO_METAL),$(MAKE) eco-delay eco-picture)
 
 # The delay that a metal-only fix adds, as the arrival at the pins that it moved and at the end points behind them,
 # in the start layout and the ECO's, each with its own sign-off run's parasitics at SS.
@@ -173,6 +173,11 @@ eco-delay:
 	    > $(RECORDS_DIR)/delay_$$layout.log 2>&1 || { tail -3 $(RECORDS_DIR)/delay_$$layout.log; exit 1; }; \
 	done
 	paste -d, $(RECORDS_DIR)/delay_start.csv $(RECORDS_DIR)/delay_eco.csv
+
+# Where a metal-only ECO went: its taken spares and the wires of the nets that it routed again, over the cells.
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --rewiring $(ECO_BIND)/rewiring.tcl \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --png runs/$(LEVEL)_eco.png
 
 # ECO SOURCES
 eco-source:
