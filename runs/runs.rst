@@ -417,3 +417,35 @@ count is the router's.
      - 3 tracks
      - 0
      - 10,569
+   * - 29, ECO 2 at 1.1 GHz, gyor_ipu_eco2, sign-off with the record
+     - sign-off, SIGNOFF PASS, record written
+     - +32.0 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - not reported (incremental global route of 24 nets)
+     - 0
+     - 10,406
+   * - 29, ECO 2 at 1.2 GHz, gyor_ipu_1200_eco2, the same
+     - sign-off, SIGNOFF PASS, record written
+     - +19.7 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - not reported
+     - 0
+     - 10,569
+   * - 30, release run of 86becb9, all four levels
+     - sign-off, SIGNOFF PASS at each level; hand-off notes miscounted the taken spares
+     - as runs 27 and 29
+     - 0
+     - as runs 27 and 29
+     -
+     - 0
+     - as runs 27 and 29
+   * - 31, release 1.5, all four levels, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS at each level
+     - as runs 27 and 29
+     - 0
+     - as runs 27 and 29
+     -
+     - 0
+     - as runs 27 and 29
