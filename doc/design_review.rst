@@ -552,6 +552,7 @@ name the run of the flow or of sign-off that shows them closed.
        binding report gives the slack through each taken spare, and the
        sign-off timing of both levels holds it.
      - ECO 2 stage binding report, sign-off timing of both ECO 2 levels
+       (runs 29 and 31)
    * - N2
      - ``waiting`` is formed from the credit counter register, not from
        ``pair_credit``, and the note gives the set edge in terms of the
@@ -585,7 +586,7 @@ name the run of the flow or of sign-off that shows them closed.
        ECO 2, and a cover beyond the bound stands open with its figure.
        Neither grade's patch takes the ``BUFx4`` of ``spare_006``.
      - ECO 2 stage binding report, own check ``spares_final`` on the ECO 2
-       layouts
+       layouts (runs 29 and 31)
    * - N4
      - The spare check fails every taken spare by construction, since a
        taken spare has inputs off the tie net and an output that drives a
@@ -596,7 +597,8 @@ name the run of the flow or of sign-off that shows them closed.
        a chain), leaves it out of the cover, and keeps the tie and open
        output rules for every other spare. It is seen to fail with a taken
        spare left off the list.
-     - own check ``spares_final`` on the ECO 2 layouts
+     - own check ``spares_final`` and its must-fail case
+       ``spares_binding_bad_input`` on the ECO 2 layouts (runs 29 and 31)
    * - N5
      - The nearest chain link is the wrong one to cut at 1.2 GHz. The
        flops nearest ``spare_006_flop_clk_1`` are hit FIFO entries on gated
@@ -612,7 +614,7 @@ name the run of the flow or of sign-off that shows them closed.
        bridge's flops beside the register groups), and neither end is a
        synchronizer stage. Hold of both new links is checked at FF.
      - own checks ``scan_shift`` and ``floorplan_final`` on the ECO 2
-       layouts, sign-off hold in ``shift``
+       layouts, sign-off hold in ``shift`` (runs 29 and 31)
    * - N6
      - Hold repair has one ``BUFx4`` a group and otherwise an inverter pair,
        but the planned read path uses all three inverters of the register
@@ -622,7 +624,7 @@ name the run of the flow or of sign-off that shows them closed.
      - The read path is built with two gates (N7), which leaves inverters
        in the group for a hold pair. No new path missed hold at FF in the
        stage's timing, so no repair spare was taken.
-     - ECO 2 stage binding report, sign-off hold at FF
+     - ECO 2 stage binding report, sign-off hold at FF (runs 29 and 31)
    * - N7
      - The read path form in the plan needs ``hit_status``, the flag and
        ``~M1`` each through an inverter, because the nets that exist are
@@ -663,7 +665,7 @@ name the run of the flow or of sign-off that shows them closed.
        flag itself (QN is its complement, as in every synthesized flop),
        and ``scan_en`` held low. The sign-off equivalence handles renamed
        registers.
-     - ECO 2 stage proof, sign-off equivalence
+     - ECO 2 stage proof, sign-off equivalence (runs 29 and 31)
    * - N10
      - The clear must equal ``rst | start_accept``. At 1.1 GHz ``net2560``
        is that net, but at 1.2 GHz the clears of the flags and counters are

@@ -1129,11 +1129,10 @@ What a metal-only change cannot do
 
 The ECO stage that the flow keeps from ECO 1 (the cone search, the patch
 stage and the ``[frozen]`` configuration) makes base-layer ECOs: it creates
-cells, legalizes them and repairs timing. A metal-only ECO needs in its place
-a small patch mapped onto the spare types, each patch gate bound to the
-nearest free spare of its type, no new, resized or moved cell, and a
-``[frozen]`` table that keeps the base layers. That stage is not written yet,
-and no metal-only fix has been tried on the new layouts.
+cells, legalizes them and repairs timing. A metal-only ECO needs a small
+patch mapped onto the spare types, each patch gate bound to the nearest free
+spare of its type, no new, resized or moved cell, and a ``[frozen]`` table
+that keeps the base layers. ECO 2 is the first such change (see ECO 2).
 
 Sign-off with spares
 ~~~~~~~~~~~~~~~~~~~~
@@ -1195,6 +1194,397 @@ The spares take about 2% of the placed cells. The 1.2 GHz synthesis of
 revision 1 has 561 cells fewer than release 1.2's for a change of about ten
 gates, so the respin's paths are its own, and the margins moved by a few
 picoseconds either way.
+
+ECO 2
+-----
+
+Release 1.5 is ECO 2 on release 1.4's routed layouts of both grades, made in
+the metal and via layers alone, on the spare cells of revision 1. Its levels
+are ``gyor_ipu_eco2`` and ``gyor_ipu_1200_eco2``. The RTL, the bench and the
+scripts of release 1.4 stay as the lock holds them, so the same flow
+rebuilds each grade's release 1.4 layout byte for byte, and that layout is
+the ECO's start.
+
+The change
+~~~~~~~~~~
+
+STATUS gets bit 7, PAIR_WAITED, and REVISION reads 2, as the interface note
+gives them for revision 2 of the register map. Node firmware learns from
+the flag whether a timestep's sweep was held back by the force pipelines'
+credits, since the throughput figure holds only with the pair output not
+back-pressured.
+
+The RTL patch (``eco/eco2/rtl.patch``) adds one output to the pair output,
+``waiting = (count != 0) && (credits == 0)``, the case in which a queued word
+is not read in the cycle, and one flip-flop to the register block:
+``pair_waited`` is cleared by ``rst || start_accept``, which wins, and set
+when ``waiting`` is high. The flop is read in STATUS bit 7, and the
+REVISION constant is 2. The patch adds no clock gate and no port. The bench
+patch (``eco/eco2/bench.patch``) keeps every check of revision 1 that still
+holds and adds the run ``test=pair_waited`` and checks of the flag and of
+REVISION in ``test=credits``, ``test=reset_compute``, ``test=reset_fabric``,
+``test=reset_both`` and ``test=ahb`` (review rows N2, N8 and N10). As with
+ECO 1, the patches apply to a copy under ``build/eco2/source``, and the
+checkout's ``rtl/``, ``tb/`` and ``tests/cases/`` stay equal to the lock.
+
+The patch on the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic is not synthesized again. Each grade has a gate patch
+(``eco/eco2/gates.json`` and ``gates_1200.json``) written on nets that its
+routed netlist already holds, with only the spare types: the pair output's
+read enable and count-zero term, the register block's clear of the flags
+and counters, the STATUS address decode and the old read term of bit 7, and
+the REVISION read terms. The nets are the grade's own, since each grade's
+synthesis named and shaped its terms differently (review rows N7, N8 and
+N10).
+
+.. list-table:: Gate patches
+   :header-rows: 1
+
+   * - Function
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``waiting``
+     - ``NOR2`` of the read enable (``_016403_``) and count zero
+       (``_016401_``), then an ``INVx2``
+     - ``NOR2`` of the read enable (``net2380``) and ``_016401_``, then an
+       ``INVx2``
+   * - next flag
+     - ``AOI22(QN, ~waiting, clear, clear)``, clear ``net2560``
+     - the same, clear ``net5378``
+   * - flag
+     - spare ``SDFHx1`` on ``clk``, storing the flag; QN is its complement
+     - the same
+   * - STATUS bit 7
+     - ``INV(OAI21(_017208_, QN, _019191_))`` takes the old term's place at
+       ``_057373_/A1``: the old term and not (STATUS hit and flag)
+     - ``INV(OAI21(_018601_, QN, _018992_))`` at ``_057796_/A``
+   * - REVISION bit 0
+     - the read term ``_018945_`` leaves bit 0: its ``OR3`` pin
+       ``_057107_/C`` goes to the group's tie-low net
+     - ``NOR2`` of ``_018668_`` and the REVISION read into
+       ``access_rdata[0]``'s D
+   * - REVISION bit 1
+     - ``INV(NOR2(_018993_, _018945_))`` into ``access_rdata[1]``'s D
+     - ``INV(NOR2(_018751_, revision read))``, with the REVISION read
+       ``INV(NAND3(_017020_, _016958_, _018945_))``
+   * - spares taken
+     - 7 gates (1 ``AOI22``, 3 ``INVx2``, 2 ``NOR2``, 1 ``OAI21``) and 1
+       flop
+     - 10 gates (1 ``AOI22``, 4 ``INVx2``, 1 ``NAND3``, 3 ``NOR2``, 1
+       ``OAI21``) and 1 flop
+
+The flag's next state is ``(flag or waiting) and not clear``: the
+``AOI22`` gives the complement of ``(~flag and ~waiting) or clear``, so the
+flop stores the flag itself and needs no tie-high input. With the group's
+tie-high cell in use as a constant input, the sign-off command counted one
+cell added, so the patch uses none. The ECO stage proves each grade's
+rewired netlist against the patched RTL's synthesis at that grade, with the
+taken flop paired with ``u_regs.pair_waited`` and ``scan_en`` held low, and
+the sign-off command's equivalence and RTL checks prove it again.
+
+Binding
+~~~~~~~
+
+The ECO is one stage, ``6_eco_spares``, with the grade as its variable and
+the router's threads pinned. ``scripts/eco_bind.py`` reads the start
+layout's netlist and DEF and finds the free spares by query: cells
+``spare_NNN_*`` whose inputs but the clock are on their group's tie net and
+whose outputs are open. Each patch gate gets a place, the mean of the places
+of the start cells that drive its inputs and read its output and of the
+patch gates beside it (30 passes, so that a chain of patch gates spreads
+between its ends), and is bound to the free spare of its type nearest to
+that place. The taken flop joins a chain in the same
+change: the nearest chain link with both ends on the flop's own clock leaf
+and no synchronizer at either end is cut, its net feeds the flop's SI, the
+flop's output drives the link's far end, and SE moves from the tie net to
+``scan_en`` (review row N5). The script writes a binding report (patch
+cell, spare, distance, slack of its path) and the rewiring.
+
+``flow/eco_spares.tcl`` then works on the start database. It moves only
+pins: each spare input leaves the tie net for its patch net, and each moved
+pin of a start cell leaves its old net. It lifts ``dont_touch`` only on the
+nets and cells whose pins change, destroys the wires of every touched net,
+and routes those nets again on incremental global routes and then in
+detailed routing. It creates, removes, moves and resizes no cell, and fill
+and taps stay. No new path missed hold in the stage's timing, so no repair
+spare was taken.
+
+.. list-table:: Binding reports (run 31; the slack is the ECO stage's, at SS and FF on its own extraction)
+   :header-rows: 1
+
+   * - Patch cell
+     - 1.1 GHz spare, distance
+     - setup, hold
+     - 1.2 GHz spare, distance
+     - setup, hold
+   * - ``waiting`` (``NOR2``)
+     - ``spare_053_nor2x1_0``, 11.1 um
+     - +248.3, +111.2 ps
+     - ``spare_040_nor2x1_0``, 0.7 um
+     - +235.4, +99.8 ps
+   * - ``waiting_n`` (``INVx2``)
+     - ``spare_035_invx2_2``, 4.0 um
+     - +248.3, +111.2 ps
+     - ``spare_033_invx2_2``, 9.4 um
+     - +235.4, +99.8 ps
+   * - ``flag_next`` (``AOI22``)
+     - ``spare_003_aoi22x1_0``, 9.5 um
+     - +248.3, +60.6 ps
+     - ``spare_017_aoi22x1_1``, 5.8 um
+     - +235.4, +63.2 ps
+   * - ``pair_waited`` (``SDFHx1``)
+     - ``spare_027_flop_clk_0``, 6.8 um
+     - +569.6, +52.0 ps
+     - ``spare_044_flop_clk_0``, 8.4 um
+     - +460.4, +51.0 ps
+   * - ``status_term`` (``OAI21``)
+     - ``spare_039_oai21x1_0``, 6.7 um
+     - +80.1, +84.6 ps
+     - ``spare_032_oai21x1_0``, 11.0 um
+     - +3.2, +82.4 ps
+   * - ``status_term_n`` (``INVx2``)
+     - ``spare_039_invx2_2``, 7.9 um
+     - +80.1, +84.6 ps
+     - ``spare_056_invx2_2``, 9.4 um
+     - +3.2, +82.4 ps
+   * - ``revision_read`` (``NAND3``)
+     -
+     -
+     - ``spare_032_nand3x1_0``, 4.7 um
+     - +175.0, +63.5 ps
+   * - ``revision_read_n`` (``INVx2``)
+     -
+     -
+     - ``spare_032_invx2_1``, 4.0 um
+     - +175.0, +63.5 ps
+   * - ``revision_bit0`` (``NOR2``)
+     -
+     -
+     - ``spare_032_nor2x1_0``, 2.6 um
+     - +84.9, +63.5 ps
+   * - ``revision_bit1`` (``NOR2``)
+     - ``spare_022_nor2x1_1``, 3.7 um
+     - +58.9, +59.4 ps
+     - ``spare_013_nor2x1_1``, 5.3 um
+     - +29.8, +65.9 ps
+   * - ``revision_bit1_n`` (``INVx2``)
+     - ``spare_022_invx2_1``, 2.0 um
+     - +58.9, +59.4 ps
+     - ``spare_032_invx2_2``, 8.4 um
+     - +29.8, +65.9 ps
+   * - scan link cut for the flop
+     - ``_015480_`` to ``u_pair_out.pairs_sent_valid``, 2.6 um
+     -
+     - ``_002252_`` to ``u_regs.home_count[2]``, 14.5 um
+     -
+
+The distance is Manhattan, from the spare to the place that the binding gave
+its patch cell, and for a scan link the flop's distance to both of the
+link's ends. The 1.2 GHz grade's STATUS term holds only +3.2 ps in the
+stage's timing on the flow's own extraction; on the sign-off command's
+parasitics its worst path holds +19.7 ps (see Figures). The binding takes the nearest
+free spare and does not weigh slack or the cover that it leaves; a binding
+that does was not written.
+
+Masks
+~~~~~
+
+The masks that change are M1 to M7 and V1 to V6 at both grades; V0, V7, M8,
+V8, M9 and V9 hold, with the base layers. A spare's input pins lie on M1,
+so each taken spare and each moved pin changes M1 and V1. Above that, the
+router takes every touched net's wires out whole and routes it again, and
+the nets that the patch taps (``_017208_``, ``_016403_`` and ``_019191_`` at
+1.1 GHz among them) ran on M5 to M7 from the register block to the pair
+output, so their new routes change every signal layer. A route that kept
+the old wires of the tapped nets and added only the new branches could
+hold the upper signal metals. It was not tried.
+
+``scripts/eco_layers.py`` finds the held layers by comparing the wires,
+vias and fill of the start and final DEFs layer by layer, and each build
+compares them with the ECO's committed list (``eco/eco2/frozen.toml``,
+``frozen_1200.toml``). The sign-off configurations include that list as
+the ``[frozen]`` table's ``layers``, which are the layers whose wires, vias
+and fill the sign-off command compares with the start, and keep the base
+layers, ports, pins, pin order, outline and clock tree. Their goals bound
+cells added, removed, resized and moved at 0.
+
+Figures
+~~~~~~~
+
+Run 29 signed off both ECO levels with the record written, and run 31, the
+release run, rebuilt release 1.4's layouts and the ECO layouts from them and
+signed off all four levels with the same figures. Every target of release
+1.4 holds on each ECO layout at its grade.
+
+.. list-table:: ECO 2 against release 1.4 (runs 27 and 29)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - setup at SS, hold at FF (sign-off)
+     - +32.0, +14.7 ps, unchanged
+     - +28.1, +14.0 to +19.7, +14.0 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +143.6 ps, 0, unchanged
+     - +148.0 ps, 0, unchanged
+   * - ``clk`` insertion and skew at SS, every sink
+     - 287.0, 63.3 ps, unchanged
+     - 306.9, 64.9 ps, unchanged
+   * - workload power as sign-off reports it
+     - 54.94 to 54.90 mW
+     - 57.91 to 57.87 mW
+   * - static IR drop
+     - 0.83%, unchanged
+     - 1.41%, unchanged
+   * - cells added, removed, resized, moved (frozen check)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (frozen check)
+     - 25
+     - 31
+   * - spares taken
+     - 7 gates and 1 flop
+     - 10 gates and 1 flop
+   * - scan chain that the flop joins, and its new length
+     - chain 1, 2,244 flops
+     - chain 1, 2,244 flops
+
+At 1.2 GHz the worst setup path now runs from ``access_addr[8]`` to
+``access_rdata[7]`` through the STATUS read term's ``OAI21`` and inverter,
+and holds 8.4 ps less than release 1.4's worst path. At 1.1 GHz the fix's
+paths hold more than the worst path, which is release 1.4's. The ECO stage
+left no router marker and no antenna violation at either grade. The
+workload power as sign-off reports it fell by 0.04 mW at each grade.
+
+Spare cover left
+~~~~~~~~~~~~~~~~
+
+The own check ``spares_final`` runs on each ECO layout with the binding
+report: it judges the taken spares as functional cells, leaves them out of
+the cover, and reports the farthest control register, and the farthest
+register of any kind, from the nearest free spare of each type. The cover
+that ECO 2 leaves is a cost of the change:
+
+.. list-table:: Farthest control register from a free spare, release 1.4 to ECO 2 (run 31)
+   :header-rows: 1
+
+   * - Type
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``INVx2``
+     - 10.2 um, unchanged
+     - 10.4 um, unchanged
+   * - ``NAND2x1``
+     - 9.7 um, unchanged
+     - 10.4 um, unchanged
+   * - ``NOR2x1``
+     - 10.9 um, unchanged
+     - 10.6 um, unchanged
+   * - ``NAND3x1``
+     - 11.7 um, unchanged
+     - 12.0 to 13.0 um
+   * - ``AOI22x1``
+     - 11.8 um, unchanged
+     - 11.9 um, unchanged
+   * - ``OAI21x1``
+     - 12.9 to 15.4 um, above the 15 um bound
+     - 12.4 to 14.1 um
+   * - ``BUFx4``
+     - 13.0 um, unchanged
+     - 11.2 um, unchanged
+   * - ``SDFHx1`` on ``clk``, on ``hclk``
+     - 11.0 and 11.4 um, unchanged
+     - 10.4 and 10.4 um, unchanged
+
+Every register of any kind stays within 36.5 um of a free spare of each
+type at both grades (bound 40 um); at 1.1 GHz the ``INVx2`` figure rose from
+33.9 to 34.2 um and at 1.2 GHz the ``NOR2x1`` figure from 34.4 to 35.0 um.
+
+At 1.1 GHz the STATUS term took ``spare_039_oai21x1_0``, the nearest
+``OAI21`` to the register block, and ``u_sweep.u_planner.p1_box[0]`` is now
+15.4 um from the nearest free one. That miss stands open in
+``signoff/pending`` as ``gyor_ipu_eco2/spares_final``. A fix at that
+register with an ``OAI21`` now costs about 70 ps by the estimate, or is
+built from a ``NOR2``, an inverter and a ``NAND2`` of a nearer group. A
+binding that took another ``OAI21`` for the STATUS term, at the cost of a
+longer wire on a read path that holds +100.1 ps at 1.1 GHz, might have kept
+the bound. The binding weighs no cover, and that was not tried.
+
+Delay of the fix
+~~~~~~~~~~~~~~~~
+
+The records of each ECO level (``make records``, ``scripts/eco_delay.tcl``)
+time the start layout and the ECO layout at SS in the functional mode, each
+with its own sign-off run's parasitics, and give the latest arrival and the
+worst slack at each pin that the fix moved and at the read data register
+behind the STATUS term. The spare plan estimates one gate at distance d at
+19 ps plus 3.3 ps per um of d (section Revision 1, Places); the estimate
+below adds that over the gates on the path into the pin, at the distances of
+the binding report.
+
+.. list-table:: Delay of the fix, run 31 (the same as run 29)
+   :header-rows: 1
+
+   * - Pin
+     - Gates on the path (distance)
+     - Estimate
+     - Arrival added
+     - Slack, start to ECO
+   * - 1.1 GHz, STATUS term ``_057373_/A1``
+     - ``OAI21`` (6.7 um), ``INVx2`` (7.9 um)
+     - 86.2 ps
+     - +68.6 ps
+     - +165.1 to +100.1 ps
+   * - 1.1 GHz, ``access_rdata[7]`` D, behind it
+     -
+     -
+     - +31.1 ps
+     - +131.1 to +100.1 ps
+   * - 1.1 GHz, ``access_rdata[1]`` D
+     - ``NOR2`` (3.7 um), ``INVx2`` (2.0 um)
+     - 56.8 ps
+     - +33.2 ps
+     - +110.7 to +79.7 ps
+   * - 1.1 GHz, ``access_rdata[0]`` D (an input tied low)
+     -
+     -
+     - +0.2 ps
+     - +168.7 to +168.6 ps
+   * - 1.2 GHz, STATUS term ``_057796_/A``
+     - ``OAI21`` (11.0 um), ``INVx2`` (9.4 um)
+     - 105.3 ps
+     - +91.1 ps
+     - +110.0 to +19.7 ps
+   * - 1.2 GHz, ``access_rdata[7]`` D, behind it
+     -
+     -
+     - +87.1 ps
+     - +106.9 to +19.7 ps
+   * - 1.2 GHz, ``access_rdata[1]`` D
+     - ``NOR2`` (5.3 um), ``INVx2`` (8.4 um)
+     - 83.2 ps
+     - +51.3 ps
+     - +101.3 to +49.1 ps
+   * - 1.2 GHz, ``access_rdata[0]`` D
+     - ``NOR2`` (2.6 um)
+     - 27.6 ps
+     - +16.5 ps
+     - +120.1 to +101.4 ps
+
+At every moved pin the arrival rose by less than the estimate, by 11 to
+32 ps (13% to 42%), so the plan's figure held as a bound on this fix. Two
+things make the comparison loose. The arrival added is the change of the
+latest arrival at the pin, which may come through another input of the new
+gates than the one whose wire the estimate charges; and at 1.2 GHz the
+REVISION bits' ``NOR2`` gates also take the REVISION read from its own
+``NAND3`` and inverter, which the estimate leaves out. The STATUS term cost
+the 1.2 GHz grade 87.1 ps at ``access_rdata[7]``, which is now its worst
+path at +19.7 ps: a second fix on that read path would need a nearer spare
+or logic moved off the path, as the spare plan says of the tightest
+twentieth of the control registers.
 
 Verification plan
 -----------------
@@ -1507,3 +1897,33 @@ Weaknesses found in ECO 1 (runs 22 to 24):
   draw is caught, and the survivors lie in release 1.2's logic. The seed
   that the sign-off runs use draws 28 of 30 and 17 of 20.
 
+
+Weaknesses found in ECO 2 (runs 29 to 31):
+
+- Every signal mask changes, M1 to M7 and V1 to V6. The router takes each
+  touched net's wires out whole, and the tapped nets ran on M5 to M7, so no
+  signal layer is held. A route that kept the old wires and added only the
+  new branches was not tried.
+- The binding takes the nearest free spare of each type. It weighs neither
+  the slack of the path nor the cover that it leaves, so at 1.1 GHz the
+  ``OAI21x1`` cover misses the 15 um bound (15.4 um, open in
+  ``signoff/pending``) and at 1.2 GHz the STATUS read path holds +19.7 ps
+  at sign-off, 8.4 ps less than release 1.4's worst path.
+- The stage's own timing and the hand-off views' parasitics give that read
+  path +3.2 and +3.3 ps, against the sign-off command's +19.7 ps; the
+  binding report's slacks are therefore the flow's extraction, not
+  sign-off's.
+- The gate patches are written by hand on the grade's nets and proved by
+  the stage and by sign-off. They are not synthesized from the RTL patch,
+  so a second fix needs the same work at each grade.
+- The floorplan check judges spare flops by their wiring: a taken flop is
+  one with an input off its tie net or a driven output. Its must-fail case
+  (``floorplan_eco_unlinked_bad_input``) changes the connectivity of the
+  ECO's DEF only, with no wire drawn.
+- The bench cannot check at the ports which of START and a waiting word wins
+  in one edge, nor a STATUS read in the edge at which the flag is set, and
+  its check that the counter holds enough credits ahead of the words
+  assumes fewer than 16 words in flight.
+- The fix's measured delay lies below the spare plan's estimate on this one
+  read path; the estimate stays a model, not a measurement, for other
+  paths.
