@@ -12,9 +12,9 @@ same slot. The ports, registers and protocols are specified in the
 interface note (*Gyor-IPU interface*). This note gives what the node top
 needs to place, connect, clock, time and power the macro.
 
-Release 1.4 (revision 1, commit ab69bae) is the block's current release.
-Its changes for the node top and its figures are given in the section
-Release 1.4. Unless another figure names another run, it comes from run 20,
+Release 1.5 (ECO 2 on revision 1, commit 32acd8b) is the block's current
+release. Its changes for the node top are given in the section Release 1.5,
+and those of revision 1 in the section Release 1.4. Unless another figure names another run, it comes from run 20,
 the layouts of release 1.2 for both grades, whose sign-off runs both gave
 SIGNOFF PASS.
 Run 21, the release run from a clean checkout of commit c269941, rebuilt
@@ -89,6 +89,68 @@ Both grades name the macro, its GDS top cell, its netlist module and its
 Liberty cell ``gyor_ipu``, and the Liberty libraries ``gyor_ipu_WC``,
 ``gyor_ipu_TC`` and ``gyor_ipu_BC``. A node therefore takes every view from
 one grade's folder and never mixes them.
+
+Release 1.5
+-----------
+
+Release 1.5, commit 32acd8b, is ECO 2: a change made on release 1.4's routed
+layouts of both grades in the metal and via layers alone, on the spare
+cells, levels ``gyor_ipu_eco2`` and ``gyor_ipu_1200_eco2``. Against release
+1.4 the node top sees the following:
+
+- STATUS (0x008) bit 7, PAIR_WAITED, read-only: set when a pair word
+  waited in the queue for a credit in a timestep, cleared by START and a
+  compute reset, kept after the timestep until the next START. REVISION
+  (0x02C) reads 2. The interface note gives revision 2 and how firmware
+  tells revisions 0, 1 and 2 apart. Nothing else changes at the ports or in
+  the registers.
+- New GDS in the metal and via layers only. The base layers are release
+  1.4's: every cell, tap and fill cell has its place and type, and the
+  sign-off command's frozen check found no cell added, removed, resized or
+  moved. The masks that change are M1 to M7 and V1 to V6; V0, V7, M8, V8,
+  M9 and V9 hold (specification, section ECO 2). 25 nets at 1.1 GHz and 31
+  at 1.2 GHz were routed again.
+- New timing views, netlists and parasitics, from ``build/handoff_eco2/``
+  and ``build/handoff_1200_eco2/``. The clocks files name the same reference
+  registers as release 1.4's, and the mean ``clk`` arrival moves by at most
+  0.1 ps. Every port figure of the hand-off notes moves by at most 0.2 ps.
+  Inside the macro, the timer of the hand-off load, on the views' own WC
+  parasitics, finds the 1.2 GHz grade's worst setup at +3.3 ps, where
+  release 1.4's views gave +24.1 ps: that is the STATUS read path through
+  the fix, which the sign-off command's extraction times at +19.7 ps. A
+  node flow that times the macro flat from its netlist and SPEF sees the
+  smaller figure. The 1.1 GHz views keep +24.8 ps.
+- The same slot, view names, macro name, Liberty cell and library names,
+  ports, clocks, resets and supply pins. Each ECO abstract equals release
+  1.2's slot digest (own checks ``slot_release_eco2`` and
+  ``slot_release_1200_eco2``).
+- The scan chains keep their number and pins. The flag's flop, a taken
+  spare, joins chain 1 beside the register block at each grade, which grows
+  to 2,244 flops and now passes a bit unchanged (section Scan). A test
+  program must take the new length and polarity.
+- The taken spares serve the function: 7 gates and 1 flop at 1.1 GHz, 10
+  gates and 1 flop at 1.2 GHz. The hand-off notes give them apart from the
+  free spares.
+
+The figures that change against release 1.4 are, from run 29:
+
+.. list-table:: Release 1.5 against release 1.4, from runs 27 and 29
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - worst setup at SS, hold at FF (sign-off)
+     - +32.0, +14.7 to +32.0, +14.7 ps
+     - +28.1, +14.0 to +19.7, +14.0 ps
+   * - workload power, as sign-off reports it
+     - 54.94 to 54.90 mW
+     - 57.91 to 57.87 mW
+   * - free spare cells with their tie cells
+     - 1,156 to 1,148
+     - 1,122 to 1,111
+
+The clock insertion, skew, IR drop and placed cells are release 1.4's.
 
 Release 1.4
 -----------
@@ -1013,6 +1075,15 @@ shift simulation of run 20's netlist of each grade passed 200 bits through
 each chain with that polarity, and saw every memory clock pin take every
 ``clk`` edge while shifting. A full load of the longest chains takes 2,243
 cycles, 22.4 us at 100 MHz.
+
+In release 1.5 chain 1 holds 2,244 flops at both grades, since ECO 2's flag
+flop, a taken spare, joined it beside the register block. Its QN drives the
+SI of the flop that followed the link it cut, so chain 1 has an even number
+of flops and passes a bit unchanged from ``scan_in[1]`` to ``scan_out[1]``,
+where it inverted in release 1.4. The own check ``scan_shift`` passed 200
+bits through every chain of both ECO layouts with that polarity in run 31.
+A full load now takes 2,244 cycles. The other chains, the pins and
+``scan_en`` are as above.
 
 Known limits
 ------------

@@ -15,6 +15,9 @@ commit in a fresh clone and run ``make signoff``.
    * - Release
      - Commit
      - Release run
+   * - 1.5
+     - 32acd8b
+     - run 31, from that commit; later commits change documents only
    * - 1.4
      - ab69bae
      - run 28, from that commit; later commits change documents only
@@ -30,6 +33,132 @@ commit in a fresh clone and run ``make signoff``.
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.5
+-----------
+
+Release 1.5 is ECO 2, a metal-only change on release 1.4's routed layouts
+of both grades, levels ``gyor_ipu_eco2`` and ``gyor_ipu_1200_eco2``. STATUS
+gets bit 7, PAIR_WAITED, which tells node firmware whether a timestep's
+sweep was held back by the force pipelines' credits, and REVISION reads 2.
+The fix is made on the spare cells alone: no cell was added, removed,
+resized or moved, and only the metal and via layers M1 to M7 and V1 to V6
+change. Release 1.5 is commit 32acd8b. Run 29 signed off both ECO levels
+with ``--record``, which wrote their rows of ``runs/signoff.csv``. Run 31,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 32acd8b
+with an empty build folder, rebuilt release 1.4's layouts of both grades,
+made the ECO layouts from them, and gave SIGNOFF PASS for ``gyor_ipu``,
+``gyor_ipu_1200``, ``gyor_ipu_eco2`` and ``gyor_ipu_1200_eco2`` under the
+release bars, with the record check of each level against its rows and the
+frozen check of each ECO level. The own checks passed 17 of 17 at each
+grade, 19 of 19 at ``gyor_ipu_1200_eco2`` and 18 with one open at
+``gyor_ipu_eco2``, and the slot checks 7 of 7, each ECO abstract equal to
+release 1.2's digest among them. Each ECO level's frozen check found 0
+cells added, removed, resized and moved, with 25 and 31 nets rerouted. The
+start layouts are byte for byte those that a fresh clone of ab69bae builds.
+The whole command took 1 h 23 min. The hand-off views of release 1.5 are
+the ECO levels', in ``build/handoff_eco2/`` and
+``build/handoff_1200_eco2/``.
+
+What changed
+~~~~~~~~~~~~
+
+- Revision 2 of the register map (interface note): PAIR_WAITED with the
+  edge at which it is set, the cases that the ports decide, and how
+  firmware tells revisions 0, 1 and 2 apart.
+- ``eco/eco2/`` holds the RTL and bench patches, which apply to a copy of
+  the sources in the build folder as ECO 1's did, and each grade's gate
+  patch on the spares. The bench keeps every check of revision 1 that
+  still holds and adds ``test=pair_waited`` and the flag's checks in the
+  credit, reset and register runs.
+- The metal-only ECO stage ``6_eco_spares``: it binds each patch gate to
+  the nearest free spare of its type, joins the taken flop to a scan chain,
+  moves pins only, routes the touched nets again, proves the rewired
+  netlist against the patched synthesis, and finds the held layers, which
+  each build compares with the committed list (specification, section
+  ECO 2). The binding report lists each taken spare with its distance and
+  slack.
+- The spare check judges taken spares by the binding report and reports
+  the cover that the free spares leave. The floorplan check has a
+  must-fail case with the taken flop left off its chain, and the spare
+  check one with a taken spare left off the binding report.
+- The hand-off notes give the taken spares apart from the free ones.
+- After the release commit, ``make records`` also draws a picture of each
+  metal-only ECO (commit 6826b35). ``runs/gyor_ipu_eco2_eco.png`` and
+  ``runs/gyor_ipu_1200_eco2_eco.png`` were drawn from run 31's layouts.
+- The README and these notes give 15 spares and two tie cells a group;
+  release 1.4's notes said 16 spares.
+- ``make ci`` also applies ECO 2's patches and runs lock, design and bench
+  of ``gyor_ipu_eco2``. From a clean clone of fd9a02a, with CI=true and an
+  empty HOME, it passed in 4 min 33 s with the machine to itself.
+
+.. list-table:: Release 1.4 (run 27) against ECO 2 (run 29); run 31 gave the same figures
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - setup at SS, hold at FF, sign-off
+     - +32.0, +14.7 ps, unchanged
+     - +28.1, +14.0 to +19.7, +14.0 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +143.6 ps, 0, unchanged
+     - +148.0 ps, 0, unchanged
+   * - clock insertion and skew at SS, every sink
+     - 287.0, 63.3 ps, unchanged
+     - 306.9, 64.9 ps, unchanged
+   * - power as sign-off reports it
+     - 54.94 to 54.90 mW
+     - 57.91 to 57.87 mW
+   * - static IR drop
+     - 0.83%, unchanged
+     - 1.41%, unchanged
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 25
+     - 0, 0, 0, 0; 31
+   * - spares taken
+     - 7 gates (1 ``AOI22``, 3 ``INVx2``, 2 ``NOR2``, 1 ``OAI21``) and
+       1 flop
+     - 10 gates (1 ``AOI22``, 4 ``INVx2``, 1 ``NAND3``, 3 ``NOR2``,
+       1 ``OAI21``) and 1 flop
+
+Open or estimated in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One row stands open in ``signoff/pending``, a project's own:
+``gyor_ipu_eco2/spares_final``. At 1.1 GHz the status read path took
+``spare_039_oai21x1_0``, and the free ``OAI21x1`` spares leave
+``u_sweep.u_planner.p1_box[0]`` 15.4 um from the nearest, above the spare
+plan's 15 um bound. Every other type stays within bound at both grades.
+The sign-off command does not judge the spare cover.
+
+- Every signal layer changes. The router takes each touched net's wires out
+  whole, and the tapped nets ran on M5 to M7, so no signal mask is held.
+  Routing only the new branches and keeping the old wires was not tried.
+- The binding takes the nearest free spare and weighs neither slack nor the
+  cover that it leaves. The 1.2 GHz grade's setup margin fell by 8.4 ps to
+  +19.7 ps on the STATUS read path, and at 1.1 GHz the ``OAI21`` cover
+  misses the bound.
+- The fix's measured delay stayed below the spare plan's estimate of 19 ps
+  plus 3.3 ps per um at every moved pin, by 11 to 32 ps (specification,
+  section ECO 2), but that is one fix on one read path, and the estimate
+  is still what a plan rests on.
+- On the hand-off views' own WC parasitics the 1.2 GHz grade's worst setup
+  inside the macro is +3.3 ps (release 1.4: +24.1 ps), on the STATUS read
+  path through the fix; the sign-off command's extraction gives +19.7 ps.
+  A node flow that times the macro flat sees the smaller figure.
+- The hand-off notes count the taken spares by their wiring, from the
+  netlist, and do not read the binding report.
+- The floorplan check judges spare flops by their wiring, and its must-fail
+  case with the taken flop off its chain changes connectivity only.
+- The bench cannot check at the ports which of START and a waiting word
+  wins in one edge, nor a STATUS read at the edge of a set, and its check
+  that the counter holds enough credits assumes fewer than 16 words in
+  flight.
+- The weaknesses of the specification (section Known weaknesses) and every
+  item of releases 1.4 and 1.2 below still hold at both grades, save two
+  that ECO 2 answers: a metal-only fix has now been tried, and the floorplan
+  check's rule for a taken spare flop has its must-fail case.
 
 Release 1.4
 -----------
