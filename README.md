@@ -160,7 +160,7 @@ it needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, from a clean checkout; 4 min 33 s on fd9a02a with the machine to itself, ECO 2's checks among them (7 min 23 s on ab69bae in an earlier session, when the stages ran about half as fast) |
+| `make ci` | the checks above, from a clean checkout; 4 min 33 s on fd9a02a with the machine to itself, ECO 2's checks among them (7 min 23 s on ab69bae, when the layout stages ran about half as fast) |
 | `make flow` | synthesis, floorplan, placement with the spare stage, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
