@@ -6,19 +6,27 @@ include flow/config.mk
 GRADE ?= 1100
 GRADES = 1100 1200
 grade_suffix = $(if $(filter 1100,$(1)),,_$(1))
-SUFFIX = $(call grade_suffix,$(GRADE))
-export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("design$(SUFFIX).json"))["clocks"][0]["period_ns"] * 1000))')
+GRADE_SUFFIX = $(call grade_suffix,$(GRADE))
+export CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("design$(GRADE_SUFFIX).json"))["clocks"][0]["period_ns"] * 1000))')
+
+# SLOTS
+# SLOT = small builds the small-slot derivative of the grade: the same RTL, constraints and targets in an outline of
+# its own, whose floorplan settings in flow/slot_small.mk replace the product slot's. Its level, build folders and
+# sign-off configuration carry the slot's name in place of the grade's.
+SLOT ?=
+SLOTS = small
+SUFFIX = $(GRADE_SUFFIX)$(if $(SLOT),_$(SLOT))
 
 # ECOS
 # A functional ECO changes the frozen release by the patches in eco/NAME, which are applied to a copy of rtl/, tb/,
 # tests/cases/ and model/ in the build folder, with design descriptions that name the copy. ECO = NAME builds the
 # ECO's level of the grade, whose layout starts from the grade's release database in START_DIR.
 ECO ?=
-ECOS = eco2
+ECOS =
 ECO_SOURCE = build/$(ECO)/source
 START_DIR = build/flow$(SUFFIX)
 LEVEL = $(DESIGN_NAME)$(SUFFIX)$(if $(ECO),_$(ECO))
-export DESIGN_JSON = $(if $(ECO),$(ECO_SOURCE)/)design$(SUFFIX).json
+export DESIGN_JSON = $(if $(ECO),$(ECO_SOURCE)/)design$(GRADE_SUFFIX).json
 
 FLOW_DIR = $(if $(ECO),build/$(ECO)/flow$(SUFFIX),$(START_DIR))
 export RESULTS_DIR = $(FLOW_DIR)
@@ -98,13 +106,13 @@ ci-checks: place
 # has ECOs. The sign-off command runs on each level in turn, and each level's own checks and records run beside
 # the next level's sign-off. Every LEF abstract must then give the node top the release's slot. SIGNOFF_FLAGS =
 # --release holds the run to the release bars. Each step prints its start and end, for the run's stage times.
-LEVELS = $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
-level_make = $(MAKE) GRADE=$(word 1,$(subst -, ,$(1))) ECO=$(word 2,$(subst -, ,$(1)))
+LEVELS = $(GRADES) $(SLOTS) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
+level_make = $(MAKE) $(if $(filter $(SLOTS),$(1)),SLOT=$(1),GRADE=$(word 1,$(subst -, ,$(1))) ECO=$(word 2,$(subst -, ,$(1))))
 timed = echo "signoff step $(1): started $$(date -u +%T)"; $(2); status=$$?; \
   echo "signoff step $(1): ended $$(date -u +%T), exit $$status"; exit $$status
 
 signoff:
-	$(MAKE) -j 2 $(addprefix views-,$(GRADES))
+	$(MAKE) -j $(words $(GRADES) $(SLOTS)) $(addprefix views-,$(GRADES) $(SLOTS))
 	$(if $(ECOS),$(foreach eco,$(ECOS),$(MAKE) ECO=$(eco) eco-source &&) true)
 	$(if $(ECOS),$(MAKE) -j 2 $(foreach eco,$(ECOS),$(addprefix views-,$(addsuffix -$(eco),$(GRADES)))))
 	$(MAKE) -j $(words $(LEVELS) slots) $(addprefix signoff-checks-,$(LEVELS))

@@ -71,7 +71,7 @@
       "+test=errors",
       "+test=errors_clear",
       "+test=limits",
-      "+test=credits",
+      "+test=credits +then=pair_waited",
       "+test=reset_compute",
       "+test=reset_fabric +then=reset_both",
       "+test=ahb",

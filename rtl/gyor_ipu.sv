@@ -131,6 +131,7 @@ module gyor_ipu
   logic                                 pairs_sent_valid;
   logic [1:0]                           pairs_sent_count;
   logic                                 last_sent;
+  logic                                 pair_waiting;
 
   // BRIDGE
   logic                                 req_toggle;
@@ -253,7 +254,8 @@ module gyor_ipu
     .sweep_done       (sweep_done),
     .pairs_sent_valid (pairs_sent_valid),
     .pairs_sent_count (pairs_sent_count),
-    .last_sent        (last_sent)
+    .last_sent        (last_sent),
+    .pair_waiting     (pair_waiting)
   );
 
   // INGEST
@@ -424,7 +426,8 @@ module gyor_ipu
     .pair_credit      (pair_credit),
     .pairs_sent_valid (pairs_sent_valid),
     .pairs_sent_count (pairs_sent_count),
-    .last_sent        (last_sent)
+    .last_sent        (last_sent),
+    .waiting          (pair_waiting)
   );
 
 endmodule

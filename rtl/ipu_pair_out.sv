@@ -16,7 +16,10 @@ module ipu_pair_out
 
   output logic                   pairs_sent_valid,
   output logic [1:0]             pairs_sent_count,
-  output logic                   last_sent
+  output logic                   last_sent,
+
+  // A word waits in the queue for a credit
+  output logic                   waiting
 );
 
   localparam int QUEUE_WORDS = 1 << QUEUE_ADDR_BITS;
@@ -47,6 +50,7 @@ module ipu_pair_out
   // already on its way counts as taken.
   assign queue_ready = (count + (QUEUE_ADDR_BITS+1)'(queue_write)) < (QUEUE_ADDR_BITS+1)'(QUEUE_WORDS);
   assign read = (count != '0) && (credits != '0);
+  assign waiting = (count != '0) && (credits == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

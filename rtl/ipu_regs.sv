@@ -63,12 +63,13 @@ module ipu_regs
   input logic sweep_done,
   input logic pairs_sent_valid,
   input logic [1:0] pairs_sent_count,
-  input logic last_sent
+  input logic last_sent,
+  input logic pair_waiting
 );
 
   localparam logic [23:0] ID_CODE = 24'h495055;
   localparam logic [2:0] WORD_SIZE = 3'd2;
-  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [7:0] REVISION = 8'd2;
 
   // Error bits
   localparam int ERROR_REPEAT = 0;
@@ -330,6 +331,19 @@ module ipu_regs
     end
   end
 
+  // PAIR OUTPUT WAIT FLAG
+  // Set at each edge that ends a cycle in which a pair word waits for a credit, and cleared by START, which wins,
+  // and by a compute reset. Like DONE it keeps its value after the timestep until the next START.
+  logic pair_waited;
+
+  always_ff @(posedge clk) begin
+    if (rst || start_accept) begin
+      pair_waited <= 1'b0;
+    end else if (pair_waiting) begin
+      pair_waited <= 1'b1;
+    end
+  end
+
   // COUNTERS
   logic [31:0] tests_issued;
   logic [31:0] sweep_cycles;
@@ -370,7 +384,7 @@ module ipu_regs
       read_word = {ID_CODE, 8'(ROWS)};
     end
     if (hit_status) begin
-      read_word = {5'd0, slots_used, 9'd0, home_done, import_done, done, 2'd0, phase};
+      read_word = {5'd0, slots_used, 8'd0, pair_waited, home_done, import_done, done, 2'd0, phase};
     end
     if (hit_errors) begin
       read_word = {27'd0, errors};

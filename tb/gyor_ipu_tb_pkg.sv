@@ -19,7 +19,8 @@ package gyor_ipu_tb_pkg;
   localparam logic [11:0] REG_BOX_KEYS = 12'h108;
 
   localparam logic [23:0] ID_TAG = 24'h495055;
-  localparam logic [31:0] REVISION = 32'h1;
+  localparam logic [31:0] REVISION = 32'h2;
+  localparam logic [31:0] PAIR_WAITED = 32'h80;      // STATUS bit
 
   // ERROR FLAGS
   localparam int ERR_BOX_REPEAT = 0;

@@ -16,7 +16,7 @@ macro_mw = { fakeram_256x64 = 3.0, fakeregfile_128x64 = 3.0 }
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.909
 
 [[timing.clock]]
 name = ["hclk"]
@@ -86,7 +86,7 @@ min = 75.0
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"
-max = 28006.0
+max = 24500.0
 
 # POWER
 [[goal]]
