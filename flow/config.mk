@@ -100,3 +100,9 @@ export ECO_HOLD_MARGIN = 5
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram_256x64|fakeregfile_128x64
+
+# SLOT
+# A slot of its own replaces the product slot's floorplan settings above with its file's.
+ifneq ($(SLOT),)
+include flow/slot_$(SLOT).mk
+endif
