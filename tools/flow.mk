@@ -4,7 +4,7 @@ LAYPNR = laypnr
 EQCHECK = eqcheck
 
 export SYNTH_NETLIST = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
-LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(CONSTRAINTS)
+LAYOUT_SCRIPTS = flow/load.tcl flow/config.mk $(if $(SLOT),flow/slot_$(SLOT).mk) $(CONSTRAINTS)
 
 .PHONY: synth floorplan global_place spares place cts global_route route eco final handoff equivalence checks ci-flow \
   eco-start eco-patch eco-frozen eco-metal eco-metal-frozen
