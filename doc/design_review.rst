@@ -21,8 +21,11 @@ which took their present form from its findings. Rows N1 onward come from a
 review of the plan of ECO 2 (PAIR_WAITED in STATUS and REVISION 2, made on
 spare cells alone), read against the change, the interface note and the spare
 plan before its patches were written, with the routed netlists and layouts of
-release 1.4. The cases that the last four reviews worked through and found to
-hold follow the table.
+release 1.4. Rows D1 onward come from a review of the plan of the small slot,
+read against the requirements and the specification's floorplan, power grid,
+clock and spare sections, with the product slot's layouts of release 1.5,
+before the small slot's floorplan was scripted. The cases that the last five
+reviews worked through and found to hold follow the table.
 
 Bench runs are named by their ``test=`` argument. Layout and timing findings
 name the run of the flow or of sign-off that shows them closed.
@@ -678,6 +681,122 @@ name the run of the flow or of sign-off that shows them closed.
        synthesis and proved by the ECO stage.
      - ``test=reset_compute`` (a word waiting at the reset, STATUS read in
        the first cycle after it), sign-off equivalence
+   * - D1
+     - The strip above the shell columns is smaller than the plan says, and
+       it holds more. The columns end at 86.256 um with their halo at
+       88.416 um, so the strip is 33.1 um tall (41.7 um in the product
+       slot) and 71.8 um wide, 2,375 um2 in place of 3,069 um2. In release
+       1.5 and in revision 2 it holds 1,634 um2 of cells at placement, not
+       910 um2, with 1,985 of the 2,282 ``u_regs`` flops and 422 flops of
+       the sweep controller, and 1,724 um2 in revision 2's final layout.
+       In the small slot that is a fill of 0.69 at placement and 0.73 at
+       the end, at the target density of 0.70, while the core as a whole
+       is at 0.59 and 0.63. The one congestion violation that revision 2's
+       global route reports after its repair passes (17 tracks, 18 used,
+       at 34.2 um, 92.9 um) already lies in this strip, among the clock
+       gates of the source-box table (``u_regs.g_entry[2].u_fill_gate``).
+     - high
+     - The plan counts the strip at 33.1 um and 1,634 um2. The first
+       attempt pads the cells of ``u_regs`` by one site on each side at
+       global placement, so that about 190 um2 of the table moves east
+       over the north of rows 0 to 2, where the fill is about 0.61, and
+       the register read paths are timed at placement.
+     - placement density map and global route congestion report of the
+       first small-slot attempt (the strip above the shell columns),
+       register read paths at placement
+   * - D2
+     - The plan keeps every target of the 1.1 GHz grade, but the
+       requirements set the outline at 53% starting utilization. The
+       revision 2 netlist (14,073.0 um2 with the macros) needs a core of
+       26,553 um2 at 53%, which is the product slot's outline. The largest
+       core in 24,500 um2 is 23,096.6 um2, so the small slot starts at
+       60.93% and the floorplan check is set to 61%.
+     - medium
+     - The plan states that the slot's area bound replaces the 53% start,
+       with the arithmetic above, and that the floorplan check holds 61%
+       with a tolerance of one point. The change of target is recorded for
+       the lead beside the small slot's limits.
+     - floorplan check of the first small-slot attempt (utilization line)
+   * - D3
+     - The pins are left to the pin placer, and the plan never freezes
+       them. ``flow/slot_small.mk`` as drafted sets ``PIN_PLACES`` empty,
+       and the floorplan check requires that setting, so it stops with
+       "settings missing from flow/config.mk with SLOT=small: PIN_PLACES"
+       (tried on the settings alone). With the product slot's table kept,
+       the 66 pair pins would land at x = 211.638 um and the AHB-Lite pins
+       up to x = 210.540 um, beyond the small die's 197.856 um. Left to
+       the placer, the pins also move with the netlist, as they did in the
+       power work (299 of 351 pins, ``hclk`` from 41.196 um to 27.084 um),
+       which would break the node top's routes to its twelve copies. The
+       own checks already name a moved-pin case of the small slot, and no
+       such case exists.
+     - medium
+     - The first floorplan places the pins by side and band. Its pins are
+       then written by ``scripts/pin_places.py`` into a table of the small
+       slot, which ``flow/slot_small.mk`` names as ``PIN_PLACES`` from the
+       first placement on, so ``frozen_pins`` holds the slot to it. A copy
+       of that table with ``hclk`` moved is the must-fail case.
+     - floorplan check of the small slot against its own pin table, and
+       its moved-pin must-fail case
+   * - D4
+     - The spare bound has 2.0 um left in the product slot, and the plan
+       gives no margin or fallback at the higher density. In release 1.5
+       the farthest control register is 13.0 um from its nearest
+       ``BUFx4`` (``u_sweep.u_planner.p2_count[9]``), 3.0 um beyond the
+       plan's 10 um, at a fill of 0.49. Legalization moved spare cells up
+       to 3.28 um, and a group spreads up to 4.62 um from its centre. 18 of
+       the 68 groups stand in the strip of D1, which goes from 0.53 to
+       0.69.
+     - medium
+     - The spare check is read on the placed layout of the first attempt.
+       If any control cover there exceeds 13 um, ``SPARE_PLAN_REACH``
+       drops to 9 um in ``flow/slot_small.mk``, at about 2 um2 for each
+       added group.
+     - own check ``spares_final`` and the spare report at placement of the
+       first small-slot attempt
+   * - D5
+     - The I·R argument does not hold for this grid. The M9 straps are the
+       block's pins over its whole area, so the static drop is local,
+       set by the current that each strap pitch draws, and it rises with
+       the current density. The same 54.9 mW over 13% less core raises
+       the density by 1.15, so release 1.5's 5.8 mV at (54.3 um,
+       76.4 um), in the sweep channel 5.9 um east of its only M7 ``VDD``
+       strap, becomes about 6.7 mV (0.95%).
+     - low
+     - The estimate is made from the current density. It stays below the
+       2% limit. In the small slot the channel also gains a second M7
+       pair, at 36.56 um and 37.65 um, which the west column's halo no
+       longer cuts.
+     - sign-off IR drop on the routed layout of the small slot
+   * - D6
+     - Several figures of the plan are off. The core loses 6.75% of its
+       height, not 6.9%. The strips give back 1.8 um and 2.0 um of the
+       13.82 um, so the array is 97.5 um wide (71.80 um to 169.33 um), not
+       98.5 um. The ingest strip's free width is 14.04 um once the
+       column's 2.16 um halo is taken off, so 847 to 912 um2 of cells
+       fill it at 0.51 to 0.54, not 0.47. The clock trunk of release 1.5
+       runs 177.1 um, from (3.1 um, 6.1 um) to the root at (108.5 um,
+       77.8 um), and scales to about 165 um in the small slot, not 155 um.
+     - low
+     - The figures are corrected in the plan. None of them changes a
+       decision, since the ingest strip stays below the even fill and a
+       shorter trunk only lowers the insertion delay.
+     - outline report of the first small-slot floorplan, trunk line of
+       its clock tree log
+   * - D7
+     - Shorter wires do not carry the setup margin. Release 1.5's worst
+       path (+32.0 ps) runs from ``u_sweep.stream_group_marker`` in the
+       channel to ``distance_q[13]`` of row 0 beside it, both of which keep
+       their places. Its delay is mostly logic (an ``AND2x6`` with a
+       fanout of 43 and five full adders) with a 36.2 ps hold buffer, and
+       its launch clock arrives 41.9 ps after its capture clock. The
+       margin therefore rests on the clock tree and hold repair of the
+       denser layout, not on the outline.
+     - low
+     - The plan says so and expects the margin to move by some tens of
+       picoseconds either way. No change to the floorplan follows.
+     - timing at SS of the first small-slot attempt after global routing,
+       and the routed sign-off timing
 
 The memory clock review found these cases to hold:
 
@@ -792,3 +911,49 @@ pair_waited <= 1``:
   of 0x02C that the note already prescribes, and bits 7:2 stay zero. The
   note tells firmware to trust a zero in STATUS bit 7 only when REVISION
   reads 2, since that bit reads zero in revisions 0 and 1.
+
+The review of the small slot found these cases to hold:
+
+- Outline. 458 rows give a die of 197.856 by 123.660 um (24,466.9 um2) and
+  459 rows would give 24,574 um2. Die and core edges fall on the grid (3,664
+  and 3,624 sites, 458 and 450 rows), and the aspect is 1.600.
+- Macro places, worked through ``flow/floorplan.tcl`` with the new widths.
+  The shell columns stand at x = 18.360 um and 55.080 um, the pair queue at
+  x = 187.326 um and y = 45.09 um (42.93 to 80.85 um with its halo), and the
+  home banks at x = 94.122 um and 130.302 um, with a gap of 19.46 um. No
+  halos overlap. The east column's halo and home bank 0's are 18.0 um apart,
+  and the compaction has 15.84 um free beside the queue.
+- The sweep channel keeps its 20 um and the bank pins face it, so the
+  pointer loop (+143.6 ps in release 1.5) and both read paths keep their
+  lengths. The tightest gcell of release 1.5's global route lies over shell
+  bank 3, 1.2 to 3.5 um inside its pin edge, so its demand is pin access
+  and does not depend on the channel.
+- Pins. The import link's 137 pins have 113.3 um of the west edge (8.16 to
+  121.50 um), where 28 um served in the product slot. The 41 home pins have
+  17.46 um between the home banks, the 66 pair pins 40.8 um above the queue,
+  and the 91 north pins and 14 chain pins 193.5 um. ``clk`` and ``rst_n``
+  stay within 4 um of the corner, inside the check's 12.37 um.
+- Scan bands. Release 1.5's ``clk`` flops, mapped into the small slot's
+  strips, give seven bands of equal count, and each chain's 4 um pin window
+  overlaps its band (chain 2's band starts at 70.7 um, its window at
+  69.3 um).
+- The stream is registered in every row, so no net spans the array. At
+  x = 110 um, over home bank 0, release 1.5 has 839 horizontal wires
+  crossing on M2, M4 and M6 (364 on M4) in the 83.8 um above the bank. In
+  the 75.2 um left in the small slot the M4 share is about 27% of the
+  tracks after the 15% adjustment.
+- Clock. The earliest sink is a memory (shell bank 0) and the memories'
+  lead is held to 70 ps, so the skew stays below the 80 ps limit as it did
+  at 63.3 ps. A shorter trunk only lowers the 287.0 ps insertion delay.
+- Power grid. Three M8 straps of each net cross the pair queue in both
+  slots, and each memory keeps its own M5 to M7 straps.
+- Hold and the memory clock gates. The taps are chosen by arrival on the
+  new tree, and the channel, where revision 2's final layout has 98 um2 of
+  hold buffers, keeps its area.
+- Background spares. The array shrinks, so the 35.6 um of release 1.5
+  against the 40 um bound does not grow. The keep-out of 5.16 um around each
+  halo leaves group places 9.0 um wide in the ingest strip, 9.1 um in the
+  home gap and 9.7 um in the channel.
+- Even fill. Revision 2's 10,106 um2 of placed cells and taps fill the
+  small slot's 17,032 um2 of free area at 0.59 (0.63 in the final layout),
+  below the target density of 0.70 everywhere but the strip of D1.

@@ -1586,6 +1586,144 @@ path at +19.7 ps: a second fix on that read path would need a nearer spare
 or logic moved off the path, as the spare plan says of the tightest
 twentieth of the control registers.
 
+Small slot
+----------
+
+A smaller node derivative places twelve copies of this unit in a slot of at
+most 24,500 µm², one eighth below the product slot's 28,006 µm². The level
+``gyor_ipu_small`` carries revision 2 at 1.1 GHz in that slot. It keeps the
+1.6:1 aspect with the long side east-west, the same edge for each interface
+and every target of the 1.1 GHz grade, and it holds the same RTL, constraints
+and sign-off limits as that grade but for the die-area goal. Only the
+floorplan, and the settings that follow from it, are its own
+(``flow/slot_small.mk``, read with ``SLOT=small``).
+
+Plan
+~~~~
+
+The plan below was written before the small slot's floorplan was scripted
+and then reviewed. It stands here with the review's corrections (rows D1 to
+D7 of the design review).
+
+*Outline.* At 1.6:1 on the placement grid a die of R rows is 0.27 R tall and
+8 R sites (0.432 R µm) wide, so its area is 0.11664 R² µm². The largest at
+most 24,500 µm² has 458 rows: 197.856 × 123.660 µm, 24,466.9 µm². With the
+product slot's margin of 2.16 µm (eight rows, 40 sites), the core is
+193.536 × 119.340 µm, 23,096.6 µm². The revision 2 netlist that enters
+placement (scan flops counted at their scan twins' size, no clock tree,
+repair buffers or taps) has 9,578.7 µm² of standard cells and 4,494.3 µm²
+of macros, so the starting utilization is 60.93%, against 53.03% in the
+product slot. The slot's area bound thus replaces the 53% start of the
+product slot, which at this netlist would need a core of 26,553 µm², the
+product slot's own. The check of the floorplan holds the small slot to 61%
+with the product slot's tolerance of one point.
+
+*Where the area goes.* In the product slot's placed layout of release 1.5
+(run 31, 1.1 GHz) the standard cells fill 0.43 of the free area in the
+west strip of the ingest, 0.51 in the sweep channel, 0.49 to 0.54 across
+the array and 0.50 in the compaction's strip, so the placer spreads them
+evenly at about half. In the small slot the core loses 6.75% of its height
+and 6.7% of its width, and the macros with their halos keep their 6,065 µm²,
+so the free area falls from 20,473 to 17,032 µm² (−16.8%) and the even fill
+rises to about 0.59. Global placement's target density goes from 0.60 to
+0.70, which leaves the placer about a tenth above the even fill to spread
+into.
+
+*Floorplan.* The data-flow floorplan of the product slot stands: the shell
+banks as two columns of two at the southwest, facing a shared channel, the
+ingest between them and the west edge, the array in the middle, the home
+banks on the south edge below the array's middle, the compaction and the
+pair queue at the east, the AHB-Lite slave and the register file on the
+north edge west of the middle. The 13.8 µm of width that the core loses
+come out of the strips whose contents allow it:
+
+- the ingest strip goes from 18 to 16.2 µm: it held 912 µm² of cells at
+  0.43 of its free area, and its 14.0 µm of free width (the shell column's
+  halo takes the rest) over the lower height hold them at 0.51 to 0.54,
+  below the even fill;
+- the sweep channel keeps its 20 µm: the tightest spot of the product
+  slot's global route (106% of what detailed routing can fill, at 58 µm,
+  38 µm) lies on the east bank column's pins in that channel, and the
+  pointer loop, which crosses it, keeps +143.6 ps at 1.1 GHz, so nothing is
+  gained there and a narrower channel would crowd the bank pins;
+- the compaction strip goes from 20 to 18 µm, since the compaction's cells
+  lie mostly along the north edge above the array and the east strip held
+  its cells at 0.50;
+- the array takes the rest, 97.5 µm in place of 107.6 µm, and the home
+  gap keeps its 19.44 µm, since the home load's 41 pins stand in it.
+
+The shell columns keep their height of 84.2 µm from the south edge. With
+their halo they end at 88.4 µm, which leaves a strip 33.1 µm tall and
+71.8 µm wide above them (41.7 µm tall in the product slot), 2,375 µm² of
+free area in place of 3,069 µm². In the product slot that strip holds
+1,634 µm² of cells at placement (most of the register file's 2,282 flops
+and 422 of the visit planner's), so in the small slot it would fill to 0.69
+at placement and 0.73 at the end, against 0.59 to 0.63 elsewhere. Revision
+2's one global-route edge over capacity in the product slot already lies
+there, among the clock gates of the source-box table. The register file's
+cells are therefore padded by one site on each side at global placement, so
+that part of the table spreads east over the north of the array's first
+rows, and the register read paths are read at placement. The pair queue
+stays flush with the east edge at mid height. Macros are placed by the
+same script from the settings, with the same halo of 2.16 µm, and the pins
+by side and band with the pin placer in the first floorplan, as release 1.0
+placed the product slot's. Those places are then written into the small
+slot's own pin table by ``scripts/pin_places.py``, which the slot's settings
+name from then on, so that the pins no longer move with the netlist and the
+node top's routes to the twelve copies stay valid. The sides are: the import
+link on the west, with
+``clk`` and ``rst_n`` in the southern 4 µm of that edge, the home load on the
+south between the home banks, the pair output on the east above the queue,
+and AHB-Lite, ``hclk``, ``hresetn`` and the scan ports on the north, each
+compute chain's pins above its band of the core. The west edge is 119 µm
+of core, against the 28 µm into which the pin placer packed the link's 137
+pins.
+
+*Power grid.* The grid keeps its layers, widths and pitches. Its M9 straps
+are the block's pins over the whole area, so the static drop is local and
+follows the current that each strap pitch draws. The same power over 13%
+less core raises the current density by about 1.15, so the product slot's
+worst drop of 5.8 mV (0.83% at 1.1 GHz with 54.9 mW, in the sweep channel
+beside its one M7 ``VDD`` strap) becomes about 6.7 mV (0.95%), against the
+limit of 2%. Each memory's own M5 to M7 straps carry its 3 mW as before.
+
+*Clock tree.* The clock enters at the southwest corner as before. The
+centroid of the sinks moves in with the outline, so the trunk shortens from
+177 µm in release 1.5 to about 165 µm, and the tree, its
+buffers, the 60 ps memory lead and its 70 ps cap stay as they are. The
+product slot measures 287.0 ps of insertion and 63.3 ps of skew at SS over
+every sink, against 350 ps and 80 ps. The shorter trunk and shorter leaf
+wires lower the insertion; the denser leaves load each clock gate and
+buffer with the same flops, so the skew is expected to stay about where it
+is.
+
+*Spares.* The spare plan keeps its types, its group contents and its bounds
+(a spare of each type within 15 µm of every control register and 40 µm of
+every register, planned at 10 µm and 35 µm). The product slot leaves only
+2.0 µm of the 15 µm bound (13.0 µm from ``u_sweep.u_planner.p2_count[9]``
+to its nearest ``BUFx4``), and at the higher fill legalization moves a
+group's cells further. The spare check is read on the first attempt's
+placement, and if any control register's cover there exceeds 13 µm the plan's
+reach drops from 10 µm to 9 µm.
+
+*Timing and routing.* The 1.1 GHz grade's worst path (+32.0 ps in release
+1.5) runs from the sweep controller in the channel to row 0 beside it, both
+of which keep their places, and its delay is mostly logic, so the margin
+rests on the clock tree and hold repair of the denser layout rather than on
+the outline, and can move by some tens of picoseconds either way. The product slot's global route
+uses 21% of the tracks on M2 to M7, with 0.6% of the die above 100% at its
+tightest spot, so the 16.8% denser placement leaves room. The broadcast of
+four shell atoms to the array's 48 cells runs from the channel east across
+the array on M4 to M7 and does not grow with density. Hold at FF is fixed by
+the same repair; the memories' clock gates keep their taps by arrival.
+
+*Attempts.* The first floorplan is judged at placement and global route by
+the congestion map, the worst paths and the picture. If it does not close,
+up to two further well-founded attempts follow, each with its cause, for
+example cell padding where the map shows congestion, another arrangement of
+the macros, or another layer plan for the broadcast. A miss then stays open
+in the pending list with its best figure and cause.
+
 Verification plan
 -----------------
 
