@@ -6,6 +6,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PADDING
+# A slot can pad the cells of a crowded unit by a site on each side, so that they spread beyond its strip.
+if {[info exists ::env(PLACE_PAD_CELLS)] && $::env(PLACE_PAD_CELLS) ne ""} {
+    set padded [get_cells $::env(PLACE_PAD_CELLS)]
+    set_placement_padding -instances $padded -left 1 -right 1
+    puts "padding: [llength $padded] cells of $::env(PLACE_PAD_CELLS)"
+}
+
 # FIRST PLACEMENT
 global_placement -density $::env(PLACE_DENSITY)
 
