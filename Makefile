@@ -70,11 +70,11 @@ export CHECKS_DIR = build/checks$(SUFFIX)$(if $(ECO),_$(ECO))
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 
 # CI
-# The function checks run once on the shared RTL, the bench again at the faster grade's period. Each grade runs the
-# flow through global placement with its own checks and equivalence, early sign-off on the placed design, and the
-# own checks of the floorplan, Vt mix and reset. All of these run side by side.
+# The function checks run once on the shared RTL, the bench again at the faster grade's period. Each grade and each
+# slot runs the flow through global placement with its own checks and equivalence, early sign-off on the placed
+# design, and the own checks of the floorplan, Vt mix and reset. All of these run side by side.
 ci: model-test
-	$(MAKE) -j 4 ci-signoff ci-bench-1200 $(addprefix ci-grade-,$(GRADES)) $(addprefix ci-eco-,$(ECOS))
+	$(MAKE) -j 4 ci-signoff ci-bench-1200 $(addprefix ci-grade-,$(GRADES)) $(addprefix ci-slot-,$(SLOTS))
 
 model-test:
 	python3 -m pytest -q tests
@@ -88,18 +88,16 @@ ci-bench-%:
 ci-bench:
 	signoff run signoff/$(LEVEL).toml --only bench --out build/signoff/ci_bench$(SUFFIX)
 
-# An ECO's patches must apply, and its patched RTL and bench pass at the product's grade.
-ci-eco-%:
-	$(MAKE) ECO=$* eco-source
-	signoff run signoff/$(DESIGN_NAME)_$*.toml --only lock,design,bench --out build/signoff/ci_$*
-
 ci-grade-%:
 	$(MAKE) GRADE=$* ci-grade
+
+ci-slot-%:
+	$(MAKE) SLOT=$* ci-grade
 
 ci-grade: ci-flow early ci-checks
 
 ci-checks: place
-	LAYOUT_DIR=$(FLOW_DIR) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
+	LAYOUT_DIR=$(FLOW_DIR) OWN_SLOT=$(SLOT) OWN_LEVEL=$(LEVEL) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
 
 # SIGN-OFF
 # Both grades are laid out and handed off side by side, and then each grade's ECO layouts from them, if the build
@@ -143,13 +141,14 @@ signoff-command:
 
 own-checks:
 	LAYOUT_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) START_DIR=$(START_DIR) \
-	  RTL_DIR=$(if $(ECO),$(ECO_SOURCE)/)rtl OWN_LEVEL=$(LEVEL) \
+	  RTL_DIR=$(if $(ECO),$(ECO_SOURCE)/)rtl OWN_LEVEL=$(LEVEL) OWN_SLOT=$(SLOT) \
 	  $(if $(ECO_METAL),ECO_BINDING=$(FLOW_DIR)/reports/eco_binding.csv) \
 	  python3 scripts/own_checks.py signoff --logs $(OWN_CHECKS_DIR)/signoff
 
 # RECORDS
-# The worst paths of each mode at SS and FF, the pointer loop with both shell read paths, and the placed cells by
-# origin, from the routed layout and the parasitics of the last whole sign-off run.
+# The worst paths of each mode at SS and FF, the pointer loop with both shell read paths, the placed cells by
+# origin, and internal setup on the hand-off SPEF against sign-off's, from the routed layout and the parasitics of
+# the last whole sign-off run.
 RECORDS_DIR = build/records$(SUFFIX)$(if $(ECO),_$(ECO))
 
 records:
@@ -166,6 +165,16 @@ records:
 	  > $(RECORDS_DIR)/cell_origins.txt
 	cat $(RECORDS_DIR)/cell_origins.txt
 	$(if $(ECO_METAL),$(MAKE) eco-delay eco-picture)
+	$(MAKE) handoff-gap
+
+# The worst internal setup paths of the hand-off netlist, timed on the views' own SPEF and on the sign-off run's
+# extraction at SS, with the gap between them explained from the paths in the hand-off notes. Two timer runs go
+# side by side with two threads each.
+.PHONY: handoff-gap
+handoff-gap:
+	@mkdir -p $(RECORDS_DIR)
+	python3 scripts/handoff_gap.py report --views $(HANDOFF_DIR) --top $(DESIGN_NAME) \
+	  --signoff-spef $(SIGNOFF_OUT)/parasitics/SS.spef --records $(RECORDS_DIR) --threads 2
 
 # The delay that a metal-only fix adds, as the arrival at the pins that it moved and at the end points behind them,
 # in the start layout and the ECO's, each with its own sign-off run's parasitics at SS.

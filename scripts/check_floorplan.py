@@ -13,7 +13,6 @@ ROOT = Path(__file__).resolve().parents[1]
 
 ASPECT = 1.6
 ASPECT_TOLERANCE_PCT = 1.0
-UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.0
 SIGNAL_TOP_LAYER = 7
 POWER_LAYERS = {"M8", "M9"}
@@ -62,22 +61,30 @@ class InputError(Exception):
 
 
 # SETTINGS
-def flow_settings(config):
+def flow_settings(config, slot):
     if not Path(config).is_file():
         raise InputError(f"no settings file {config}")
     if "FLOW_HOME" not in os.environ:
         raise InputError("FLOW_HOME is not set, so the settings cannot be expanded")
+    read_as = f"{config} with SLOT={slot}" if slot else config
 
-    # make expands the settings exactly as the flow does
-    program = "".join(f"$(info {name}=$({name}))\n" for name in SETTINGS) + "all: ;\n"
-    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", str(config), "-f", "-", "all"],
-                            input=program, capture_output=True, text=True, cwd=ROOT)
+    # make expands the settings exactly as the flow does. The slot goes on its command line, and the variables of a
+    # calling make are dropped, because a SLOT passed down from it would otherwise win.
+    program = "".join(f"$(info {name}=$({name}))\n" for name in SETTINGS + ["MAKEFILE_LIST"]) + "all: ;\n"
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    result = subprocess.run(["make", "--no-print-directory", "-s", f"SLOT={slot}", "-f", str(config), "-f", "-", "all"],
+                            input=program, capture_output=True, text=True, cwd=ROOT, env=environment)
     if result.returncode:
-        raise InputError(f"make cannot read {config}: {result.stderr.strip()}")
+        raise InputError(f"make cannot read {read_as}: {result.stderr.strip()}")
     values = dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+
+    # A slot whose own file was not read would be held to the product slot's outline and pins.
+    if slot and f"flow/slot_{slot}.mk" not in values.get("MAKEFILE_LIST", "").split():
+        raise InputError(f"{read_as} does not read flow/slot_{slot}.mk")
     missing = [name for name in SETTINGS if not values.get(name, "").strip()]
     if missing:
-        raise InputError(f"settings missing from {config}: {' '.join(missing)}")
+        raise InputError(f"settings missing from {read_as}: {' '.join(missing)}")
     return {name: values[name].strip() for name in SETTINGS}
 
 
@@ -308,6 +315,7 @@ def check_frozen_pins(report, design, setting):
 
 
 def check_utilization(report, start, macros, sites, setting):
+    target = float(setting)
     core = core_box(start, sites)
     cells = macro_area = 0.0
     cell_count = 0
@@ -323,8 +331,8 @@ def check_utilization(report, start, macros, sites, setting):
             cells += area((0, 0) + macros[master]["size"])
             cell_count += 1
     utilization = 100.0 * (cells + macro_area) / area(core)
-    report.line("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.2f}% (target {UTILIZATION_PCT} +-{UTILIZATION_TOLERANCE}, setting {setting}): "
+    report.line("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                f"{utilization:.2f}% (target {target:g} +-{UTILIZATION_TOLERANCE:g}, CORE_UTILIZATION {setting}): "
                 f"{cell_count} cells {cells:.1f} um2 and macros {macro_area:.1f} um2 over core "
                 f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, taps and fill left out")
 
@@ -695,12 +703,13 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF of the netlist entering placement (default: 2_floorplan.def "
                         "beside the placed DEF)")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--slot", default="", help="slot whose settings replace the product slot's (SLOT of the flow)")
     parser.add_argument("--stitched", action="store_true", help="fail when the scan chains are not stitched")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = flow_settings(args.settings)
+        settings = flow_settings(args.settings, args.slot)
         macros, sites = read_lefs([settings["TECH_LEF"]] + settings["SC_LEF"].split()
                                   + settings["ADDITIONAL_LEFS"].split())
         design = read_def(args.placed)
@@ -729,7 +738,7 @@ def main():
     if report.failed:
         print(f"check_floorplan: FAIL {len(report.failed)} of {report.count} checks: {' '.join(report.failed)}")
         return 1
-    print(f"check_floorplan: PASS {report.count} checks on {args.placed}")
+    print(f"check_floorplan: PASS {report.count} checks on {args.placed}" + (f", slot {args.slot}" if args.slot else ""))
     return 0
 
 

@@ -16,6 +16,12 @@ REPORTS = os.environ.get("OWN_CHECKS_DIR", "build/own_checks")
 RTL = os.environ.get("RTL_DIR", "rtl")
 START = os.environ.get("START_DIR", FLOW)
 
+# A slot of its own is held to its own floorplan settings, and its cases of a moved outline or pin table to files of
+# its own.
+SLOT = os.environ.get("OWN_SLOT", "")
+SLOT_ARGUMENTS = ["--slot", SLOT] if SLOT else []
+SLOT_CASE = f"_{SLOT}" if SLOT else ""
+
 # METAL-ONLY ECO
 # A metal-only ECO level has the binding report of its spares. The level's spares are then judged against it, and two
 # cases written from it at check time must fail: the binding without one taken spare, and the layout with the taken
@@ -55,17 +61,23 @@ CASE_SLOT = "94b4b3c1e606ca47a3813b0672baa984a5dd3107a9651f16b893ddc46d0525bf"
 # A command can be a list of steps, whose first ones write the bad input and must pass.
 CHECKS = [
     ("floorplan", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
-                           "--settings", "flow/config.mk", "--stitched"], True),
+                           "--settings", "flow/config.mk", "--stitched"] + SLOT_ARGUMENTS, True),
     ("floorplan_bad_input", ["ci"], ["python3", "scripts/check_floorplan.py",
                                      "--def", "tests/cases/floorplan_bad.def",
                                      "--floorplan-def", "tests/cases/floorplan_bad.def",
                                      "--settings", "tests/cases/floorplan_bad_settings.mk"], False),
     ("floorplan_moved_die", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
-                                     "--settings", "tests/cases/floorplan_moved_die.mk", "--stitched"],
-     "FAIL 1 of 10 checks: frozen_outline"),
+                                     "--settings", f"tests/cases/floorplan_moved_die{SLOT_CASE}.mk", "--stitched"]
+     + SLOT_ARGUMENTS, "FAIL 1 of 10 checks: frozen_outline"),
     ("floorplan_moved_pin", ["ci"], ["python3", "scripts/check_floorplan.py", "--def", f"{FLOW}/3_place.def",
-                                     "--settings", "tests/cases/floorplan_moved_pin.mk", "--stitched"],
-     "FAIL 1 of 10 checks: frozen_pins"),
+                                     "--settings", f"tests/cases/floorplan_moved_pin{SLOT_CASE}.mk", "--stitched"]
+     + SLOT_ARGUMENTS, ("FAIL 1 of 10 checks: frozen_pins", "hclk is at ")),
+    ("floorplan_moved_edge", ["ci"],
+     [["python3", "scripts/floorplan_cases.py", "move-pin", f"{FLOW}/3_place.def", f"{CASES}/moved_edge.def",
+       "--pin", "hclk", "--edge", "W"],
+      ["python3", "scripts/check_floorplan.py", "--def", f"{CASES}/moved_edge.def",
+       "--floorplan-def", f"{FLOW}/2_floorplan.def", "--settings", "flow/config.mk", "--stitched"] + SLOT_ARGUMENTS],
+     ("check_floorplan: FAIL 2 of 10 checks: frozen_pins pins", "hclk is on side W, not N", "hclk is at ")),
     ("spares_placed", ["ci"], ["python3", "scripts/spare_check.py", "--def", f"{FLOW}/3_place.def"], True),
     ("spares_bad_input", ["ci", "signoff"], ["python3", "scripts/spare_check.py", "--def",
                                              f"{START}/3_1_global_place.def"], "no spare"),
@@ -82,7 +94,13 @@ CHECKS = [
      "clock edge without an access"),
     ("floorplan_final", ["signoff"], ["python3", "scripts/check_floorplan.py", "--def", f"{FINAL}/gyor_ipu.def",
                                       "--floorplan-def", f"{START}/2_floorplan.def",
-                                      "--settings", "flow/config.mk", "--stitched"], True),
+                                      "--settings", "flow/config.mk", "--stitched"] + SLOT_ARGUMENTS, True),
+    ("floorplan_moved_edge_final", ["signoff"],
+     [["python3", "scripts/floorplan_cases.py", "move-pin", f"{FINAL}/gyor_ipu.def", f"{CASES}/moved_edge.def",
+       "--pin", "hclk", "--edge", "W"],
+      ["python3", "scripts/check_floorplan.py", "--def", f"{CASES}/moved_edge.def",
+       "--floorplan-def", f"{START}/2_floorplan.def", "--settings", "flow/config.mk", "--stitched"] + SLOT_ARGUMENTS],
+     ("check_floorplan: FAIL 2 of 10 checks: frozen_pins pins", "hclk is on side W, not N", "hclk is at ")),
     ("spares_final", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def"] + BOUND,
      True),
     ("spares_moved_groups", ["signoff"], ["python3", "scripts/spare_check.py", "--def", f"{FINAL}/gyor_ipu.def",
@@ -102,6 +120,10 @@ CHECKS = [
      "endpoints are untimed in mode shift",
      {"HANDOFF_DIR": HANDOFF, "LOAD_STEP": "netlist", "LOAD_MODE": "shift",
       "LOAD_EXTRA_SDC": "tests/cases/shift_scan_en_held.sdc"}),
+    ("handoff_gap_bad_input", ["signoff"],
+     [["python3", "scripts/handoff_gap.py", "drop-net", f"{HANDOFF}/gyor_ipu_WC.spef", f"{CASES}/dropped_net.spef"],
+      ["python3", "scripts/handoff_gap.py", "time", "--views", HANDOFF, "--spef", f"{CASES}/dropped_net.spef"]],
+     ("GAP FAILED: net", "is not annotated by")),
     ("slot_equal", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
                                 "build/handoff_1200/gyor_ipu.lef"], True),
     ("slot_release", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff/gyor_ipu.lef",
@@ -129,7 +151,8 @@ if BINDING:
          [["python3", "scripts/eco_cases.py", "unlink-flop", BINDING, f"{FINAL}/gyor_ipu.def",
            f"{CASES}/unlinked_spare_flop.def"],
           ["python3", "scripts/check_floorplan.py", "--def", f"{CASES}/unlinked_spare_flop.def",
-           "--floorplan-def", f"{START}/2_floorplan.def", "--settings", "flow/config.mk", "--stitched"]],
+           "--floorplan-def", f"{START}/2_floorplan.def", "--settings", "flow/config.mk", "--stitched"]
+          + SLOT_ARGUMENTS],
          f"taken spare flop {TAKEN_FLOP} is on no chain"),
     ]
 
