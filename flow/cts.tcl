@@ -297,9 +297,12 @@ puts [format "pointer loop: %d registers from %d leaves moved to %s under %s, %d
 # GATED LOOP SOURCES
 # Registers behind clock gates launch into the loop's registers too, the visit planner's queue head among them. Hung
 # where the tree builder put them, they are clocked ahead of the loop's leaf at FF, and hold repair then buffers the
-# issue stage's inputs. Each such gate moves to the net of the loop buffer's branch that clocks its registers nearest
-# after the loop's registers at FF. A gate left on another branch drifts from the loop once the wires are extracted,
-# and the choice is made at FF because the gate's delay does not scale with the buffers' from SS to FF.
+# issue stage's inputs. Each such gate moves to a net of the loop buffer's branch, straight or through a clock buffer
+# of its own, timed at FF against the loop's registers and at SS against the earliest flop. A gate left on another
+# branch drifts from the loop once the wires are extracted. The gate's delay does not scale with the buffers' from SS
+# to FF, so the tap that is just late enough at FF can clock the gate's registers last of all at SS: at 1.2 GHz the
+# queue head's registers ran 34 ps after the loop there and set a skew of 82.5 ps. Of the taps that do not clock the
+# registers ahead of the loop at FF, the one that clocks them earliest at SS wins.
 set pending {}
 foreach inst $loop_registers {
     foreach iterm [$inst getITerms] {
@@ -349,8 +352,28 @@ proc mean_arrival {names corner} {
     }
     return [expr {$sum / [llength $names]}]
 }
+proc latest_arrival {names corner} {
+    set latest -1e30
+    foreach name $names {
+        sta::redirect_string_begin
+        report_arrival -scene $corner -digits 3 [get_pins $name/CLK]
+        set text [sta::redirect_string_end]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at $name" }
+        set latest [expr {max($latest, $late)}]
+    }
+    return $latest
+}
+set all_flop_clocks [all_registers -clock clk -clock_pins]
+proc earliest_flop {} {
+    set earliest 1e30
+    foreach pin $::all_flop_clocks {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+    return [expr {$earliest * $::ps_per_unit}]
+}
 set loop_names [lmap inst $loop_registers { $inst getName }]
 set taps [concat [lreverse $candidates] [list $loop_net]]
+set source_index 0
 dict for {gate names} $gate_sources {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "[lindex $names 0] launches into the loop from a clock that no gate drives"
@@ -358,25 +381,58 @@ dict for {gate names} $gate_sources {
     set clock_pin [$gate findITerm CLK]
     set old_tap [$clock_pin getNet]
     set before [expr {[mean_arrival $names BC] - [mean_arrival $loop_names BC]}]
+    set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] \
+        clkbuf_loop_source_$source_index]
+    set delay_net [odb::dbNet_create $block clknet_loop_source_$source_index]
+    incr source_index
+    $delay_net setSigType CLOCK
+    [$delay_buffer findITerm Y] connect $delay_net
+    lassign [$gate getLocation] gate_x gate_y
+    $delay_buffer setLocation $gate_x $gate_y
+    $delay_buffer setPlacementStatus PLACED
     set best_tap ""
     foreach tap $taps {
-        $clock_pin disconnect
-        $clock_pin connect $tap
-        estimate_parasitics -placement
-        set offset [expr {[mean_arrival $names BC] - [mean_arrival $loop_names BC]}]
-        # The nearest tap that does not clock them ahead of the loop wins, and without one the latest.
-        if {$best_tap eq "" || ($offset >= 0 && ($best_offset < 0 || $offset < $best_offset)) ||
-            ($offset < 0 && $best_offset < 0 && $offset > $best_offset)} {
-            set best_tap $tap
-            set best_offset $offset
+        foreach buffered {0 1} {
+            $clock_pin disconnect
+            [$delay_buffer findITerm A] disconnect
+            if {$buffered} {
+                [$delay_buffer findITerm A] connect $tap
+                $clock_pin connect $delay_net
+            } else {
+                $clock_pin connect $tap
+            }
+            estimate_parasitics -placement
+            set offset [expr {[mean_arrival $names BC] - [mean_arrival $loop_names BC]}]
+            set spread [expr {[latest_arrival $names WC] - [earliest_flop]}]
+            puts [format "pointer loop: %s on %s%s, %+.1f ps from the loop at FF, %.1f ps after the earliest flop at\
+                SS" [$gate getName] [$tap getName] [expr {$buffered ? " through a buffer" : ""}] $offset $spread]
+            # Without a tap at or after the loop at FF, the latest there.
+            set allowed [expr {$offset >= 0}]
+            if {$best_tap eq "" || ($allowed && !$best_allowed) || ($allowed && $best_allowed && $spread < $best_spread) ||
+                (!$allowed && !$best_allowed && $offset > $best_offset)} {
+                set best_tap $tap
+                set best_buffered $buffered
+                set best_offset $offset
+                set best_allowed $allowed
+                set best_spread $spread
+            }
         }
     }
     $clock_pin disconnect
-    $clock_pin connect $best_tap
+    [$delay_buffer findITerm A] disconnect
+    if {$best_buffered} {
+        [$delay_buffer findITerm A] connect $best_tap
+        $clock_pin connect $delay_net
+    } else {
+        $clock_pin connect $best_tap
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $delay_net
+    }
     estimate_parasitics -placement
-    puts [format "pointer loop: %s with %d registers into the loop moved from %s to %s, %+.1f ps from the loop at FF\
+    puts [format "pointer loop: %s with %d registers into the loop moved from %s to %s%s, %+.1f ps from the loop at FF\
         against %+.1f ps before, %+.1f ps at SS" [$gate getName] [llength $names] [$old_tap getName] \
-        [$best_tap getName] $best_offset $before [expr {[mean_arrival $names WC] - [mean_arrival $loop_names WC]}]]
+        [$best_tap getName] [expr {$best_buffered ? " through a buffer" : ""}] $best_offset $before \
+        [expr {[mean_arrival $names WC] - [mean_arrival $loop_names WC]}]]
 }
 
 # MEMORY CLOCK GATES JOIN THE TREE
