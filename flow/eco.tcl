@@ -42,16 +42,81 @@ puts [format "eco: before, setup %.1f ps at WC, hold %.1f ps at BC, scan_en hold
 set scan_hold_short [expr {min([dict get $scan_hold_before clk], [dict get $scan_hold_before hclk]) < \
     $::env(ECO_HOLD_MARGIN)}]
 
+# HOLD BUFFERS IN THE POINTER LOOP
+# Hold repair before routing can leave a buffer on a path that the loop shares, which the loop must not carry. A
+# buffer that lies in the loop (reached from a key-stage register through logic alone, and reaching a loop register
+# the same way) is removed when its paths keep HOLD_SLACK_MARGIN at BC without its delay.
+proc loop_cells {patterns} {
+    set cells {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            if {[[$inst getMaster] isSequential]} { lappend cells $inst }
+        }
+    }
+    return $cells
+}
+proc logic_cone {insts direction} {
+    set pending {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+            if {[$iterm isOutputSignal] == ($direction eq "forward")} { lappend pending [$iterm getNet] }
+        }
+    }
+    set cone [dict create]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] != ($direction eq "backward")} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} continue
+            dict set cone [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+                if {[$other isOutputSignal] == ($direction eq "forward")} { lappend pending [$other getNet] }
+            }
+        }
+    }
+    return $cone
+}
+set after_key [logic_cone [loop_cells $::env(CTS_LOOP_KEY_STAGE)] forward]
+set before_ends [logic_cone [loop_cells $::env(CTS_LOOP_ENDS)] backward]
+set loop_holds {}
+dict for {name found} $after_key {
+    if {![regexp {^hold[0-9]+$} $name] || ![dict exists $before_ends $name]} continue
+    set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner BC]
+    if {![llength $paths]} continue
+    set delay 1e30
+    foreach edge {rise fall} {
+        set delay [expr {min($delay, [get_property [get_pins $name/Y] arrival_min_$edge] -
+            [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    set delay [expr {$delay * [sta::unit_scale time] / 1e-12}]
+    set slack [expr {[get_property [lindex $paths 0] slack] * [sta::unit_scale time] / 1e-12}]
+    set kept [expr {$slack - $delay < $::env(HOLD_SLACK_MARGIN)}]
+    puts [format "eco: hold buffer %s in the pointer loop, hold %.1f ps at BC, %.1f ps without its %.1f ps, %s" \
+        $name $slack [expr {$slack - $delay}] $delay [expr {$kept ? "kept" : "removed"}]]
+    if {!$kept} { lappend loop_holds $name }
+}
+
 # REPAIR ROUND
 # Only cells that the repair adds or resizes move: the others are locked while the new ones are legalized. Nets
 # whose pins changed are routed again, and the rest of the routing stays.
-if {$setup_before < 0 || $hold_before < 0 || $scan_hold_short || $limits_before > 0} {
+if {$setup_before < 0 || $hold_before < 0 || $scan_hold_short || $limits_before > 0 || [llength $loop_holds]} {
     remove_fillers
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    # An empty list would strip every buffer.
+    if {[llength $loop_holds]} { remove_buffers {*}$loop_holds }
     repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
