@@ -240,6 +240,7 @@ puts $report "hold buffers on loop paths: [llength $loop_holds] [lsort $loop_hol
 close $report
 if {$endpoints == 0 || $plain != $endpoints} { fail "$plain of $endpoints loop endpoints timed clk to clk" }
 if {$loop_slack < 0} { fail "the pointer loop misses one cycle by [format %.1f [expr {-$loop_slack}]] ps" }
+if {[llength $loop_holds]} { fail "[llength $loop_holds] hold buffers on loop paths: [lsort $loop_holds]" }
 puts [format "path_report: PASS %s %s, %d setup paths, loop slack %.1f ps, launch %.1f ps, capture %.1f ps,\
     %d hold buffers in the loop" $mode $corner [llength $worst] $loop_slack $launch_arrival $capture_arrival \
     [llength $loop_holds]]
