@@ -31,35 +31,3 @@ gyor_ipu_1200,setup_slack_ns,0.028129
 gyor_ipu_1200,synth_cells,50011
 gyor_ipu_1200,timed_endpoints,64610
 gyor_ipu_1200,wire_length_um,452469
-gyor_ipu_1200_eco2,bench_cycles,10916
-gyor_ipu_1200_eco2,bench_issue_pct,91.6
-gyor_ipu_1200_eco2,bench_tests_per_cycle,43.95
-gyor_ipu_1200_eco2,cell_area_um2,10569.3
-gyor_ipu_1200_eco2,core_area_um2,26537.9
-gyor_ipu_1200_eco2,die_area_um2,28005.3
-gyor_ipu_1200_eco2,excepted_endpoints,304
-gyor_ipu_1200_eco2,exceptions,14
-gyor_ipu_1200_eco2,hold_slack_ns,0.014016
-gyor_ipu_1200_eco2,max_delays_ns,6.915
-gyor_ipu_1200_eco2,period_ns,0.833
-gyor_ipu_1200_eco2,power_mw,57.8703
-gyor_ipu_1200_eco2,setup_slack_ns,0.019747
-gyor_ipu_1200_eco2,synth_cells,50175
-gyor_ipu_1200_eco2,timed_endpoints,64614
-gyor_ipu_1200_eco2,wire_length_um,452865
-gyor_ipu_eco2,bench_cycles,10916
-gyor_ipu_eco2,bench_issue_pct,91.6
-gyor_ipu_eco2,bench_tests_per_cycle,43.95
-gyor_ipu_eco2,cell_area_um2,10406.1
-gyor_ipu_eco2,core_area_um2,26537.9
-gyor_ipu_eco2,die_area_um2,28005.3
-gyor_ipu_eco2,excepted_endpoints,304
-gyor_ipu_eco2,exceptions,14
-gyor_ipu_eco2,hold_slack_ns,0.014747
-gyor_ipu_eco2,max_delays_ns,7.067
-gyor_ipu_eco2,period_ns,0.909
-gyor_ipu_eco2,power_mw,54.8978
-gyor_ipu_eco2,setup_slack_ns,0.031952
-gyor_ipu_eco2,synth_cells,49214
-gyor_ipu_eco2,timed_endpoints,64614
-gyor_ipu_eco2,wire_length_um,439019
