@@ -112,6 +112,13 @@ CHECKS = [
     ("pointer_loop", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/path_report.tcl"], True,
      {"PATH_MODE": "func", "PATH_CORNER": "WC", "PATH_DEF": f"{FINAL}/gyor_ipu.def", "PATH_SPEF": f"{FINAL}/gyor_ipu.spef",
       "PATH_REPORT": f"{REPORTS}/pointer_loop.txt"}),
+    ("pointer_loop_hold_bad_input", ["signoff"],
+     [["python3", "scripts/loop_cases.py", f"{REPORTS}/pointer_loop.txt", f"{FINAL}/gyor_ipu.def",
+       f"{FINAL}/gyor_ipu.spef", f"{CASES}/loop_hold.def", f"{CASES}/loop_hold.spef"],
+      ["openroad", "-no_init", "-exit", "scripts/path_report.tcl"]],
+     "hold buffers on loop paths: hold999999",
+     {"PATH_MODE": "func", "PATH_CORNER": "WC", "PATH_DEF": f"{CASES}/loop_hold.def",
+      "PATH_SPEF": f"{CASES}/loop_hold.spef", "PATH_REPORT": f"{CASES}/pointer_loop_hold_bad_input.txt"}),
     ("pointer_loop_bad_input", ["signoff"], ["openroad", "-no_init", "-exit", "scripts/path_report.tcl"],
      "loop endpoints timed clk to clk",
      {"PATH_MODE": "func", "PATH_CORNER": "WC", "PATH_DEF": f"{FINAL}/gyor_ipu.def", "PATH_SPEF": f"{FINAL}/gyor_ipu.spef",
@@ -196,7 +203,7 @@ def main():
         if args.group not in groups:
             continue
 
-        environment = dict(os.environ, **extra)
+        environment = dict(os.environ, **{name: value.replace(CASES, str(logs)) for name, value in extra.items()})
         steps = command if isinstance(command[0], list) else [command]
         start = time.time()
         log = logs / f"{key}.log"
