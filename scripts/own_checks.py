@@ -52,6 +52,8 @@ BOUND = ["--binding", BINDING] if BINDING else []
 # abstract of the test cases, which the moved-pin case must miss.
 RELEASE_SLOT = "f078a3a83b8aa1bad7bd90a82a649bcd3e920ee3b7defbdc0b47bbf24e07a05a"
 CASE_SLOT = "94b4b3c1e606ca47a3813b0672baa984a5dd3107a9651f16b893ddc46d0525bf"
+# The small slot's abstract, as the digest of run 35's, frozen for the node derivative's twelve copies.
+SMALL_SLOT = "3b59bbc98aee05be77b8533caa31d2bb453dfeb8527832ed45b647f28f024c15"
 
 # CHECKS
 # Each check has a key, the groups that run it, its command, and whether it must pass or must fail.
@@ -137,6 +139,8 @@ CHECKS = [
                                   "--digest", RELEASE_SLOT], True),
     ("slot_release_1200", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_1200/gyor_ipu.lef",
                                        "--digest", RELEASE_SLOT], True),
+    ("slot_small", ["grades"], ["python3", "scripts/compare_lef.py", "build/handoff_small/gyor_ipu.lef",
+                                "--digest", SMALL_SLOT], True),
     ("slot_release_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot_moved_pin.lef",
                                             "--digest", CASE_SLOT], "not the release's"),
     ("slot_equal_bad_input", ["grades"], ["python3", "scripts/compare_lef.py", "tests/cases/slot.lef",
