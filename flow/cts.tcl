@@ -595,12 +595,14 @@ close $trunk_file
 # REPAIR
 # Setup is repaired at SS and hold at FF in one session. The hold margin is kept for the change from estimated to
 # extracted wires.
+hold_control_registers LOCKED
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_limits
 detailed_placement
 check_placement
+hold_control_registers PLACED
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
 write_def $::env(RESULTS_DIR)/4_cts.def

@@ -19,12 +19,14 @@ source [file join [file dirname [info script]] report.tcl]
 # Both corners are loaded, so setup is held at SS and hold at FF by the same calls. Slew and load keep a margin for
 # the step from global routes to extracted wires. A full second route after the repair takes seconds and leaves no
 # doubt about overflow.
+hold_control_registers LOCKED
 repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement
+hold_control_registers PLACED
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
 # ANTENNAS
