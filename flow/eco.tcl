@@ -115,8 +115,6 @@ if {$setup_before < 0 || $hold_before < 0 || $scan_hold_short || $limits_before 
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    # An empty list would strip every buffer.
-    if {[llength $loop_holds]} { remove_buffers {*}$loop_holds }
     repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -128,6 +126,10 @@ if {$setup_before < 0 || $hold_before < 0 || $scan_hold_short || $limits_before 
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -hold_missed_only
     }
     set_case_analysis 0 [get_ports scan_en]
+
+    # The loop's hold buffers go once repair is done, so that it never times their nets without parasitics. An
+    # empty list would strip every buffer.
+    if {[llength $loop_holds]} { remove_buffers {*}$loop_holds }
     repair_limits -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
