@@ -100,10 +100,10 @@ ci-checks: place
 	LAYOUT_DIR=$(FLOW_DIR) OWN_SLOT=$(SLOT) OWN_LEVEL=$(LEVEL) python3 scripts/own_checks.py ci --logs $(OWN_CHECKS_DIR)/ci
 
 # SIGN-OFF
-# Both grades are laid out and handed off side by side, and then each grade's ECO layouts from them, if the build
-# has ECOs. The sign-off command runs on each level in turn, and each level's own checks and records run beside
-# the next level's sign-off. Every LEF abstract must then give the node top the release's slot. SIGNOFF_FLAGS =
-# --release holds the run to the release bars. Each step prints its start and end, for the run's stage times.
+# Both grades and the small slot are laid out and handed off side by side, and then each grade's ECO layouts from
+# them, if the build has ECOs. The sign-off command runs on each level in turn, and each level's own checks and
+# records run beside the next level's sign-off. Every LEF abstract must then give the node top its slot. SIGNOFF_FLAGS
+# = --release holds the run to the release bars. Each step prints its start and end, for the run's stage times.
 LEVELS = $(GRADES) $(SLOTS) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
 level_make = $(MAKE) $(if $(filter $(SLOTS),$(1)),SLOT=$(1),GRADE=$(word 1,$(subst -, ,$(1))) ECO=$(word 2,$(subst -, ,$(1))))
 timed = echo "signoff step $(1): started $$(date -u +%T)"; $(2); status=$$?; \
