@@ -1,5 +1,5 @@
 Run 32: both grades of revision 2 in release 1.2's slot, first layouts
-=====================================================================
+======================================================================
 
 Run 32 is ``make GRADE=1100 layout handoff`` and ``make GRADE=1200 layout
 handoff`` side by side on commit c87a29b, whose ``rtl/`` and ``tb/`` are

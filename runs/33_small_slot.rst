@@ -1,5 +1,5 @@
 Run 33: the small slot's first floorplan, judged at placement and global route
-=============================================================================
+==============================================================================
 
 Run 33 lays out ``gyor_ipu_small`` (``SLOT=small``) on the floorplan of the
 plan and its review (specification, section Small slot): 458 rows and 3,664

@@ -1,5 +1,5 @@
 Run 34: loop sources clocked by SS as well, and no hold buffer in the loop
-=========================================================================
+==========================================================================
 
 Run 34 rebuilds all three levels from the clock tree stage on (commits
 27e55b0 and d306d79) to clear the two faults that run 32 found: the skew of
