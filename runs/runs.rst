@@ -449,3 +449,67 @@ count is the router's.
      -
      - 0
      - as runs 27 and 29
+   * - 32, revision 2 at 1.1 GHz, gyor_ipu, first layout and sign-off
+     - sign-off, 28 passed, the record of release 1.4's layout failed; own checks: one hold buffer in the loop
+     - +41.1 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     -
+     - 0
+     - 10,543
+   * - 32, revision 2 at 1.2 GHz, gyor_ipu_1200, the same
+     - sign-off, SIGNOFF PASS; own clock check failed, skew 82.5 ps
+     - +29.7 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     -
+     - 0
+     - 10,553
+   * - 33, small slot, first floorplan without the register file's padding
+     - global route
+     - +22.3
+     - 0
+     - +13.8
+     - 11 tracks
+     -
+     -
+   * - 33, small slot, first floorplan with the padding
+     - sign-off, 28 passed, no record row yet
+     - +35.0 (sign-off)
+     - 0
+     - +14.7 (sign-off)
+     - 7 tracks
+     - 0
+     - 10,469
+   * - 34, loop sources through their own buffers, loop hold buffers removed, all three levels
+     - GDS, own clock and loop checks
+     - +35.4, +20.6, +26.8
+     - 0
+     - +14.9, +14.1, +11.8
+     - 0, 0, 4 tracks
+     - 0
+     -
+   * - 35, first try, all three levels with the record
+     - sign-off, SIGNOFF PASS at each; spares_final failed at 1.2 GHz and in the small slot
+     - +41.1, +28.0, +38.2 (sign-off)
+     - 0
+     - +14.5, +13.3, +11.3 (sign-off)
+     -
+     - 0
+     -
+   * - 35, second try, gyor_ipu, gyor_ipu_1200, gyor_ipu_small with the record
+     - sign-off, SIGNOFF PASS at each, record written
+     - +42.4, +28.6, +35.3 (sign-off)
+     - 0
+     - +14.8, +14.5, +13.6 (sign-off)
+     - 0, 0, 4 tracks
+     - 0
+     - 10,557, 10,521, 10,444
+   * - 36, release 1.6, all three levels, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS at each level, 29 checks each with the record; own checks 20 of 20 at each, slot checks 6 of 6
+     - as run 35
+     - 0
+     - as run 35
+     - as run 35
+     - 0
+     - as run 35
