@@ -701,9 +701,8 @@ name the run of the flow or of sign-off that shows them closed.
        global placement, so that about 190 um2 of the table moves east
        over the north of rows 0 to 2, where the fill is about 0.61, and
        the register read paths are timed at placement.
-     - placement density map and global route congestion report of the
-       first small-slot attempt (the strip above the shell columns),
-       register read paths at placement
+     - run 33 (fill by region and global route, with and without the
+       padding), run 35 (sign-off timing)
    * - D2
      - The plan keeps every target of the 1.1 GHz grade, but the
        requirements set the outline at 53% starting utilization. The
@@ -716,7 +715,7 @@ name the run of the flow or of sign-off that shows them closed.
        with the arithmetic above, and that the floorplan check holds 61%
        with a tolerance of one point. The change of target is recorded for
        the lead beside the small slot's limits.
-     - floorplan check of the first small-slot attempt (utilization line)
+     - floorplan check, runs 33 and 35 (60.93% against 61%)
    * - D3
      - The pins are left to the pin placer, and the plan never freezes
        them. ``flow/slot_small.mk`` as drafted sets ``PIN_PLACES`` empty,
@@ -736,8 +735,9 @@ name the run of the flow or of sign-off that shows them closed.
        slot, which ``flow/slot_small.mk`` names as ``PIN_PLACES`` from the
        first placement on, so ``frozen_pins`` holds the slot to it. A copy
        of that table with ``hclk`` moved is the must-fail case.
-     - floorplan check of the small slot against its own pin table, and
-       its moved-pin must-fail case
+     - floorplan check against ``flow/pin_places_small.txt`` and the
+       must-fail cases ``floorplan_moved_pin`` and ``floorplan_moved_edge``,
+       runs 33 and 35
    * - D4
      - The spare bound has 2.0 um left in the product slot, and the plan
        gives no margin or fallback at the higher density. In release 1.5
@@ -752,8 +752,8 @@ name the run of the flow or of sign-off that shows them closed.
        If any control cover there exceeds 13 um, ``SPARE_PLAN_REACH``
        drops to 9 um in ``flow/slot_small.mk``, at about 2 um2 for each
        added group.
-     - own check ``spares_final`` and the spare report at placement of the
-       first small-slot attempt
+     - run 33 (spare check at placement, 11.7 um at most), own check
+       ``spares_final`` of run 35
    * - D5
      - The I·R argument does not hold for this grid. The M9 straps are the
        block's pins over its whole area, so the static drop is local,
@@ -767,7 +767,7 @@ name the run of the flow or of sign-off that shows them closed.
        2% limit. In the small slot the channel also gains a second M7
        pair, at 36.56 um and 37.65 um, which the west column's halo no
        longer cuts.
-     - sign-off IR drop on the routed layout of the small slot
+     - sign-off IR drop of run 35
    * - D6
      - Several figures of the plan are off. The core loses 6.75% of its
        height, not 6.9%. The strips give back 1.8 um and 2.0 um of the
@@ -781,8 +781,7 @@ name the run of the flow or of sign-off that shows them closed.
      - The figures are corrected in the plan. None of them changes a
        decision, since the ingest strip stays below the even fill and a
        shorter trunk only lowers the insertion delay.
-     - outline report of the first small-slot floorplan, trunk line of
-       its clock tree log
+     - run 33 (outline report), run 35 (clock tree log)
    * - D7
      - Shorter wires do not carry the setup margin. Release 1.5's worst
        path (+32.0 ps) runs from ``u_sweep.stream_group_marker`` in the
@@ -795,8 +794,7 @@ name the run of the flow or of sign-off that shows them closed.
      - low
      - The plan says so and expects the margin to move by some tens of
        picoseconds either way. No change to the floorplan follows.
-     - timing at SS of the first small-slot attempt after global routing,
-       and the routed sign-off timing
+     - run 33 (global route), run 35 (sign-off timing)
 
 The memory clock review found these cases to hold:
 

@@ -545,11 +545,18 @@ The loop's registers outside clock gates (72 of them) are now clocked from
 one leaf buffer of their own, hung from the net of the tree that brings them
 nearest their former mean arrival, so launch and capture share the whole
 tree. The clock gates of the visit planner's queue head and of the issue
-fields, whose registers launch into the loop's registers, hang on that
-buffer's branch at the net that clocks their registers just after the loop's
-at FF. Hold repair then puts no buffer on any loop path. In release 1.1 the
-queue head ran about 30 ps ahead of the loop at FF, and the word count's path
-ended in a hold buffer.
+fields, whose registers launch into the loop's registers, hang on a net of
+that buffer's branch, straight or through a clock buffer of their own. Of
+the taps that do not clock their registers ahead of the loop's at FF, each
+takes the one that clocks them earliest at SS, because a gate's delay grows
+more from FF to SS than the buffers' and the latest tap at SS sets the skew
+(at 1.2 GHz the queue head had run 33.9 ps after the loop at SS, for 82.5 ps
+of skew, run 32). Hold repair, which runs on estimated wires, can still put
+a buffer on a loop path, so the ECO stage removes every such buffer whose
+paths keep the 15 ps hold margin at FF without it, and the own check
+``pointer_loop`` fails on any that remains. In release 1.1 the queue head ran
+about 30 ps ahead of the loop at FF, and the word count's path ended in a
+hold buffer.
 
 .. list-table:: Pointer loop at SS on the routed layouts of run 20 (own check ``pointer_loop``)
    :header-rows: 1
@@ -1586,6 +1593,55 @@ path at +19.7 ps: a second fix on that read path would need a nearer spare
 or logic moved off the path, as the spare plan says of the tightest
 twentieth of the control registers.
 
+Revision 2
+----------
+
+ECO 2 (STATUS.PAIR_WAITED and REVISION 2) is part of the RTL from release
+1.6 on: the lock holds release 1.4's ``rtl/`` and ``tb/`` with ECO 2's RTL
+and bench patches applied, and the bench's run list of ECO 2 (with
+``+then=pair_waited``) is the levels' own. No other RTL change goes into
+it. Both grades are laid out again from it in release 1.2's slot, with the
+frozen outline and pin table, new spares by the same plan, and every
+target of release 1.4, and the small slot carries the same RTL. The gate
+patches on the spares stay in ``eco/eco2/`` as ECO 2's record, and no level
+builds them. The metal-only ECO stage, its binding and its proof stay in the
+flow for the next metal-only change. Release 1.5 builds from its own
+commit.
+
+The first layouts of revision 2 (run 32) met every sign-off check. The own
+checks found the 1.2 GHz skew over every sink at 82.5 ps and one hold buffer
+on a loop path at 1.1 GHz, which the tap rule of the loop sources and the
+ECO stage's removal of loop hold buffers cleared (run 34, section Pointer
+loop).
+
+.. list-table:: Revision 2 against release 1.5, runs 35 and 36 (release 1.5: run 31)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - worst setup at SS, hold at FF (sign-off)
+     - +32.0, +14.7 to +42.4, +14.8 ps
+     - +19.7, +14.0 to +28.6, +14.5 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +143.6 ps, 0 to +145.8 ps, 0
+     - +148.0 ps, 0 to +126.2 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 287.0, 63.3 to 315.7, 75.8 ps
+     - 306.9, 64.9 to 310.9, 70.2 ps
+   * - static IR drop, worst rail
+     - 0.83% to 1.01%
+     - 1.41% to 1.12%
+   * - workload power, as sign-off reports it
+     - 54.90 to 54.75 mW
+     - 57.87 to 57.69 mW
+   * - farthest spare of a type from a control register
+     - 15.4 um (the open item of ECO 2) to 12.2 um
+     - 14.1 to 12.5 um
+
+The insertion delay rose by 28.7 and 4.0 ps against release 1.5 with the
+new trees, and the 1.1 GHz skew of 75.8 ps leaves 4.2 ps to the limit.
+
 Small slot
 ----------
 
@@ -1723,6 +1779,105 @@ up to two further well-founded attempts follow, each with its cause, for
 example cell padding where the map shows congestion, another arrangement of
 the macros, or another layer plan for the broadcast. A miss then stays open
 in the pending list with its best figure and cause.
+
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The first floorplan of the plan closed (run 33), so it stands. Its settings
+are in ``flow/slot_small.mk`` and replace the product slot's; everything
+else in the flow is shared.
+
+.. list-table:: Settings of the small slot against the product slot
+   :header-rows: 1
+
+   * - Setting
+     - Product slot
+     - Small slot
+     - Why
+   * - die, core
+     - 211.68 x 132.30, 207.36 x 127.98 um
+     - 197.856 x 123.660, 193.536 x 119.340 um
+     - the largest die of whole rows and sites at 1.6:1 within 24,500 um2
+   * - utilization at the start
+     - 53% (53.03%)
+     - 61% (60.93%)
+     - follows from the outline
+   * - ingest strip
+     - 18 um
+     - 16.2 um
+     - its cells stay below the even fill
+   * - sweep channel, home gap
+     - 20, 19.44 um
+     - the same
+     - the bank pins and the home pins stand in them
+   * - compaction strip
+     - 20 um
+     - 18 um
+     - the compaction's cells lie mostly north of the array
+   * - placement density
+     - 0.60
+     - 0.70
+     - a tenth above the even fill of 0.59
+   * - register file's flops
+     - no padding
+     - one site on each side at global placement
+     - review row D1, which cleared the array's north rows
+   * - pins
+     - ``flow/pin_places.txt``, release 1.0's
+     - ``flow/pin_places_small.txt``, from the slot's first floorplan
+     - frozen for the node's routes to the twelve copies
+
+The macros stand as in the product slot, shifted with the strips: the shell
+columns at x = 18.36 um (mirrored) and 55.08 um, each of two banks at
+y = 2.16 and 44.26 um, the home banks at x = 94.12 um (mirrored) and
+130.30 um on the south edge, and the pair queue at (187.33, 45.07) um, flush
+with the east edge. The grid, the tree settings and the spare plan are the
+product slot's. The clock trunk runs 167 um from the pin at (3.1, 6.0) um to
+the root at the sinks' centroid, (103.7, 72.6) um, against 178 um in the
+1.1 GHz grade. Revision 2's tap rule for the loop sources hangs the queue
+head's clock gate on ``clknet_leaf_4`` through a buffer of its own (+0.3 ps
+from the loop at FF, +13.5 ps at SS), and the ECO stage removed 10 hold
+buffers from loop paths.
+
+Figures
+~~~~~~~
+
+.. list-table:: The small slot against the 1.1 GHz grade, runs 35 and 36
+   :header-rows: 1
+
+   * - Figure
+     - ``gyor_ipu``
+     - ``gyor_ipu_small``
+   * - outline, utilization at the start of placement
+     - 211.68 x 132.30 um, 53.03%
+     - 197.856 x 123.660 um, 60.93%
+   * - worst setup at SS, hold at FF (sign-off)
+     - +42.4, +14.8 ps
+     - +35.3, +13.6 ps
+   * - worst internal setup, views' SPEF and sign-off's extraction
+     - +38.0 and +42.4 ps, gap 4.4 ps
+     - +28.9 and +35.3 ps, gap 6.4 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +145.8 ps, 0
+     - +155.9 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 315.7, 75.8 ps
+     - 288.9, 58.0 ps
+   * - static IR drop, worst rail
+     - 1.01% (7.10 mV)
+     - 0.90% (6.30 mV)
+   * - workload power, the block's own and as sign-off reports it
+     - 33.75, 54.75 mW
+     - 33.69, 54.69 mW
+   * - placed cells without taps and fill, spares among them
+     - 57,995, 1,088
+     - 56,818, 1,037
+   * - SLVT share of placed cells
+     - 7.9%
+     - 8.3%
+   * - wire length (sign-off)
+     - 451,527 um
+     - 435,548 um
 
 Verification plan
 -----------------
@@ -2065,3 +2220,32 @@ Weaknesses found in ECO 2 (runs 29 to 31):
 - The fix's measured delay lies below the spare plan's estimate on this one
   read path; the estimate stays a model, not a measurement, for other
   paths.
+
+Weaknesses found in the work on revision 2 and the small slot (runs 32 to
+36):
+
+- The taps of the loop sources' clock gates are chosen on estimated wires at
+  FF and SS. The 1.1 GHz grade's skew over every sink is 75.8 ps, a
+  few picoseconds under the 80 ps limit, with the queue head's registers
+  latest, and only the own clock check on the routed layout decides it.
+- The control registers are locked through the tree and global-route
+  repairs, so that setup repair's cell moves can no longer carry them away
+  from their spares (they had moved up to 13 um). Setup repair then cannot
+  move them along late paths; we did not measure what that costs apart
+  from the other changes of run 35.
+- Hold repair before routing still puts buffers on loop paths, and the ECO
+  stage removes those whose paths keep 15 ps of hold at FF without them. A
+  buffer that is needed stays, and the pointer loop check then fails.
+- A uniform spare reach of 9 um, tried on all three levels when the 1.2 GHz
+  cover failed, gave the small slot three hold buffers on loop paths that the
+  ECO stage could not remove and lowered its setup estimate, so it was not
+  taken. The lock of the control registers took its place.
+- The 1.2 GHz pointer loop fell from +184.1 ps (run 32) to
+  +126.2 ps with the new loop-source taps; we did not trace the cause.
+- The small slot's pins are the pin placer's places from its first
+  floorplan, frozen as they came, with no tuning of the bands.
+- The hand-off notes explain a gap above 10 ps from the worst paths on each
+  side only. The gap at every level of release 1.6 is below 10 ps, so no
+  explanation was needed there; the method was checked on release 1.5's
+  1.2 GHz ECO level, whose gap was 16.5 ps.
+
