@@ -2,25 +2,24 @@ Gyor-IPU integration notes
 ==========================
 
 ``gyor_ipu`` is a flat ASAP7 hard macro of 211.68 x 132.30 um that holds
-seven SRAM macros and 56,683 placed cells besides taps and fill (57,341 in
-the 1.2 GHz grade). The node places twelve copies on its spine, one for each
-slab of the home box. The macro comes in two speed grades, built from one
-RTL and one flow: the 1.1 GHz grade (level ``gyor_ipu``, ``clk`` period
-909 ps) and the 1.2 GHz grade (level ``gyor_ipu_1200``, 833 ps) for nodes
-whose link lanes run at 38.4 Gb/s. The node can put either grade into the
-same slot. The ports, registers and protocols are specified in the
-interface note (*Gyor-IPU interface*). This note gives what the node top
-needs to place, connect, clock, time and power the macro.
+seven SRAM macros and about 58,000 placed cells besides taps and fill. The
+node places twelve copies on its spine, one for each slab of the home box.
+The macro comes in two speed grades, built from one RTL and one flow: the
+1.1 GHz grade (level ``gyor_ipu``, ``clk`` period 909 ps) and the 1.2 GHz
+grade (level ``gyor_ipu_1200``, 833 ps) for nodes whose link lanes run at
+38.4 Gb/s. The node can put either grade into the same slot. A node
+derivative with a smaller slot takes ``gyor_ipu_small``, the 1.1 GHz block
+in an outline of 197.856 x 123.660 um (section Small slot). The ports,
+registers and protocols are specified in the interface note (*Gyor-IPU
+interface*). This note gives what the node top needs to place, connect,
+clock, time and power the macro.
 
-Release 1.5 (ECO 2 on revision 1, commit 32acd8b) is the block's current
-release. Its changes for the node top are given in the section Release 1.5,
-and those of revision 1 in the section Release 1.4. Unless another figure names another run, it comes from run 20,
-the layouts of release 1.2 for both grades, whose sign-off runs both gave
-SIGNOFF PASS.
-Run 21, the release run from a clean checkout of commit c269941, rebuilt
-the same layouts byte for byte, and so did run 24, the release run of
-release 1.3 (commit d1849be). The pins stand where release 1.0 placed
-them.
+Release 1.6 (revision 2, commit c4b9ee7) is the block's current release.
+Its changes for the node top are given in the section Release 1.6, those
+of release 1.5 and revision 1 in the sections after it, and the small slot
+in its own section. Unless another figure names another run, a figure of
+the product slot comes from run 20, the layouts of release 1.2 for both
+grades. The pins of both grades stand where release 1.0 placed them.
 
 Speed grades
 ------------
@@ -89,6 +88,220 @@ Both grades name the macro, its GDS top cell, its netlist module and its
 Liberty cell ``gyor_ipu``, and the Liberty libraries ``gyor_ipu_WC``,
 ``gyor_ipu_TC`` and ``gyor_ipu_BC``. A node therefore takes every view from
 one grade's folder and never mixes them.
+
+Release 1.6
+-----------
+
+Release 1.6, commit c4b9ee7, is revision 2 of the block: both grades laid
+out again from the revision 2 RTL, in which ECO 2 is part of the design, in
+release 1.2's slot, and the small slot beside them. Against release 1.5 the
+node top sees the following at each grade:
+
+- The same ports, registers and behaviour as release 1.5: STATUS bit 7
+  PAIR_WAITED and REVISION reading 2 are now the RTL's own map (interface
+  note, revision 2).
+- New base layers and a new GDS. Every cell has a new place, and the spare
+  cells are planned again: 1,088 free spare cells at 1.1 GHz and
+  986 at 1.2 GHz, none taken.
+- The same slot: outline, pins, obstructions and supply pins. Each abstract
+  equals release 1.2's slot digest (own checks ``slot_release`` and
+  ``slot_release_1200``).
+- New timing views, netlists and parasitics, from ``build/handoff/`` and
+  ``build/handoff_1200/``. The hand-off notes now give the worst internal
+  setup on the views' own parasitics beside sign-off's extraction (table
+  below). A node flow that times the macro flat from its netlist and SPEF
+  sees the first figure.
+- The scan chains keep their number and pins. Chains 0 to 5 hold 2,243
+  flops each, chain 6 2,239 and chain 7, on ``hclk``, 80, at both grades.
+  The flag's flop is an ordinary functional flop and no longer a taken
+  spare, and every chain but chain 7 inverts (release 1.5: chain 1 held
+  2,244 flops and passed a bit unchanged). A test program must take the
+  new lengths and polarities.
+
+.. list-table:: Release 1.6 against release 1.5, from runs 35 and 36 (release 1.5: run 31)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - worst setup at SS, hold at FF (sign-off)
+     - +32.0, +14.7 to +42.4, +14.8 ps
+     - +19.7, +14.0 to +28.6, +14.5 ps
+   * - worst internal setup at SS on the views' own SPEF and on sign-off's
+       extraction (hand-off notes)
+     - +24.8 and +32.0 to +38.0 and +42.4 ps, a gap of 4.4 ps
+     - +3.3 and +19.7 to +23.5 and +28.6 ps, a gap of 5.1 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +143.6 ps, 0 to +145.8 ps, 0
+     - +148.0 ps, 0 to +126.2 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 287.0, 63.3 to 315.7, 75.8 ps
+     - 306.9, 64.9 to 310.9, 70.2 ps
+   * - static IR drop, worst rail
+     - 0.83% to 1.01%
+     - 1.41% to 1.12%
+   * - workload power, as sign-off reports it
+     - 54.90 to 54.75 mW
+     - 57.87 to 57.69 mW
+   * - placed cells without taps and fill, free spares among them
+     - 56,572 and 1,148 to 57,995 and 1,088
+     - 58,459 and 1,111 to 58,032 and 986
+   * - SLVT share of placed cells
+     - 10.6% to 7.9%
+     - 8.9% to 9.0%
+
+Small slot
+----------
+
+``gyor_ipu_small`` is the block for the node derivative that places twelve
+copies in a smaller slot. It holds the same RTL as both grades (revision 2)
+and runs at 1.1 GHz with the 1.1 GHz grade's constraints, ports, registers,
+clocks, resets, scan chains and port budgets. Only the floorplan differs:
+the outline, the macro places, the pin places and the power pins. The
+placement rules of the section Placement hold for it, with the figures
+below in place of the product slot's.
+
+.. list-table:: Abstract of the small slot (``build/handoff_small/gyor_ipu.lef``)
+   :header-rows: 1
+
+   * - Item
+     - Small slot
+     - Product slot, both grades
+   * - outline
+     - 197.856 x 123.660 um, 24,466.9 um2
+     - 211.68 x 132.30 um, 28,005.3 um2
+   * - core, 2.16 um inside the die
+     - 193.536 x 119.340 um
+     - 207.36 x 127.98 um
+   * - ``VDD`` and ``VSS`` on M9
+     - 18 and 18 straps, x = 6.56 to 190.16 and 3.36 to 186.96 um
+     - 19 and 20 straps
+   * - obstructions
+     - M1 to M8 over the whole outline
+     - the same
+   * - signal pins
+     - 351, from ``flow/pin_places_small.txt``
+     - 351, from ``flow/pin_places.txt``
+
+The small slot's pins were placed by side and band in its first floorplan
+(run 33), and every later floorplan places them from its own table, which
+the floorplan check holds each layout to. The own check ``slot_small``
+holds the abstract to the digest of run 35's. The pins keep their edges and
+layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins (in, out)
+     - Span along the edge (um)
+   * - ``clk``
+     - west
+     - M4
+     - 1 (1, 0)
+     - 6.060
+   * - ``rst_n``
+     - west
+     - M4
+     - 1 (1, 0)
+     - 6.156
+   * - ``imp_*``
+     - west
+     - M4
+     - 137 (136, 1)
+     - 34.764 to 70.380
+   * - ``home_*``
+     - south
+     - M5
+     - 41 (40, 1)
+     - 111.852 to 118.092
+   * - ``pair_*``
+     - east
+     - M4
+     - 66 (1, 65)
+     - 80.748 to 87.468
+   * - ``ahb_*``
+     - north
+     - M5
+     - 70 (36, 34)
+     - 22.764 to 64.716
+   * - ``ahb_*`` without a load
+     - north
+     - M5
+     - 16 (16, 0)
+     - 1.164 to 1.836 and 195.468 to 196.716
+   * - ``hclk``
+     - north
+     - M5
+     - 1 (1, 0)
+     - 47.916
+   * - ``hresetn``
+     - north
+     - M5
+     - 1 (1, 0)
+     - 49.836
+   * - ``scan_*``
+     - north
+     - M5
+     - 17 (9, 8)
+     - 1.068 to 180.012
+
+Note that ``clk`` and ``rst_n`` trade places against the product slot's
+table (``clk`` 0.096 um lower), as the pin placer put them.
+
+The views carry the same names as the grades' (macro, GDS top cell,
+netlist module and Liberty cell ``gyor_ipu``, libraries ``gyor_ipu_WC``,
+``gyor_ipu_TC`` and ``gyor_ipu_BC``), and come from
+``build/handoff_small/``. A node takes every view of the small slot from
+that folder and never mixes them with a grade's: the names are equal, the
+outlines and pins are not.
+
+.. list-table:: The small slot against the 1.1 GHz grade, from runs 35 and 36
+   :header-rows: 1
+
+   * - Figure
+     - ``gyor_ipu``
+     - ``gyor_ipu_small``
+   * - outline, utilization at the start of placement
+     - 211.68 x 132.30 um, 53.03%
+     - 197.856 x 123.660 um, 60.93%
+   * - worst setup at SS, hold at FF (sign-off)
+     - +42.4, +14.8 ps
+     - +35.3, +13.6 ps
+   * - worst internal setup, views' SPEF and sign-off's extraction
+     - +38.0 and +42.4 ps, gap 4.4 ps
+     - +28.9 and +35.3 ps, gap 6.4 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +145.8 ps, 0
+     - +155.9 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 315.7, 75.8 ps
+     - 288.9, 58.0 ps
+   * - static IR drop, worst rail
+     - 1.01% (7.10 mV)
+     - 0.90% (6.30 mV)
+   * - workload power, the block's own and as sign-off reports it
+     - 33.75, 54.75 mW
+     - 33.69, 54.69 mW
+   * - placed cells without taps and fill, spares among them
+     - 57,995, 1,088
+     - 56,818, 1,037
+   * - SLVT share of placed cells
+     - 7.9%
+     - 8.3%
+   * - wire length (sign-off)
+     - 451,527 um
+     - 435,548 um
+
+The clock enters at the southwest corner as in the product slot, and its
+trunk runs 167 um to the root at (103.7, 72.6) um, against 178 um in the
+1.1 GHz grade. The port budgets, clocks files and hand-off SDCs follow the
+1.1 GHz grade's rules, and the figures of the hand-off notes in
+``build/handoff_small/README.txt`` are the small slot's own. The copies'
+origins should differ by a multiple of 10.8 um in x, as in the product slot,
+since the M9 straps keep that pitch.
 
 Release 1.5
 -----------

@@ -5,7 +5,9 @@ Gyor-IPU releases
 twelve import and pair units of each node: 12 array rows of four cells, four
 shell banks, two home banks and the pair queue, at 1.1 GHz on the compute
 clock and 400 MHz on the fabric clock. From release 1.2 on it comes in a
-second speed grade, ``gyor_ipu_1200``, at 1.2 GHz in the same slot. A release is named by its commit,
+second speed grade, ``gyor_ipu_1200``, at 1.2 GHz in the same slot, and from
+release 1.6 on a small-slot derivative, ``gyor_ipu_small``, at 1.1 GHz in
+24,466.9 um2. A release is named by its commit,
 since a clone of the repository carries no tags. To build one, check out its
 commit in a fresh clone and run ``make signoff``.
 
@@ -15,6 +17,9 @@ commit in a fresh clone and run ``make signoff``.
    * - Release
      - Commit
      - Release run
+   * - 1.6
+     - c4b9ee7
+     - run 36, from that commit; later commits change documents only
    * - 1.5
      - 32acd8b
      - run 31, from that commit; later commits change documents only
@@ -33,6 +38,100 @@ commit in a fresh clone and run ``make signoff``.
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.6
+-----------
+
+Release 1.6 is revision 2 at three levels. ECO 2 (STATUS.PAIR_WAITED and
+REVISION 2) is part of the RTL, both grades are laid out again from it in
+release 1.2's slot, and ``gyor_ipu_small`` carries the same RTL at 1.1 GHz
+in the small slot of 197.856 x 123.660 um, 60.93% at the start of
+placement. The ECO 2 levels left the build, and release 1.5 builds from its
+own commit. Release 1.6 is commit c4b9ee7. Run 35 signed off the three
+levels with ``--record``, which wrote their rows of ``runs/signoff.csv``.
+Run 36, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+c4b9ee7 with an empty build folder, gave SIGNOFF PASS for ``gyor_ipu``,
+``gyor_ipu_1200`` and ``gyor_ipu_small`` under the release bars, with the
+record check of each level against its rows. The own checks passed 20 of 20 at each level and the slot checks 6 of 6, both grades' abstracts equal to release 1.2's slot digest and the small slot's to its own. The final DEFs are byte for byte those of run 35. The whole command took 56 min 40 s.
+
+What changed
+~~~~~~~~~~~~
+
+- Revision 2 in ``rtl/`` and ``tb/``, from the lock, and the bench's run
+  list with ``+then=pair_waited`` in both design descriptions.
+- The small slot: its settings (``flow/slot_small.mk``, read with
+  ``SLOT=small``), its frozen pin table, its sign-off configuration with the
+  die-area goal of 24,500 um2, its floorplan, grid, clock tree and spares
+  (specification, section Small slot), reviewed before it was scripted
+  (design review, rows D1 to D7), and the padding of the register file's
+  flops at global placement.
+- The clock tree stage hangs each loop source's clock gate on the tap,
+  straight or through a buffer of its own, that clocks its registers
+  earliest at SS without running ahead of the loop at FF. At 1.2 GHz the
+  old choice had given 82.5 ps of skew over every sink.
+- The tree and global-route repairs hold the control registers in place,
+  since setup repair's cell moves had carried two of them beyond the spare
+  bound.
+- The ECO stage removes a hold buffer on a loop path when its paths keep
+  15 ps of hold at FF without it, and the pointer loop check fails on any
+  hold buffer on a loop path, with a must-fail case of its own.
+- The own checks hold each level to its own slot: the floorplan check reads
+  the slot's settings and utilization, a case with ``hclk`` moved onto the
+  west edge must fail at every level, and ``slot_small`` freezes the small
+  slot's abstract.
+- The hand-off notes give the worst internal setup on the views' own
+  parasitics and on sign-off's extraction at each level
+  (``make handoff-gap``, from ``make records``).
+- CI runs the small slot through placement with early sign-off beside the
+  grades, and no longer ECO 2's level.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.6, runs 35 and 36, with release 1.5's ECO levels in brackets (run 31)
+   :header-rows: 1
+
+   * - Figure
+     - ``gyor_ipu``
+     - ``gyor_ipu_1200``
+     - ``gyor_ipu_small``
+   * - die
+     - 211.68 x 132.30 um
+     - the same
+     - 197.856 x 123.660 um, 24,466.9 um2
+   * - setup at SS, hold at FF (sign-off)
+     - +42.4, +14.8 ps (+32.0, +14.7)
+     - +28.6, +14.5 ps (+19.7, +14.0)
+     - +35.3, +13.6 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +145.8 ps, 0 (+143.6, 0)
+     - +126.2 ps, 0 (+148.0, 0)
+     - +155.9 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 315.7, 75.8 ps (287.0, 63.3)
+     - 310.9, 70.2 ps (306.9, 64.9)
+     - 288.9, 58.0 ps
+   * - static IR drop
+     - 1.01% (0.83%)
+     - 1.12% (1.41%)
+     - 0.90%
+   * - workload power (sign-off)
+     - 54.75 mW (54.90)
+     - 57.69 mW (57.87)
+     - 54.69 mW
+   * - SLVT share
+     - 7.9% (10.6%)
+     - 9.0% (8.9%)
+     - 8.3%
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. The weaknesses found in this work are listed
+in the specification (section Known weaknesses), among them the narrow skew
+margin of the 1.1 GHz grade, the locked control registers, and the
+untraced fall of the 1.2 GHz pointer loop's slack. The locked cell limit
+(100,000) against the requirement's about 50,000 stands as before.
 
 Release 1.5
 -----------
