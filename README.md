@@ -141,7 +141,7 @@ what it needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, from a clean checkout; 7 min 44 s on 8452682, with a sign-off run beside it on the same machine (it was not timed alone this time; 4 min 33 s alone on fd9a02a, with two levels) |
+| `make ci` | the checks above, from a clean checkout; 4 min 56 s on 73e0120 with the machine to itself, three levels (7 min 44 s on 8452682 with a sign-off run beside it) |
 | `make flow` | synthesis, floorplan, placement with the spare stage, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
