@@ -262,8 +262,10 @@ Import link
 A beat is a cycle with ``imp_valid`` not zero or ``imp_last`` high. Each beat
 uses one credit, and the sender never sends without one. The block has an
 input buffer of four beats. After a compute reset it holds back credits for
-8 cycles after ``rst_n`` rises and then returns four, one per cycle. It then
-returns one credit for each beat that it takes out of the buffer.
+8 cycles after ``rst_n`` rises and then returns four, one per cycle. The
+first credit is high in the ninth ``clk`` cycle that begins after ``rst_n``
+rises. The block then returns one credit for each beat that it takes out of
+the buffer.
 
 Beats are taken from the buffer only while a timestep is importing, that is
 from the cycle after the START write until the beat with ``imp_last`` has been
@@ -286,8 +288,8 @@ A taken beat is handled as follows, records in the order 0 then 1.
   ERRORS.SHELL_OVERFLOW is set. Credits are still returned.
 - ``imp_last`` ends the import, also on a beat whose records are dropped.
 
-A record beyond slot 1,023 is dropped before any other check, so it takes no
-part in the key order check and changes no fill field. Only a beat that
+A record beyond slot 1,023 is dropped after the enable and repeat checks and
+before the key order check, so it changes no fill field. Only a beat that
 passes the enable and repeat checks and carries a valid record counts as a
 beat of its box for the repeat rule. A beat of a disabled entry, a dropped
 repeated beat or a beat that only carries ``imp_last`` does not end the run
@@ -366,7 +368,12 @@ The phases are:
        is in the pair queue
    * - drain
      - 3
-     - the last word has been sent. STATUS.DONE is then set
+     - the last word has been sent
+
+Drain ends, PHASE reads 0 and DONE is set at the ``clk`` edge that ends the
+cycle in which the last word is on ``pair_valid``. A START performed at that
+edge gets ERROR. IMPORT_DONE and HOME_DONE are both set before PHASE leaves 1.
+Their exact cycle is otherwise free.
 
 Registers
 ---------
@@ -393,7 +400,8 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
    * - 0x008
      - STATUS
      - RO
-     - 1:0 PHASE, 4 DONE, 5 IMPORT_DONE, 6 HOME_DONE, 7 PAIR_WAITED
+     - 1:0 PHASE, 4 DONE, 5 IMPORT_DONE (the ``imp_last`` beat has been
+       taken), 6 HOME_DONE (HOME_COUNT atoms have been taken), 7 PAIR_WAITED
        (revision 2), 26:16 slots used
    * - 0x00C
      - ERRORS
@@ -423,7 +431,8 @@ Registers are 32 bits wide and reached by word accesses (``hsize`` 2,
    * - 0x028
      - PAIRS_OUT
      - RO
-     - 31:0 valid pairs in the words sent
+     - 31:0 valid pairs in the words sent, counted at the ``clk`` edge that
+       ends the word's cycle on ``pair_valid``
    * - 0x02C
      - REVISION
      - RO, revision 1 and later
@@ -518,9 +527,9 @@ Each flag of ERRORS shows that its event has occurred and counts nothing.
 After START or a clear it is set again by the next event of its kind in the
 import, as given under *Import link*:
 BOX_DISABLED by a taken beat of a disabled entry with a valid record,
-BOX_REPEAT by a dropped beat of a repeated box, SHELL_OVERFLOW by a beat that
-passes the enable and repeat checks and has a record dropped at the full
-shell, and KEY_ORDER by a record lower than its box's previous written
+BOX_REPEAT by a dropped beat of a repeated box with a valid record,
+SHELL_OVERFLOW by a beat that passes the enable and repeat checks and has a
+record dropped at the full shell, and KEY_ORDER by a record lower than its box's previous written
 record. During a run of beats of a disabled or repeated box, or past a full
 shell, the same cause therefore sets the flag again. NODE_EQUAL is judged
 only at START, from the source-box table, and is not set again within the
@@ -566,7 +575,8 @@ Resets
 ------
 
 ``rst_n`` may fall at any time. The compute domain enters reset within three
-``clk`` edges and leaves it three ``clk`` edges after ``rst_n`` rises. ``clk``
+``clk`` edges and leaves it three ``clk`` edges after ``rst_n`` rises, and
+takes its inputs from the third ``clk`` edge after ``rst_n`` rises. ``clk``
 must run while ``rst_n`` is low, for at least four cycles. ``hresetn`` must be
 low for at least two ``hclk`` cycles, and is released on an ``hclk`` edge.
 ``clk`` must also run through a fabric reset, because the compute half of the
@@ -580,14 +590,17 @@ Compute reset alone:
   and ``pair_credit``, ``home_valid`` and ``imp_*`` are ignored.
 - The AHB-Lite slave answers every access with the two-cycle ERROR, after
   exactly three wait states in which it reads the synchronized compute
-  reset. An access that is waiting when the compute reset begins ends with
-  that ERROR and has no effect. An access that the compute domain had already performed may
+  reset. An access that the compute domain would perform at the third
+  ``clk`` edge after ``rst_n`` falls, or later, ends with that ERROR and has
+  no effect. An access that the compute domain had already performed may
   still end OKAY when ``rst_n`` falls within two ``hclk`` cycles of its
   completion; the reset then clears its effect.
 - After ``rst_n`` rises, accesses get wait states until the compute domain is
   ready, 8 ``clk`` cycles after both resets have ended, and are then
-  performed exactly once. An access in the first ``hclk``
-  cycle after the release is such an access.
+  performed exactly once. An access whose address phase is in the first
+  ``hclk`` cycle that begins after ``rst_n`` rises is such an access. One
+  whose address phase is in the cycle in which ``rst_n`` rises either ends
+  with the ERROR and has no effect, or is performed once.
 
 Fabric reset alone:
 

@@ -108,9 +108,9 @@ We hold these rules in the design:
   checks and has at least one valid record. A beat of a disabled box, a
   dropped beat of a repeated box, and a beat that only carries ``imp_last``
   leave it alone, so a stray beat does not cut off the box in progress.
-- A record that finds all 1,024 slots used is dropped before any other check.
-  It is not counted, does not change the fill fields, and does not take part
-  in the key order check. SHELL_OVERFLOW is set. The buffer still returns a
+- A record that finds all 1,024 slots used is dropped after the enable and
+  repeat checks and before the key order check. It is not counted and does
+  not change the fill fields. SHELL_OVERFLOW is set. The buffer still returns a
   credit for the beat, and ``imp_last`` still ends the import when it comes
   on a beat whose records are all dropped.
 - The home load count is cleared by START. ``home_ready`` is high from START
@@ -329,8 +329,8 @@ the period as the flow's only difference (``GRADE``), and fit the same slot:
 the same outline, pins, supply pins, ports and behaviour at the ports. The clocks are
 asynchronous. Every register of the block lives in the compute domain. The
 slave holds a transfer stable and toggles a request, the compute half
-performs it and toggles an acknowledge, and each toggle crosses through a
-two-flop synchronizer inside ``ipu_reg_bridge``. The held address, data and
+performs it and toggles an acknowledge. Inside ``ipu_reg_bridge`` the
+request toggle crosses three flops and the acknowledge two. The held address, data and
 response cross as qualified signals.
 
 Flip-flops use synchronous resets, since the ASAP7 scan flops have none.
