@@ -75,7 +75,7 @@
       "+test=reset_compute",
       "+test=reset_fabric +then=reset_both",
       "+test=ahb",
-      "+test=two_steps"
+      "+test=two_steps +then=home_done_held"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1599,8 +1599,9 @@ Revision 2
 ECO 2 (STATUS.PAIR_WAITED and REVISION 2) is part of the RTL from release
 1.6 on: the lock holds release 1.4's ``rtl/`` and ``tb/`` with ECO 2's RTL
 and bench patches applied, and the bench's run list of ECO 2 (with
-``+then=pair_waited``) is the levels' own. No other RTL change goes into
-it. Both grades are laid out again from it in release 1.2's slot, with the
+``+then=pair_waited``) is the levels' own. The only other RTL change holds
+STATUS.HOME_DONE from the end of the home load until the next START or a
+compute reset, and the run list adds ``+then=home_done_held``. Both grades are laid out again from it in release 1.2's slot, with the
 frozen outline and pin table, new spares by the same plan, and every
 target of release 1.4, and the small slot carries the same RTL. The gate
 patches on the spares stay in ``eco/eco2/`` as ECO 2's record, and no level
@@ -1935,6 +1936,11 @@ against the model. Its runs cover the features as follows.
    * - ``test=two_steps``
      - two timesteps, a box that sends only in the first, atoms and beats
        offered before START
+   * - ``test=home_done_held`` (after ``test=two_steps``)
+     - STATUS, ERRORS and the counters after a timestep through writes in
+       idle of HOME_COUNT (its value, one more, one less, 0 and 512), CUTOFF,
+       NODE_ID, BOX_CFG, ERRORS and CTRL, and the done bits and counters
+       cleared by the next START
 
 ECO 1's bench patch (``eco/eco1/bench.patch``) keeps these runs and their
 checks, with ERRORS and 0x02C checked as revision 1 defines them, and adds

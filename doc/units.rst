@@ -169,7 +169,7 @@ Home store, sweep, compaction and pair output
      - 1
      - home store
      - regs
-     - level: ``home_count`` atoms loaded in this timestep
+     - level: set once ``home_count`` atoms are loaded, held until the next START
    * - ``tests_valid``, ``tests_count``
      - 1, 6
      - sweep

@@ -70,13 +70,13 @@ module ipu_home_store
     write_atom <= home_data;
   end
 
+  // HOME_DONE is set once the load is complete and then held until the next START or a compute reset, so a later
+  // write of HOME_COUNT in idle leaves it alone.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || step_start) begin
       home_done <= 1'b0;
-    end else if (step_start) begin
-      home_done <= 1'b0;
-    end else begin
-      home_done <= step_open & (load_count == home_count) & ~write_valid;
+    end else if (step_open && load_count == home_count && !write_valid) begin
+      home_done <= 1'b1;
     end
   end
 

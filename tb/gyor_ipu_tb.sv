@@ -540,12 +540,14 @@ module gyor_ipu_tb;
   endfunction
 
   // The clear run takes its small timestep from the bus run's vectors, the
-  // wait flag run its timesteps from the credit run's.
+  // wait flag run its timesteps from the credit run's and the held status run
+  // its timestep from the error run's.
   task automatic load_vectors();
     string path;
     string file;
     logic [7:0] tag;
-    file = test_name == "errors_clear" ? "ahb" : test_name == "pair_waited" ? "credits" : test_name;
+    file = test_name == "errors_clear" ? "ahb" : test_name == "pair_waited" ? "credits" :
+           test_name == "home_done_held" ? "errors" : test_name;
     path = {"tests/cases/", file, ".hex"};
     case_start.delete();
     case_name.delete();
@@ -2437,6 +2439,112 @@ module gyor_ipu_tb;
     run_step(0);
   endtask
 
+  // STATUS HELD IN IDLE
+  // Writes in idle after a timestep must leave STATUS, ERRORS and the counters
+  // as the timestep left them, except for the flags that a clear removes.
+  localparam logic [31:0] STATUS_FIELDS = 32'h07FF_00F3;
+
+  logic [31:0] held_status;
+  logic [31:0] held_errors;
+  logic [31:0] held_tests;
+  logic [31:0] held_sweep_cycles;
+  logic [31:0] held_pairs;
+
+  function automatic string status_text(logic [31:0] status);
+    return $sformatf("0x%08h (PHASE %0d DONE %b IMPORT_DONE %b HOME_DONE %b PAIR_WAITED %b, %0d slots used)",
+                     status & STATUS_FIELDS, status[1:0], status[4], status[5], status[6], status[7], status[26:16]);
+  endfunction
+
+  task automatic check_held(string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if ((status & STATUS_FIELDS) !== (held_status & STATUS_FIELDS))
+      fail($sformatf("case %s: STATUS after %s in idle: expected %s, got %s", step_name, what,
+                     status_text(held_status), status_text(status)));
+    reg_check(REG_TESTS_ISSUED, held_tests, '1, {"TESTS_ISSUED after ", what, " in idle,"});
+    reg_check(REG_SWEEP_CYCLES, held_sweep_cycles, '1, {"SWEEP_CYCLES after ", what, " in idle,"});
+    reg_check(REG_PAIRS_OUT, held_pairs, '1, {"PAIRS_OUT after ", what, " in idle,"});
+    reg_check(REG_ERRORS, held_errors, '1, {"ERRORS after ", what, " in idle,"});
+  endtask
+
+  task automatic held_write(logic [11:0] addr, logic [31:0] data, string name);
+    string what;
+    what = addr == REG_HOME_COUNT ? $sformatf("%s = %0d", name, data) : $sformatf("%s = 0x%0h", name, data);
+    reg_write(addr, data);
+    if (addr == REG_ERRORS) begin
+      held_errors &= ~(data & 32'h1F);
+    end else if (addr != REG_CTRL) begin
+      shadow[addr] = data;
+      reg_check(addr, data, '1, {name, " read back,"});
+    end
+    check_held(what);
+  endtask
+
+  // Case node_equal leaves NODE_EQUAL in ERRORS, so the clear has a flag to
+  // remove. Box 12 is its entry with the node ID of NODE_ID.
+  task automatic test_home_done_held();
+    int count;
+    int home_counts[$];
+    logic [11:0] box_addr;
+    logic [31:0] cutoff;
+    logic [31:0] node_id;
+    logic [31:0] box_entry;
+    logic [31:0] status;
+    power_up();
+    run_step(0);
+
+    // LEFT BY THE TIMESTEP
+    reg_read(REG_STATUS, held_status);
+    if ((held_status & 32'h73) != 32'h70)
+      fail($sformatf("case %s: STATUS %s after the timestep, expected PHASE 0 with DONE, IMPORT_DONE and HOME_DONE",
+                     step_name, status_text(held_status)));
+    reg_read(REG_ERRORS, held_errors);
+    if (held_errors != (32'h1 << ERR_NODE_EQUAL))
+      fail($sformatf("case %s: ERRORS 0x%08h after the timestep, expected NODE_EQUAL alone", step_name, held_errors));
+    reg_read(REG_TESTS_ISSUED, held_tests);
+    reg_read(REG_SWEEP_CYCLES, held_sweep_cycles);
+    reg_read(REG_PAIRS_OUT, held_pairs);
+    if (held_tests == 0 || held_sweep_cycles == 0 || held_pairs == 0)
+      fail($sformatf("case %s: TESTS_ISSUED %0d, SWEEP_CYCLES %0d, PAIRS_OUT %0d after the timestep, expected each above zero",
+                     step_name, held_tests, held_sweep_cycles, held_pairs));
+
+    // HOME_COUNT WRITES
+    count = case_home_count;
+    home_counts = '{count, count + 1, count - 1, count, 0, 512, count};
+    foreach (home_counts[i])
+      held_write(REG_HOME_COUNT, 32'(home_counts[i]), "HOME_COUNT");
+
+    // OTHER WRITES
+    cutoff = shadow_value(REG_CUTOFF);
+    node_id = shadow_value(REG_NODE_ID);
+    box_addr = REG_BOX_CFG + 12'(16 * 12);
+    box_entry = shadow_value(box_addr);
+    held_write(REG_CUTOFF, cutoff ^ 32'h555, "CUTOFF");
+    held_write(REG_NODE_ID, node_id ^ 32'hA5, "NODE_ID");
+    held_write(box_addr, box_entry ^ 32'h5A00, "BOX_CFG[12]");
+    held_write(REG_ERRORS, 32'h1F, "ERRORS");
+    held_write(REG_CTRL, 32'h0, "CTRL");
+    held_write(REG_CTRL, 32'hFFFF_FFFE, "CTRL");
+    held_write(REG_CUTOFF, cutoff, "CUTOFF");
+    held_write(REG_NODE_ID, node_id, "NODE_ID");
+    held_write(box_addr, box_entry, "BOX_CFG[12]");
+
+    // CLEARED BY START
+    // No beat or home atom is sent yet, so the timestep stays in its load
+    // phase with nothing imported or loaded.
+    start_step();
+    reg_read(REG_STATUS, status);
+    if ((status & STATUS_FIELDS) !== 32'h1)
+      fail($sformatf("case %s: STATUS after START with nothing sent: expected %s, got %s", step_name,
+                     status_text(32'h1), status_text(status)));
+    reg_check(REG_TESTS_ISSUED, 32'h0, '1, "TESTS_ISSUED after START,");
+    reg_check(REG_SWEEP_CYCLES, 32'h0, '1, "SWEEP_CYCLES after START,");
+    reg_check(REG_PAIRS_OUT, 32'h0, '1, "PAIRS_OUT after START,");
+    send_step_traffic();
+    wait_last_word();
+    check_step();
+  endtask
+
   // PAIR_WAITED AT ITS EDGES
   // In each timestep the first words get their credits before START, the
   // next word its credit at a given edge after the edge that performs START,
@@ -2584,6 +2692,7 @@ module gyor_ipu_tb;
       "ahb": test_ahb();
       "two_steps": test_two_steps();
       "pair_waited": test_pair_waited();
+      "home_done_held": test_home_done_held();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
