@@ -16,8 +16,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # CROSSINGS
-# The bridge moves toggles through two-flop synchronizers and holds its words stable until they are
-# acknowledged, so only the wire delay needs a bound.
+# The bridge moves its request toggle through three flops and its acknowledge through two, and holds its words
+# stable until they are acknowledged, so only the wire delay needs a bound.
 set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Same crossing: hold between unrelated edges means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
