@@ -469,8 +469,9 @@ The map has three revisions.
      - ERRORS is write-one-to-clear (W1C), REVISION is added
      - OKAY, reads 1
    * - 2
-     - 1.5 (ECO 2 on release 1.4's layouts) and 1.6 (the RTL's own map, at
-       every level: ``gyor_ipu``, ``gyor_ipu_1200`` and ``gyor_ipu_small``)
+     - 1.5 (ECO 2 on release 1.4's layouts), 1.6 and 1.7 (the RTL's own
+       map, at every level: ``gyor_ipu``, ``gyor_ipu_1200`` and
+       ``gyor_ipu_small``)
      - STATUS gets PAIR_WAITED in bit 7
      - OKAY, reads 2
 

@@ -1615,33 +1615,34 @@ on a loop path at 1.1 GHz, which the tap rule of the loop sources and the
 ECO stage's removal of loop hold buffers cleared (run 34, section Pointer
 loop).
 
-.. list-table:: Revision 2 against release 1.5, runs 35 and 36 (release 1.5: run 31)
+.. list-table:: Revision 2 against release 1.5, the layouts of run 37 (release 1.5: run 31)
    :header-rows: 1
 
    * - Figure
      - 1.1 GHz
      - 1.2 GHz
    * - worst setup at SS, hold at FF (sign-off)
-     - +32.0, +14.7 to +42.4, +14.8 ps
-     - +19.7, +14.0 to +28.6, +14.5 ps
+     - +32.0, +14.7 to +25.2, +14.0 ps
+     - +19.7, +14.0 to +39.8, +12.6 ps
    * - pointer loop at SS, hold buffers on loop paths
-     - +143.6 ps, 0 to +145.8 ps, 0
-     - +148.0 ps, 0 to +126.2 ps, 0
+     - +143.6 ps, 0 to +144.9 ps, 0
+     - +148.0 ps, 0 to +148.0 ps, 0
    * - ``clk`` insertion and skew at SS, every sink
-     - 287.0, 63.3 to 315.7, 75.8 ps
-     - 306.9, 64.9 to 310.9, 70.2 ps
+     - 287.0, 63.3 to 306.8, 65.4 ps
+     - 306.9, 64.9 to 298.2, 61.8 ps
    * - static IR drop, worst rail
-     - 0.83% to 1.01%
-     - 1.41% to 1.12%
+     - 0.83% to 0.91%
+     - 1.41% to 1.22%
    * - workload power, as sign-off reports it
-     - 54.90 to 54.75 mW
-     - 57.87 to 57.69 mW
+     - 54.90 to 54.85 mW
+     - 57.87 to 58.22 mW
    * - farthest spare of a type from a control register
-     - 15.4 um (the open item of ECO 2) to 12.2 um
-     - 14.1 to 12.5 um
+     - 15.4 um (the open item of ECO 2) to 12.3 um
+     - 14.1 to 11.7 um
 
-The insertion delay rose by 28.7 and 4.0 ps against release 1.5 with the
-new trees, and the 1.1 GHz skew of 75.8 ps leaves 4.2 ps to the limit.
+The 1.1 GHz grade's worst setup path is the input budget of ``imp_valid[1]``
+into the ingest's buffer occupancy (+25.2 ps). Its worst internal path has
++33.2 ps.
 
 Small slot
 ----------
@@ -1833,17 +1834,17 @@ columns at x = 18.36 um (mirrored) and 55.08 um, each of two banks at
 y = 2.16 and 44.26 um, the home banks at x = 94.12 um (mirrored) and
 130.30 um on the south edge, and the pair queue at (187.33, 45.07) um, flush
 with the east edge. The grid, the tree settings and the spare plan are the
-product slot's. The clock trunk runs 167 um from the pin at (3.1, 6.0) um to
-the root at the sinks' centroid, (103.7, 72.6) um, against 178 um in the
+product slot's. The clock trunk runs 168 um from the pin at (3.1, 6.0) um to
+the root at the sinks' centroid, (103.5, 73.4) um, against 178 um in the
 1.1 GHz grade. Revision 2's tap rule for the loop sources hangs the queue
-head's clock gate on ``clknet_leaf_4`` through a buffer of its own (+0.3 ps
-from the loop at FF, +13.5 ps at SS), and the ECO stage removed 10 hold
-buffers from loop paths.
+head's clock gate on ``clknet_3_4_0_clk_root`` through a buffer of its own
+(+1.1 ps from the loop at FF, +8.2 ps at SS) in the layout of run 37, and
+the ECO stage removed 2 hold buffers from loop paths.
 
 Figures
 ~~~~~~~
 
-.. list-table:: The small slot against the 1.1 GHz grade, runs 35 and 36
+.. list-table:: The small slot against the 1.1 GHz grade, run 37
    :header-rows: 1
 
    * - Figure
@@ -1853,32 +1854,32 @@ Figures
      - 211.68 x 132.30 um, 53.03%
      - 197.856 x 123.660 um, 60.93%
    * - worst setup at SS, hold at FF (sign-off)
-     - +42.4, +14.8 ps
-     - +35.3, +13.6 ps
+     - +25.2, +14.0 ps
+     - +38.8, +14.7 ps
    * - worst internal setup, views' SPEF and sign-off's extraction
-     - +38.0 and +42.4 ps, gap 4.4 ps
-     - +28.9 and +35.3 ps, gap 6.4 ps
+     - +29.2 and +33.2 ps, gap 4.1 ps
+     - +37.9 and +44.2 ps, gap 6.3 ps
    * - pointer loop at SS, hold buffers on loop paths
-     - +145.8 ps, 0
-     - +155.9 ps, 0
+     - +144.9 ps, 0
+     - +148.6 ps, 0
    * - ``clk`` insertion and skew at SS, every sink
-     - 315.7, 75.8 ps
-     - 288.9, 58.0 ps
+     - 306.8, 65.4 ps
+     - 300.9, 64.2 ps
    * - static IR drop, worst rail
-     - 1.01% (7.10 mV)
-     - 0.90% (6.30 mV)
+     - 0.91% (6.39 mV)
+     - 0.78% (5.47 mV)
    * - workload power, the block's own and as sign-off reports it
-     - 33.75, 54.75 mW
-     - 33.69, 54.69 mW
+     - 33.85, 54.85 mW
+     - 33.57, 54.57 mW
    * - placed cells without taps and fill, spares among them
-     - 57,995, 1,088
-     - 56,818, 1,037
+     - 58,065, 1,088
+     - 57,242, 1,054
    * - SLVT share of placed cells
-     - 7.9%
-     - 8.3%
+     - 8.8%
+     - 8.2%
    * - wire length (sign-off)
-     - 451,527 um
-     - 435,548 um
+     - 455,921 um
+     - 429,740 um
 
 Verification plan
 -----------------
@@ -1986,7 +1987,7 @@ Known weaknesses
 
 The mutation check of the sign-off command catches 28 of 30 mutants over all
 modules (93.3%) and 17 of 20 in control logic (85%), in the whole sign-off
-runs of both grades in run 20, on the sign-off testbench, which has no view of the
+runs of all three levels in run 37, on the sign-off testbench, which has no view of the
 shell-bank reads or of the memories' clock pins.
 
 The inverted test enable of a memory's clock gate survives that bench. With
@@ -2228,12 +2229,17 @@ Weaknesses found in ECO 2 (runs 29 to 31):
   paths.
 
 Weaknesses found in the work on revision 2 and the small slot (runs 32 to
-36):
+37):
+
+- The 1.1 GHz grade's setup margin went from +42.4 ps (run 35) to +25.2 ps
+  (run 37) when the netlist with HOME_DONE held was laid out, and its worst
+  path is now the input budget of ``imp_valid[1]`` into the ingest. We did
+  not trace the change.
 
 - The taps of the loop sources' clock gates are chosen on estimated wires at
-  FF and SS. The 1.1 GHz grade's skew over every sink is 75.8 ps, a
-  few picoseconds under the 80 ps limit, with the queue head's registers
-  latest, and only the own clock check on the routed layout decides it.
+  FF and SS, and only the own clock check on the routed layout decides the
+  skew. The 1.1 GHz grade's skew over every sink was 75.8 ps in run 35, a
+  few picoseconds under the 80 ps limit, and is 65.4 ps in run 37.
 - The control registers are locked through the tree and global-route
   repairs, so that setup repair's cell moves can no longer carry them away
   from their spares (they had moved up to 13 um). Setup repair then cannot
@@ -2246,8 +2252,9 @@ Weaknesses found in the work on revision 2 and the small slot (runs 32 to
   cover failed, gave the small slot three hold buffers on loop paths that the
   ECO stage could not remove and lowered its setup estimate, so it was not
   taken. The lock of the control registers took its place.
-- The 1.2 GHz pointer loop fell from +184.1 ps (run 32) to
-  +126.2 ps with the new loop-source taps; we did not trace the cause.
+- The 1.2 GHz pointer loop has read from +112.4 to +184.1 ps over runs 32
+  to 37 as the layouts and the loop-source taps changed (+148.0 ps in run
+  37); we did not trace the cause.
 - The small slot's pins are the pin placer's places from its first
   floorplan, frozen as they came, with no tuning of the bands.
 - The hand-off notes explain a gap above 10 ps from the worst paths on each

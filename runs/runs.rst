@@ -513,3 +513,11 @@ count is the router's.
      - as run 35
      - 0
      - as run 35
+   * - 37, STATUS.HOME_DONE held, all three levels laid out again, with the record
+     - sign-off, SIGNOFF PASS at each, record written; own checks 20 of 20 at each, slot checks 6 of 6
+     - +25.2, +39.8, +38.8 (sign-off)
+     - 0
+     - +14.0, +12.6, +14.7 (sign-off)
+     - 1, 6, 5 tracks
+     - 0
+     - 10,564, 10,519, 10,485
