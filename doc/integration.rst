@@ -14,10 +14,10 @@ registers and protocols are specified in the interface note (*Gyor-IPU
 interface*). This note gives what the node top needs to place, connect,
 clock, time and power the macro.
 
-Release 1.6 (revision 2, commit c4b9ee7) is the block's current release.
-Its changes for the node top are given in the section Release 1.6, those
-of release 1.5 and revision 1 in the sections after it, and the small slot
-in its own section. Unless another figure names another run, a figure of
+Release 1.7 (revision 2, commit 2772e19) is the block's current release.
+Its changes for the node top are given in the section Release 1.7, those
+of releases 1.6 and 1.5 and of revision 1 in the sections after it, and the
+small slot in its own section. Unless another figure names another run, a figure of
 the product slot comes from run 20, the layouts of release 1.2 for both
 grades. The pins of both grades stand where release 1.0 placed them.
 
@@ -88,6 +88,69 @@ Both grades name the macro, its GDS top cell, its netlist module and its
 Liberty cell ``gyor_ipu``, and the Liberty libraries ``gyor_ipu_WC``,
 ``gyor_ipu_TC`` and ``gyor_ipu_BC``. A node therefore takes every view from
 one grade's folder and never mixes them.
+
+Release 1.7
+-----------
+
+Release 1.7, commit 2772e19, is revision 2 with STATUS.HOME_DONE held once
+the home load is complete until the next START or a compute reset, as the
+interface note keeps it. All three levels are laid out again from this RTL.
+Against release 1.6 the node top sees the following at each level:
+
+- The same ports, register map and REVISION (2). Only STATUS.HOME_DONE
+  after a timestep differs: in release 1.6 it followed any later HOME_COUNT
+  write in idle, and firmware that arms HOME_COUNT for the next timestep
+  before it reads STATUS saw a completed load as not done.
+- New base layers and a new GDS. Every cell has a new place, and the spare
+  cells are planned again: 1,088 free spare cells at 1.1 GHz, 986 at
+  1.2 GHz and 1,054 in the small slot, none taken.
+- The same slots: outline, pins, obstructions and supply pins. Both grades'
+  abstracts equal release 1.2's slot digest and the small slot's its own
+  (own checks ``slot_release``, ``slot_release_1200``, ``slot_equal`` and
+  ``slot_small``).
+- New timing views, netlists and parasitics. The worst setup path of the
+  1.1 GHz grade is now an input budget, ``imp_valid[1]`` into the ingest
+  (+25.2 ps), and its worst internal path has +33.2 ps.
+- The same scan chains, lengths and polarities as release 1.6: chains 0 to
+  5 of 2,243 flops and chain 6 of 2,239, each inverting, and chain 7 of 80
+  on ``hclk``, which does not.
+
+.. list-table:: Release 1.7 against release 1.6, run 37 (release 1.6: run 35)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+     - small slot
+   * - worst setup at SS, hold at FF (sign-off)
+     - +42.4, +14.8 to +25.2, +14.0 ps
+     - +28.6, +14.5 to +39.8, +12.6 ps
+     - +35.3, +13.6 to +38.8, +14.7 ps
+   * - worst internal setup at SS on the views' own SPEF and on sign-off's
+       extraction (hand-off notes)
+     - +38.0 and +42.4 to +29.2 and +33.2 ps
+     - +23.5 and +28.6 to +31.9 and +39.8 ps
+     - +28.9 and +35.3 to +37.9 and +44.2 ps
+   * - pointer loop at SS, hold buffers on loop paths
+     - +145.8 to +144.9 ps, 0
+     - +126.2 to +148.0 ps, 0
+     - +155.9 to +148.6 ps, 0
+   * - ``clk`` insertion and skew at SS, every sink
+     - 315.7, 75.8 to 306.8, 65.4 ps
+     - 310.9, 70.2 to 298.2, 61.8 ps
+     - 288.9, 58.0 to 300.9, 64.2 ps
+   * - static IR drop, worst rail
+     - 1.01% to 0.91%
+     - 1.12% to 1.22%
+     - 0.90% to 0.78%
+   * - workload power, as sign-off reports it
+     - 54.75 to 54.85 mW
+     - 57.69 to 58.22 mW
+     - 54.69 to 54.57 mW
+   * - SLVT share of placed cells
+     - 7.9% to 8.8%
+     - 9.0% to 13.8%
+     - 8.3% to 8.2%
 
 Release 1.6
 -----------

@@ -17,6 +17,9 @@ commit in a fresh clone and run ``make signoff``.
    * - Release
      - Commit
      - Release run
+   * - 1.7
+     - 2772e19
+     - run 38, from that commit; later commits change documents only
    * - 1.6
      - c4b9ee7
      - run 36, from that commit; later commits change documents only
@@ -38,6 +41,92 @@ commit in a fresh clone and run ``make signoff``.
    * - 1.0
      - ca75fb0
      - run 10, from commit cf560a0, whose later commits change documents only
+
+Release 1.7
+-----------
+
+Release 1.7 is revision 2 with STATUS.HOME_DONE held: the bit is set once
+the home load is complete and keeps its value until the next START or a
+compute reset, so a HOME_COUNT write in idle after a timestep leaves it
+alone, as the interface note states. The register map and REVISION (2) are
+unchanged. All three levels are laid out again from this RTL in their
+frozen slots. Release 1.7 is commit 2772e19. Run 37 signed off the three
+levels with ``--record``, which wrote their rows of ``runs/signoff.csv``.
+Run 38, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+2772e19 with an empty build folder, gave SIGNOFF PASS for ``gyor_ipu``,
+``gyor_ipu_1200`` and ``gyor_ipu_small`` under the release bars, with the
+record check of each level against its rows. The own checks passed 20 of 20
+at each level and the slot checks 6 of 6. The final DEFs are byte for byte
+those of run 37. The whole command took 67 min 44 s.
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/ipu_home_store.sv``: ``home_done`` is set by the completed load
+  and cleared by START and reset, in place of a compare with HOME_COUNT in
+  every cycle. Both files were taken out of the lock for the change.
+- ``tb/gyor_ipu_tb.sv``: the run ``test=home_done_held``, after
+  ``test=two_steps`` in both design descriptions, writes HOME_COUNT with
+  other values and the other config registers in idle after a timestep and
+  checks STATUS, ERRORS and the counters after each write, then their clear
+  at START. It fails on release 1.6's RTL at the first changed HOME_COUNT.
+- The interface note closes gaps on the first import credit, the first
+  cycle of the compute domain, the accesses at the edges of a compute reset,
+  the edge that ends the drain and the edge at which PAIRS_OUT counts, and
+  corrects the order of the full-shell drop and the depth of the request
+  synchronizer. The crossings comment of the constraints now gives three
+  flops for the request toggle and two for the acknowledge, with no
+  constraint changed.
+- No flow script or setting changed, so the new layouts differ from release
+  1.6's only through the netlist.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.7, run 37, with release 1.6's in brackets (run 35)
+   :header-rows: 1
+
+   * - Figure
+     - ``gyor_ipu``
+     - ``gyor_ipu_1200``
+     - ``gyor_ipu_small``
+   * - setup at SS, hold at FF (sign-off)
+     - +25.2, +14.0 ps (+42.4, +14.8)
+     - +39.8, +12.6 ps (+28.6, +14.5)
+     - +38.8, +14.7 ps (+35.3, +13.6)
+   * - pointer loop at SS, hold buffers on loop paths
+     - +144.9 ps, 0 (+145.8, 0)
+     - +148.0 ps, 0 (+126.2, 0)
+     - +148.6 ps, 0 (+155.9, 0)
+   * - ``clk`` insertion and skew at SS, every sink
+     - 306.8, 65.4 ps (315.7, 75.8)
+     - 298.2, 61.8 ps (310.9, 70.2)
+     - 300.9, 64.2 ps (288.9, 58.0)
+   * - static IR drop
+     - 0.91% (1.01%)
+     - 1.22% (1.12%)
+     - 0.78% (0.90%)
+   * - workload power (sign-off)
+     - 54.85 mW (54.75)
+     - 58.22 mW (57.69)
+     - 54.57 mW (54.69)
+   * - SLVT share
+     - 8.8% (7.9%)
+     - 13.8% (9.0%)
+     - 8.2% (8.3%)
+   * - mutants caught, all modules and control
+     - 28 of 30, 17 of 20 (29, 17)
+     - the same
+     - the same
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. The 1.1 GHz grade's setup margin fell to
++25.2 ps, with an input budget now worst, and we did not trace why. The
+fix was not tried as a metal-only ECO on release 1.6's databases, since a
+new layout of each level took 8 minutes. The weaknesses of release 1.6
+stand, as the specification lists them.
 
 Release 1.6
 -----------

@@ -521,3 +521,11 @@ count is the router's.
      - 1, 6, 5 tracks
      - 0
      - 10,564, 10,519, 10,485
+   * - 38, release 1.7, all three levels, make signoff with the release bars from a clean checkout
+     - sign-off, SIGNOFF PASS at each level, 29 checks each with the record; own checks 20 of 20 at each, slot checks 6 of 6
+     - as run 37
+     - 0
+     - as run 37
+     - as run 37
+     - 0
+     - as run 37

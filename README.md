@@ -14,25 +14,26 @@ fabric clock.
 
 ![routed layout of the small slot](runs/gyor_ipu_small_routed.png)
 
-**Sign-off status: SIGNOFF PASS at all three levels, release 1.6 (revision
-2), commit c4b9ee7.** The block comes from one RTL and one flow in three
+**Sign-off status: SIGNOFF PASS at all three levels, release 1.7 (revision
+2), commit 2772e19.** The block comes from one RTL and one flow in three
 levels: `gyor_ipu` at 1.1 GHz, the product that the requirements describe,
 `gyor_ipu_1200` at 1.2 GHz (0.833 ns) for nodes whose link lanes run at
 38.4 Gb/s, and `gyor_ipu_small`, the 1.1 GHz block in the smaller slot of a
 node derivative that places twelve copies in at most 24,500 um2 each.
-Release 1.6 is revision 2: ECO 2 (STATUS bit 7 PAIR_WAITED, REVISION 2) is
-part of the RTL, both grades are laid out again in release 1.2's slot, and
-the small slot is new, 197.856 x 123.660 um (24,466.9 um2) at 60.93% at the
-start of placement. Both grades' abstracts equal release 1.2's slot digest
-(own checks `slot_release`, `slot_release_1200`, `slot_equal`), and the
-small slot's is frozen by its own (`slot_small`). Run 36 ran `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of c4b9ee7 with an empty
-build folder: the sign-off command passed every check of `gyor_ipu`,
-`gyor_ipu_1200` and `gyor_ipu_small` under the release bars, the record
-among them (`runs/36_release.rst`). The own checks passed 20 of 20 at each level, and the
-slot checks 6 of 6. `signoff/pending` is empty. The picture above is the
-small slot's routed layout; `runs/gyor_ipu_routed.png` and
-`runs/gyor_ipu_1200_routed.png` are the grades'.
+Release 1.7 is revision 2 with STATUS.HOME_DONE held from the end of the
+home load until the next START, and all three levels are laid out again
+from it: both grades in release 1.2's slot, the small slot in its frozen
+outline of 197.856 x 123.660 um (24,466.9 um2). Both grades' abstracts
+equal release 1.2's slot digest (own checks `slot_release`,
+`slot_release_1200`, `slot_equal`), and the small slot's its own
+(`slot_small`). Run 38 ran `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of 2772e19 with an empty build folder: the sign-off command
+passed every check of `gyor_ipu`, `gyor_ipu_1200` and `gyor_ipu_small`
+under the release bars, the record among them (`runs/38_release.rst`). The
+own checks passed 20 of 20 at each level, and the slot checks 6 of 6.
+`signoff/pending` is empty. The picture above is the small slot's routed
+layout; `runs/gyor_ipu_routed.png` and `runs/gyor_ipu_1200_routed.png` are
+the grades'.
 
 Each layout holds spare cells, in groups of 15 with their two tie cells, so
 that a later fix of a few gates and a flop or two can be made in the metal
@@ -41,13 +42,15 @@ control logic (the register block and bridge, the sweep controller, the
 ingest, the compaction and the pair output) and within 35 um of every other
 register, and the own check `spares_final` holds every type of spare within
 15 um of each control register and 40 um of every register (sections
-Revision 1 and Revision 2 of `doc/spec.rst`). The metal-only ECO stage of
-release 1.5 stays in the flow for the next such change.
+Revision 1 and Revision 2 of `doc/spec.rst`). The metal-only ECO stage,
+which last ran at commit 32acd8b (release 1.5), stays in the flow for the
+next such change and runs only for a level that names an ECO.
 
 Releases are named by commit, since a clone carries no tags:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.7 | 2772e19 | revision 2 with STATUS.HOME_DONE held until the next START, all three levels laid out again in their slots |
 | 1.6 | c4b9ee7 | revision 2: ECO 2 in the RTL, both grades laid out again in the same slot, and the small slot `gyor_ipu_small` |
 | 1.5 | 32acd8b | ECO 2 on release 1.4's layouts of both grades, metal and via layers only: STATUS bit 7 PAIR_WAITED, REVISION 2 |
 | 1.4 | ab69bae | revision 1: ECO 1 in the RTL, both grades laid out again with spare cells, in the same slot |
@@ -65,33 +68,33 @@ grade and `make SLOT=small ...` the small slot for any single target.
 
 ## Targets and results
 
-Release 1.6's figures are those of run 35, the sign-off runs with
-`--record` on the layouts that run 36, the release run, built again from a
-clean checkout, and of the own checks of run 36. The figures in brackets
-are release 1.5's (run 31), of its ECO levels. Power, IR drop and every
-timing figure through the SRAM macros rest on the macros' typical-only views
-and are estimates. Where a limit names the compute period, the 1.2 GHz grade
-is held to 0.833 ns. The small slot is held to every limit of the 1.1 GHz
-grade and to its own die area.
+Release 1.7's figures are those of run 37, the sign-off runs with
+`--record` and the own checks on the layouts that run 38, the release run,
+built again from a clean checkout byte for byte. The figures in brackets
+are release 1.6's (run 35). Power, IR drop and every timing figure through
+the SRAM macros rest on the macros' typical-only views and are estimates.
+Where a limit names the compute period, the 1.2 GHz grade is held to
+0.833 ns. The small slot is held to every limit of the 1.1 GHz grade and to
+its own die area.
 
 | Target | Limit | 1.1 GHz, `gyor_ipu` | 1.2 GHz, `gyor_ipu_1200` | small slot, `gyor_ipu_small` | Source |
 |---|---|---|---|---|---|
-| Compute clock, setup | the period (909 or 833 ps) at SS with 5% OCV and 27 ps uncertainty | +42.4 ps worst slack (+32.0) | +28.6 ps (+19.7) | +35.3 ps | sign-off |
-| Pointer loop | one cycle, no timing exception, no hold buffer on a loop path | +145.8 ps at SS, no hold buffer on a loop path (+143.6, none) | +126.2 ps, none (+148.0, none) | +155.9 ps, none | own check `pointer_loop` |
-| Hold | at FF with 8 ps uncertainty | +14.8 ps worst slack (+14.7) | +14.5 ps (+14.0) | +13.6 ps | sign-off |
+| Compute clock, setup | the period (909 or 833 ps) at SS with 5% OCV and 27 ps uncertainty | +25.2 ps worst slack, an input budget; +33.2 ps internal (+42.4) | +39.8 ps (+28.6) | +38.8 ps (+35.3) | sign-off, hand-off notes |
+| Pointer loop | one cycle, no timing exception, no hold buffer on a loop path | +144.9 ps at SS, no hold buffer on a loop path (+145.8, none) | +148.0 ps, none (+126.2, none) | +148.6 ps, none (+155.9, none) | own check `pointer_loop` |
+| Hold | at FF with 8 ps uncertainty | +14.0 ps worst slack (+14.8) | +12.6 ps (+14.5) | +14.7 ps (+13.6) | sign-off |
 | Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | met | met | sign-off |
 | Scan shift mode | 100 MHz, full scan, every functional flop on a chain | met; 8 chains (six of 2,243 flops, 2,239 and 80 on `hclk`), every memory clocked on every shift edge; the spare flops off the chains | the same | the same | sign-off, scan shift check, floorplan check |
 | Throughput | at least 24 of 32 tests per cycle | 43.95 tests per cycle (10,916 cycles on the workload) | 43.95, 9% more tests per second | 43.95 | bench `test=workload` |
-| Size | about 50,000 placed cells plus seven SRAM macros | 57,995 placed, 1,088 of them spare cells with their tie cells; 49,214 at synthesis | 58,032, 986 spares; 50,175 | 56,818, 1,037 spares; 49,214 | sign-off, 6_eco report, spare check |
-| Spare cells | a spare of each type within 15 um of every control register and 40 um of every register | 12.2 and 36.7 um at most, 64 groups | 12.5 and 36.5 um, 58 groups | 11.7 and 35.7 um, 61 groups | own check `spares_final` |
-| Outline | 1.6:1, long side east-west, frozen; die area at most 28,006 um2 for the grades, 24,500 um2 for the small slot | 211.68 x 132.30 um, 53.03% at the start of placement | the same outline, 53.29% | 197.856 x 123.660 um (24,466.9 um2), 60.93% | sign-off goal, floorplan check |
+| Size | about 50,000 placed cells plus seven SRAM macros | 58,065 placed, 1,088 of them spare cells with their tie cells; 49,304 at synthesis | 57,710, 986 spares; 50,150 | 57,242, 1,054 spares; 49,304 | sign-off, 6_eco report, spare check |
+| Spare cells | a spare of each type within 15 um of every control register and 40 um of every register | 12.3 and 36.5 um at most, 64 groups | 11.7 and 35.9 um, 58 groups | 12.2 and 36.7 um, 62 groups | own check `spares_final` |
+| Outline | 1.6:1, long side east-west, frozen; die area at most 28,006 um2 for the grades, 24,500 um2 for the small slot | 211.68 x 132.30 um, 53.05% at the start of placement | the same outline, 53.28% | 197.856 x 123.660 um (24,466.9 um2), 60.95% | sign-off goal, floorplan check |
 | Slot | both grades in release 1.2's slot; the small slot frozen | equal to release 1.2's slot digest | equal, and equal to the 1.1 GHz grade's | equal to its own digest | own checks `slot_release`, `slot_release_1200`, `slot_equal`, `slot_small` |
-| Clock insertion and skew | 350 ps, 80 ps, over every sink with the memory clock pins | 315.7 and 75.8 ps at SS, 219.0 and 59.9 ps at FF (287.0 and 63.3 at SS) | 310.9 and 70.2 ps, 215.0 and 50.9 ps (306.9 and 64.9) | 288.9 and 58.0 ps, 198.9 and 40.0 ps | own clock check |
-| Vt mix | SLVT at most 25% | 7.9% of placed cells (10.6%) | 9.0% (8.9%) | 8.3% | Vt-mix check |
-| Static IR drop | 2% per rail, shared with the node grid | 1.01%, 7.10 mV (0.83%) | 1.12%, 7.84 mV (1.41%) | 0.90%, 6.30 mV | sign-off |
-| Power on the workload | the block's own at most 42.0 mW at TT | 33.75 mW; sign-off reports 54.75 mW, goal at most 63.0 (54.90) | 36.69 mW; 57.69 mW (57.87) | 33.69 mW; 54.69 mW | sign-off |
+| Clock insertion and skew | 350 ps, 80 ps, over every sink with the memory clock pins | 306.8 and 65.4 ps at SS, 219.7 and 49.9 ps at FF (315.7 and 75.8 at SS) | 298.2 and 61.8 ps, 207.6 and 43.2 ps (310.9 and 70.2) | 300.9 and 64.2 ps, 203.5 and 42.7 ps (288.9 and 58.0) | own clock check |
+| Vt mix | SLVT at most 25% | 8.8% of placed cells (7.9%) | 13.8% (9.0%) | 8.2% (8.3%) | Vt-mix check |
+| Static IR drop | 2% per rail, shared with the node grid | 0.91%, 6.39 mV (1.01%) | 1.22%, 8.53 mV (1.12%) | 0.78%, 5.47 mV (0.90%) | sign-off |
+| Power on the workload | the block's own at most 42.0 mW at TT | 33.85 mW; sign-off reports 54.85 mW, goal at most 63.0 (54.75) | 37.22 mW; 58.22 mW (57.69) | 33.57 mW; 54.57 mW (54.69) | sign-off |
 | Layers | signals M1 to M7, M8 and M9 power | met | met | met | sign-off routing, floorplan check |
-| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.6% branches, 29 of 30 and 17 of 20 mutants | the same RTL and bench, the same | the same | sign-off |
+| Bench quality | 90% lines and branches, 85% and 70% mutants | 99.4% lines, 99.6% branches, 28 of 30 and 17 of 20 mutants (29 of 30, 17 of 20) | the same RTL and bench, the same | the same | sign-off |
 
 The sign-off run reports power as the block's own plus 3 mW for each of the
 seven memories. Two mutants survive the sign-off bench besides the three
@@ -141,11 +144,11 @@ what it needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, from a clean checkout; 4 min 56 s on 73e0120 with the machine to itself, three levels (7 min 44 s on 8452682 with a sign-off run beside it) |
+| `make ci` | the checks above, from a clean checkout; 10 min 0 s on 2772e19 with a sign-off run beside it, three levels |
 | `make flow` | synthesis, floorplan, placement with the spare stage, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
-| `make signoff` | for both grades and the small slot: every stage to GDS and the hand-off views side by side, the whole sign-off run of each level in turn, with each level's own checks, path records and picture in a make of their own beside the next one's sign-off, and the slot checks; `SIGNOFF_FLAGS=--release` applies the release bars (56 min 40 s for the three levels in run 36) |
+| `make signoff` | for both grades and the small slot: every stage to GDS and the hand-off views side by side, the whole sign-off run of each level in turn, with each level's own checks, path records and picture in a make of their own beside the next one's sign-off, and the slot checks; `SIGNOFF_FLAGS=--release` applies the release bars (67 min 44 s for the three levels in run 38, with CI beside it for 10 minutes) |
 | `make signoff-grade GRADE=1200` | the same for one grade, without the slot check |
 | `make records` | the worst paths of each mode, the pointer loop, the cell origins and the hand-off setup gap, from the last sign-off run's parasitics; at a metal-only ECO level also the delay that the fix added at the pins it moved and the picture of the ECO |
 | `python3 tests/cases/make_cases.py` | regenerates the bench's vector files from the model |
@@ -171,7 +174,7 @@ in `tools/README.rst`.
 | `model/` | the Python reference model and workload generator |
 | `tests/` | model unit tests, and in `tests/cases/` the bench's vectors and bad inputs for the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `eco/` | `eco2/`: the record of ECO 2 on release 1.4, whose change is in the RTL from release 1.6 on; `eco1/`: the record of ECO 1 on release 1.2, in the RTL from release 1.4 on; no level builds either |
+| `eco/` | `eco2/`: the record of ECO 2 on release 1.4, which runs at commit 32acd8b (release 1.5) and whose change is in the RTL from release 1.6 on; `eco1/`: the record of ECO 1 on release 1.2, which runs at commit d1849be (release 1.3) and is in the RTL from release 1.4 on; no level builds either, and neither is part of CI |
 | `flow/` | settings of the product slot and the small slot (`slot_small.mk`), the frozen pin tables, floorplan, power grid, scan, spare cells, placement, clock tree, routing, ECO and hand-off scripts |
 | `tools/` | tool-specific make rules and scripts |
 | `scripts/` | the project's own checks and reports |
