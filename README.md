@@ -144,7 +144,7 @@ what it needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, from a clean checkout; 10 min 0 s on 2772e19 with a sign-off run beside it, three levels |
+| `make ci` | the checks above, from a clean checkout; 4 min 37 s on 3647071 with the machine to itself, three levels (10 min 0 s on 2772e19 with a sign-off run beside it) |
 | `make flow` | synthesis, floorplan, placement with the spare stage, the clock tree and the equivalence proof |
 | `make layout` | every stage to the routed database, the final netlist and the GDS |
 | `make handoff` | the hand-off views, loaded once as the node top would |
